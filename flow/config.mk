@@ -45,7 +45,9 @@ endif
 # Skip Yosys's generic gate mapping, which the Liberty mapping that follows redoes.
 export SYNTH_ARGS = -noabc
 # Map with &nf, which recovers area under the delay target. ORFS's area script buffered and upsized
-# the whole netlist to 66,533 cells; this script gives 44,804 at LANES = 4 and better placed slack.
+# the whole netlist to 66,533 cells; this script gives about 48,000 at LANES = 4 and better slack.
+# The &syn2 restructuring ahead of the mapping shortens the correlator's dot products by about a
+# tenth (ABC's own estimate), for 7% more cells; &nf ignores the -D delay target.
 export SYNTH_SCRIPT = $(TSA_FLOW)/synth.tcl
 export TSA_ABC_SCRIPT = $(TSA_FLOW)/abc_map.script
 # ABC leaves a buffer on about half the nets; removing them beats repairing through them.
@@ -82,11 +84,21 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TSA_FLOW)/scan_stitch.tcl
 # Setup is repaired on the placed netlist, and new buffers join the supply nets.
 export POST_DETAIL_PLACE_TCL = $(TSA_FLOW)/post_place.tcl
+# Setup repair leaves out the rebuffer move, which strung 22 to 24 sg13g2_buf_1 in series into the
+# loop filter ahead of the coef_mem address (2.5 ns) and then failed on that path. repair_design
+# still buffers long wires and heavy loads.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 
 # Clock tree
 # Liberty allows a fanout of 8 on this kit, clock nets included, and the root needs a buffer distance.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# At 100 um the root branches took a buffer every 100 um across the die and the latest sink was
+# 3.4 ns late; a sg13g2_buf_16 drives 250 um with little slew.
+export CTS_BUF_DISTANCE = 250
+# Clock gates count as macro sinks. Left to itself the builder clustered them four at a time across
+# 1,569 um, so clusters are kept to 100 um.
+export CTS_MACRO_CLUSTER_SIZE = 4
+export CTS_MACRO_CLUSTER_DIAMETER = 100
 # Port budgets follow the tree, so the SDC is read again before repair; ORFS unsets SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TSA_FLOW)/post_cts.tcl
@@ -94,11 +106,13 @@ export TSA_FLOW_SDC = $(SDC_FILE)
 # CTS_ARGS replaces the two settings above, so they are repeated as flags. The builder's own rule is
 # left off, and flow/post_cts.tcl gives the trunk its double-width rule once repair is done.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_size $(CTS_MACRO_CLUSTER_SIZE) \
+	-macro_clustering_max_diameter $(CTS_MACRO_CLUSTER_DIAMETER) -apply_ndr none
 # Hold is repaired with 50 ps to spare, since 30 ps left nothing at sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
 
 # Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TSA_FLOW)/pre_grt.tcl
 # The router needed 27 of the stock 30 rounds to clear overflow on this block, so it gets 50.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5
 

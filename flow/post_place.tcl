@@ -3,7 +3,7 @@
 # Repair setup on the placed netlist, since ORFS repairs only after the clock tree
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -sequence $::env(SETUP_MOVE_SEQUENCE)
 
 # Legalize what the repair moved or added
 detailed_placement

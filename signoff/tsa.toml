@@ -4,10 +4,14 @@ include = "signoff/tsa.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results; a trial in another work folder is judged with -D results=...
+[vars]
+results = "build/flow/results/ihp-sg13g2/tsa/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/tsa/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tsa/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tsa/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
