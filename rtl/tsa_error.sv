@@ -131,11 +131,12 @@ module tsa_error #(
     logic               frequency_low;
     logic signed [23:0] frequency_next;
     logic               frequency_borrow;
-    logic signed [17:0] tau_base;
     logic signed [17:0] tau_free;
     logic signed [17:0] tau_high;
     logic signed [17:0] tau_low;
-    logic signed [17:0] tau_sum;
+    logic signed [15:0] tau_free_limited;
+    logic signed [15:0] tau_high_limited;
+    logic signed [15:0] tau_low_limited;
     logic signed [15:0] tau_update;
     logic [15:0]        tau_next;
     logic signed [23:0] frequency;
@@ -384,24 +385,26 @@ module tsa_error #(
         end
     end
 
+    // Each candidate sum is one expression from tau, so that synthesis builds one carry-save tree
+    // and one carry chain for it, and each is limited before the frequency overflow selects.
     assign frequency_borrow = frequency[7:0] < integral[7:0];
-    assign tau_base = 18'($signed(tau)) - 18'(proportional);
-    assign tau_free = tau_base + 18'(frequency >>> 8) - 18'(integral >>> 8) - 18'(frequency_borrow);
-    assign tau_high = tau_base + 18'sd32767;
-    assign tau_low = tau_base - 18'sd32768;
+    assign tau_free = 18'($signed(tau)) - 18'(proportional) + 18'(frequency >>> 8) - 18'(integral >>> 8)
+                    - 18'(frequency_borrow);
+    assign tau_high = 18'($signed(tau)) - 18'(proportional) + 18'sd32767;
+    assign tau_low = 18'($signed(tau)) - 18'(proportional) - 18'sd32768;
+    assign tau_free_limited = limit(tau_free);
+    assign tau_high_limited = limit(tau_high);
+    assign tau_low_limited = limit(tau_low);
 
     always_comb begin
         if (frequency_high) begin
-            tau_sum = tau_high;
+            tau_update = tau_high_limited;
         end else if (frequency_low) begin
-            tau_sum = tau_low;
+            tau_update = tau_low_limited;
         end else begin
-            tau_sum = tau_free;
+            tau_update = tau_free_limited;
         end
     end
-
-    assign tau_update = (tau_sum > 18'sd32767) ? 16'sh7fff
-                      : (tau_sum < -18'sd32768) ? {1'b1, 15'd0} : tau_sum[15:0];
     assign loop_update = e7_valid & loop_enable;
     assign tau_next = arm ? tau_init : (loop_update ? tau_update : tau);
     assign tau_next_fraction = tau_next[7:0];
@@ -663,6 +666,17 @@ module tsa_error #(
     function automatic logic [511:0] reciprocal_table();
         for (int f = 0; f < 64; f++) begin
             reciprocal_table[8*f +: 8] = 8'((16384 + 64 + f) / (128 + 2 * f));
+        end
+    endfunction
+
+    // Saturate an 18-bit sum to 16 bits from its three top bits
+    function automatic logic signed [15:0] limit(input logic signed [17:0] sum);
+        if (!sum[17] && (sum[16] || sum[15])) begin
+            limit = 16'sh7fff;
+        end else if (sum[17] && !(sum[16] && sum[15])) begin
+            limit = {1'b1, 15'd0};
+        end else begin
+            limit = sum[15:0];
         end
     endfunction
 
