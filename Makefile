@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tsa.toml
 JOBS ?= 8
 
-.PHONY: all ci ci-bench ci-flow model-test cases cases-check bench mutants early check-floorplan signoff clean
+.PHONY: all ci ci-bench ci-flow model-test cases cases-check bench mutants coverage early check-floorplan signoff clean
 
 all: place
 
@@ -20,7 +20,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check && mkdir -p build/cases-check
 	$(PYTHON) tests/gen_cases.py --out build/cases-check
-	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' build/cases-check tests/cases
+	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' build/cases-check tests/cases
 
 # Sign-off checks on the sources
 bench:
@@ -29,7 +29,12 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,coverage -j $(JOBS) --out build/signoff/coverage
+
 include flow/flow.mk
+include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
 # Early sign-off on the placed database
 early: place
@@ -42,10 +47,30 @@ ci: model-test cases-check
 
 ci-bench:
 	$(MAKE) --no-print-directory mutants JOBS=4
+	$(MAKE) --no-print-directory coverage JOBS=4
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early check-floorplan
+
+# Whole build and sign-off from a clean start, outside CI
+# Every check runs even after a failure, and the target fails if any did.
+OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline
+
+signoff:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
+		$(FLOW_WORK)/floorplan
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j 4 --out build/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -67,7 +67,9 @@
       "+test=reset_clk",
       "+test=mbist",
       "+test=bist_traffic",
-      "+test=reset_tap"
+      "+test=reset_tap",
+      "+test=limits",
+      "+test=catch_up"
     ]
   },
   "spec": "doc/plan.rst",

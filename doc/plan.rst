@@ -226,7 +226,9 @@ Instance               Macro                             Count  Use
 Storing one entry for each four-chip slot lets the two chip-sequence macros hold 65,536 chips, so the
 default 64 MHz PRF STS (32,768 chips, 8,192 slots) fits with room for SYNC and SFD. ``A_DLY`` is tied to 1.
 ``coef_mem`` is read on every cycle except those of a configuration write. The chip-sequence banks are read
-by the scheduler, one word at a time, ahead of the stream.
+by the scheduler ahead of the stream, up to eight entries a read. Reads without a pulse are dropped,
+and an eight-entry priority search picks one pulse a cycle into the pulse queue, so that empty slots
+take no cycle.
 
 Floorplan
 ---------
@@ -298,3 +300,15 @@ which are held stable across the handshake and read as qualified data.
 
 Sign-off modes are ``func`` (functional, scan capture included), ``shift`` (scan shift at 25 MHz) and
 ``mbist``.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the north edge above the gap between the west column and the macro rows. The tree is
+built of ``sg13g2_buf_16`` from that pin, with leaf clusters of at most eight sinks (the Liberty fanout
+limit binds clock nets too) and a buffer at most every 250 um along the branches. The clock gates and
+the SRAM clock pins are the builder's macro sinks, clustered four at a time within 100 um, and each
+gate drives a subtree of its own. The nets above the leaf buffers form the trunk. They are routed on
+Metal4 and Metal5 only, at twice the minimum width and spacing, and they cross the SRAM rows in the row
+gaps. Insertion is at most 3.0 ns and skew at most 0.6 ns over every register and macro clock pin, at
+the slow corner without the timing derates, which belong to the timing checks.

@@ -65,9 +65,15 @@ module tsa_scheduler #(
     // Entries behind the head of the pulse queue
     localparam int DEPTH = 8;
 
-    // The walk stays at most this many slots ahead of the packet words. Windows complete up to
-    // 17 words from their slot, so 32 keeps every pulse queued in time and bounds every slot and
-    // word difference well inside the 14-bit modular compare.
+    // Entries taken from one sequence read, and reads in flight or waiting for the pulse search.
+    // Four let the walk issue one read a cycle through the two-cycle read latency.
+    localparam int CHUNK_ENTRIES = 8;
+    localparam int CHUNK_BITS = $clog2(CHUNK_ENTRIES);
+    localparam int CHUNKS = 4;
+
+    // The walk stops once it is this many slots ahead of the packet words, and its last step can
+    // add up to 7 more. Windows complete up to 17 words from their slot, so 32 finds every pulse in
+    // time and keeps every slot and word difference well inside the 14-bit modular compare.
     localparam int LEAD = 32;
 
     // Cycles from the ARM word's acceptance to the arm pulse
@@ -99,9 +105,12 @@ module tsa_scheduler #(
     logic [2:0]  segment;
     logic [2:0]  next_segment;
     logic [13:0] entry;
-    logic [13:0] position;
+    logic [13:0] remaining;
     logic [9:0]  repeat_count;
     logic [13:0] slot;
+    logic [CHUNK_BITS:0] room;
+    logic        pass_end;
+    logic [CHUNK_BITS:0] step_length;
     logic signed [17:0] balance;
     logic        walk_step;
     logic        walk_read;
@@ -109,13 +118,37 @@ module tsa_scheduler #(
 
     // Reads in flight
     logic        read1_valid;
-    logic [13:0] read1_slot;
-    logic [5:0]  read1_index;
+    logic [13:0] read1_base;
+    logic [4:0]  read1_first;
+    logic [CHUNK_BITS-1:0] read1_last;
+    logic        read1_bank;
     logic        read2_valid;
-    logic [13:0] read2_slot;
-    logic [5:0]  read2_index;
+    logic [13:0] read2_base;
+    logic [4:0]  read2_first;
+    logic [CHUNK_BITS-1:0] read2_last;
+    logic        read2_bank;
     logic [63:0] read_word;
-    logic [1:0]  read_code;
+    logic [2*CHUNK_ENTRIES-1:0] read_chunk;
+    logic [CHUNK_ENTRIES-1:0] read_pulses;
+    logic [CHUNK_ENTRIES-1:0] read_signs;
+
+    // Reads waiting for the pulse search, the front one at index 0
+    logic [CHUNK_ENTRIES-1:0] chunk_pulses [CHUNKS];
+    logic [CHUNK_ENTRIES-1:0] chunk_signs [CHUNKS];
+    logic [13:0] chunk_base [CHUNKS];
+    logic [2:0]  chunk_count;
+    logic [2:0]  chunk_fill;
+    logic [2:0]  owned;
+    logic        enqueue;
+    logic        dequeue;
+
+    // Pulse search in the front read
+    logic [CHUNK_BITS-1:0] found;
+    logic [CHUNK_ENTRIES-1:0] left_over;
+    logic        emit;
+    logic        pick_valid;
+    logic [13:0] pick_slot;
+    logic        pick_negative;
     logic        push;
 
     // Pulse queue
@@ -302,13 +335,18 @@ module tsa_scheduler #(
         end
     end
 
-    // Walk the segments, reading one slot entry per step
-    assign occupancy = 5'(queue_count) + 5'(head_valid) + 5'(read1_valid) + 5'(read2_valid);
+    // Walk the segments a chunk at a time, up to the end of the chunk or of the pass. Every pass
+    // costs at least one read, so segments with passes of four entries or fewer can still leave a
+    // catch-up without its next pulse.
+    assign owned = chunk_count + 3'(read1_valid) + 3'(read2_valid);
     assign walk_read = (armed | open) & walking & ~walk_ended & ~bist_hold & ~seq_write
-                       & (occupancy < 5'(DEPTH + 1)) & (balance > -18'(LEAD));
+                       & (owned < 3'(CHUNKS)) & (balance > -18'(LEAD));
     assign count_step = closing & walking & ~walk_ended & (balance > 18'sd0);
     assign walk_step = walk_read | count_step;
 
+    assign room = (CHUNK_BITS+1)'(CHUNK_ENTRIES) - {1'b0, entry[CHUNK_BITS-1:0]};
+    assign pass_end = (remaining <= 14'(room));
+    assign step_length = pass_end ? remaining[CHUNK_BITS:0] : room;
     assign next_segment = segment + 3'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -317,7 +355,7 @@ module tsa_scheduler #(
             walk_ended <= 1'b0;
             segment <= '0;
             entry <= '0;
-            position <= '0;
+            remaining <= '0;
             repeat_count <= '0;
             slot <= '0;
         end else if (arm) begin
@@ -325,26 +363,26 @@ module tsa_scheduler #(
             walk_ended <= (segment_length[13:0] == 14'd0);
             segment <= '0;
             entry <= segment_first[13:0];
-            position <= '0;
+            remaining <= segment_length[13:0];
             repeat_count <= '0;
             slot <= '0;
         end else if (disarm || close_valid || (bist_close && !open)) begin
             walking <= 1'b0;
         end else if (walk_step) begin
-            slot <= slot + 14'd1;
-            if (position + 14'd1 != segment_length[14*segment +: 14]) begin
-                entry <= entry + 14'd1;
-                position <= position + 14'd1;
+            slot <= slot + 14'(step_length);
+            if (!pass_end) begin
+                entry <= entry + 14'(step_length);
+                remaining <= remaining - 14'(step_length);
             end else if (repeat_count != segment_repeat[10*segment +: 10]) begin
                 entry <= segment_first[14*segment +: 14];
-                position <= '0;
+                remaining <= segment_length[14*segment +: 14];
                 repeat_count <= repeat_count + 10'd1;
             end else if (segment == 3'd7 || segment_length[14*next_segment +: 14] == 14'd0) begin
                 walk_ended <= 1'b1;
             end else begin
                 segment <= next_segment;
                 entry <= segment_first[14*next_segment +: 14];
-                position <= '0;
+                remaining <= segment_length[14*next_segment +: 14];
                 repeat_count <= '0;
             end
         end
@@ -356,12 +394,10 @@ module tsa_scheduler #(
             balance <= '0;
         end else if (arm) begin
             balance <= '0;
-        end else if (packet_word && !walk_step) begin
-            if (balance != 18'sh1ffff) begin
-                balance <= balance + 18'sd1;
-            end
-        end else if (walk_step && !packet_word) begin
-            balance <= balance - 18'sd1;
+        end else if (walk_step) begin
+            balance <= balance + 18'(packet_word) - 18'(step_length);
+        end else if (packet_word && balance != 18'sh1ffff) begin
+            balance <= balance + 18'sd1;
         end
     end
 
@@ -397,24 +433,110 @@ module tsa_scheduler #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read1_valid <= 1'b0;
-            read1_slot <= '0;
-            read1_index <= '0;
+            read1_base <= '0;
+            read1_first <= '0;
+            read1_last <= '0;
+            read1_bank <= 1'b0;
             read2_valid <= 1'b0;
-            read2_slot <= '0;
-            read2_index <= '0;
+            read2_base <= '0;
+            read2_first <= '0;
+            read2_last <= '0;
+            read2_bank <= 1'b0;
         end else begin
             read1_valid <= walk_read & ~flush;
-            read1_slot <= slot;
-            read1_index <= {entry[13], entry[4:0]};
+            read1_base <= slot - 14'(entry[CHUNK_BITS-1:0]);
+            read1_first <= entry[4:0];
+            read1_last <= entry[CHUNK_BITS-1:0] + CHUNK_BITS'(step_length - 1'd1);
+            read1_bank <= entry[13];
             read2_valid <= read1_valid & ~flush;
-            read2_slot <= read1_slot;
-            read2_index <= read1_index;
+            read2_base <= read1_base;
+            read2_first <= read1_first;
+            read2_last <= read1_last;
+            read2_bank <= read1_bank;
         end
     end
 
-    assign read_word = read2_index[5] ? seq_dout1 : seq_dout0;
-    assign read_code = read_word[2*read2_index[4:0] +: 2];
-    assign push = read2_valid & read_code[0] & ~flush;
+    // Keep the pulses of the walked entries only
+    assign read_word = read2_bank ? seq_dout1 : seq_dout0;
+    assign read_chunk = read_word[2*CHUNK_ENTRIES*read2_first[4:CHUNK_BITS] +: 2*CHUNK_ENTRIES];
+
+    always_comb begin
+        for (int j = 0; j < CHUNK_ENTRIES; j++) begin
+            read_pulses[j] = read_chunk[2*j] & (CHUNK_BITS'(j) >= read2_first[CHUNK_BITS-1:0])
+                             & (CHUNK_BITS'(j) <= read2_last);
+            read_signs[j] = read_chunk[2*j+1];
+        end
+    end
+
+    // Find the first pulse of the front read
+    always_comb begin
+        found = '0;
+        for (int j = CHUNK_ENTRIES - 1; j >= 0; j--) begin
+            if (chunk_pulses[0][j]) begin
+                found = CHUNK_BITS'(j);
+            end
+        end
+    end
+
+    assign left_over = chunk_pulses[0] & ~(CHUNK_ENTRIES'(1) << found);
+    assign occupancy = 5'(queue_count) + 5'(head_valid) + 5'(pick_valid);
+
+    // Drop reads without a pulse before they are queued, so that empty slots cost the search no
+    // cycle. A catch-up then gets one pulse a cycle however far apart the pulses are.
+    assign enqueue = read2_valid & (|read_pulses);
+
+    // Pass one pulse a cycle on to the queue, and drop the front read with its last pulse
+    assign emit = (chunk_count != 3'd0) & (occupancy < 5'(DEPTH + 1));
+    assign dequeue = emit & (left_over == '0);
+    assign chunk_fill = chunk_count - 3'(dequeue);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chunk_count <= '0;
+        end else if (flush) begin
+            chunk_count <= '0;
+        end else begin
+            chunk_count <= chunk_fill + 3'(enqueue);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < CHUNKS; i++) begin
+                chunk_pulses[i] <= '0;
+                chunk_signs[i] <= '0;
+                chunk_base[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < CHUNKS; i++) begin
+                if (enqueue && chunk_fill == 3'(i)) begin
+                    chunk_pulses[i] <= read_pulses;
+                    chunk_signs[i] <= read_signs;
+                    chunk_base[i] <= read2_base;
+                end else if (dequeue && i < CHUNKS - 1) begin
+                    chunk_pulses[i] <= chunk_pulses[(i + 1) % CHUNKS];
+                    chunk_signs[i] <= chunk_signs[(i + 1) % CHUNKS];
+                    chunk_base[i] <= chunk_base[(i + 1) % CHUNKS];
+                end else if (emit && i == 0) begin
+                    chunk_pulses[0] <= left_over;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_valid <= 1'b0;
+            pick_slot <= '0;
+            pick_negative <= 1'b0;
+        end else begin
+            pick_valid <= emit & ~flush;
+            pick_slot <= chunk_base[0] + 14'(found);
+            pick_negative <= chunk_signs[0][found];
+        end
+    end
+
+    assign push = pick_valid & ~flush;
 
     // Queue the pulse entries behind a registered head
     assign refill = ~head_valid | pop;
@@ -425,7 +547,7 @@ module tsa_scheduler #(
         end else if (queue_count != 4'd0) begin
             head_next = queue[queue_read];
         end else begin
-            head_next = {read2_slot, read_code[1]};
+            head_next = {pick_slot, pick_negative};
         end
     end
 
@@ -467,7 +589,7 @@ module tsa_scheduler #(
                 queue[i] <= '0;
             end
         end else if (push && !flush && (!refill || queue_count != 4'd0)) begin
-            queue[queue_write] <= {read2_slot, read_code[1]};
+            queue[queue_write] <= {pick_slot, pick_negative};
         end
     end
 

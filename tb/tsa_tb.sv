@@ -1340,11 +1340,11 @@ module tsa_tb;
     for (int i = 0; i < length; i++) begin
       shift_step[i] = tap_program.size();
       tap_add((i == length - 1) || (i == pause_after), data_in[i]);
-      if (i == pause_after && i != length - 1) begin
+      if (i == pause_after) begin
         tap_add(1'b0, 1'b0);
         tap_add(1'b0, 1'b0);
         tap_add(1'b1, 1'b0);
-        tap_add(1'b0, 1'b0);
+        if (i != length - 1) tap_add(1'b0, 1'b0);
       end
     end
     tap_add(1'b1, 1'b0);
@@ -1352,6 +1352,17 @@ module tsa_tb;
     tap_run();
     data_out = '0;
     for (int i = 0; i < length; i++) data_out[i] = tap_captures[shift_step[i]];
+  endtask
+
+  // Go from Capture through Exit1 to Update without shifting
+  task automatic tap_skip_shift(input bit instruction);
+    tap_add(1'b1, 1'b0);
+    if (instruction) tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_run();
   endtask
 
   task automatic tap_load_ir(input logic [3:0] instruction);
@@ -2092,6 +2103,14 @@ module tsa_tb;
         check(discarded_words > 0, "reset_clk discards no configuration word after reset");
         check(packets_cut_by_reset > 0, "reset_clk cuts no packet by reset");
       end
+      "limits": begin
+        check(packets_started == 2 && start_unarmed == 2 && skips_total > 0,
+              "limits lacks its two packets, its two trigger marks or its skips");
+      end
+      "catch_up": begin
+        check(skips_total > 0 && late_records <= 1 && records_seen > 2 * skips_total,
+              "catch_up does not take the pulses after its first skipped windows");
+      end
       "mbist", "reset_tap": begin
         check(arm_refused_invalid > 0 && discarded_words > 0, "after_bist lacks a discarded word or a refused ARM");
       end
@@ -2138,6 +2157,29 @@ module tsa_tb;
     tap_load_ir(IR_BYPASS);
     tap_reset();
     tap_read_idcode(-1);
+
+    // Instruction scans paused after bit 1 and after the last bit
+    $display("TAP: paused instruction scans, scans without a shift");
+    tap_scan(1'b1, 4, 64'(IR_BYPASS), captured, 1);
+    check(captured[3:0] == IR_CAPTURE, $sformatf("IR paused after bit 1 captured %04b, want 0101", captured[3:0]));
+    current_ir = IR_BYPASS;
+    tap_scan(1'b0, 9, 64'h0B5, captured, -1);
+    check(captured[8:0] == 9'h16A, $sformatf("BYPASS after a paused IR scan shifted %03h, want 16A", captured[8:0]));
+    tap_scan(1'b1, 4, 64'(IR_IDCODE), captured, 3);
+    check(captured[3:0] == IR_CAPTURE, $sformatf("IR paused after bit 3 captured %04b, want 0101", captured[3:0]));
+    current_ir = IR_IDCODE;
+    tap_read_idcode(-1);
+
+    // Update-IR right after Capture-IR loads the captured 0101, an unlisted code
+    tap_skip_shift(1'b1);
+    current_ir = IR_CAPTURE;
+    tap_scan(1'b0, 9, 64'h12B, captured, -1);
+    check(captured[8:0] == 9'h056, $sformatf("IR 0101 shifted %03h, want BYPASS 056", captured[8:0]));
+
+    // Update-DR right after Capture-DR loads MBIST_START with its own value
+    tap_write_start(5'b10110);
+    tap_skip_shift(1'b0);
+    tap_write_start(5'b00000);
 
     // Nothing has run yet
     tap_read_status(status);
@@ -2328,7 +2370,7 @@ module tsa_tb;
         run_vectors("latency");
         print_latency_figures();
       end
-      "tracking", "offsets", "reset_clk": run_vectors(test_name);
+      "tracking", "offsets", "reset_clk", "limits", "catch_up": run_vectors(test_name);
       "energy": begin
         run_vectors("energy");
         run_mirror();

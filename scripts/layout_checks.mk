@@ -1,0 +1,98 @@
+# Layout checks
+
+LAYOUT_WORK ?= $(FLOW_ROOT)/build/physchk
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+SIGNOFF_IR ?= $(FLOW_ROOT)/build/signoff/full/ir
+CLOCK_SPEF_SLOW ?= $(FINAL_SPEF)
+CLOCK_SPEF_FAST ?= $(FINAL_SPEF)
+CLOCK_SDC ?= $(FLOW_ROOT)/constraints/tsa_func.sdc
+TRUNK_CLOCKS ?= clk tck
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+LAYOUT_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+CLOCK_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(addsuffix _slow_1p08V_125C.lib,$(LAYOUT_SRAMS))
+CLOCK_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(addsuffix _fast_1p32V_m55C.lib,$(LAYOUT_SRAMS))
+
+# A run that hangs fails like any other.
+LAYOUT_RUN = timeout 3600 openroad -python -exit -threads 2
+CLOCK_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_clock.py --db $(FINAL_ODB) --sdc $(CLOCK_SDC)
+CLOCK_SLOW = $(CLOCK_CHECK) --corner slow --spef $(CLOCK_SPEF_SLOW) --liberty $(CLOCK_SLOW_LIBS)
+CLOCK_FAST = $(CLOCK_CHECK) --corner fast --spef $(CLOCK_SPEF_FAST) --liberty $(CLOCK_FAST_LIBS) --report-only
+TRUNK_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_trunk.py --db $(FINAL_ODB) --clocks $(TRUNK_CLOCKS)
+CURRENT_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_current.py --db $(FINAL_ODB) --lef $(TECH_LEF) \
+	--ir $(SIGNOFF_IR)
+OUTLINE_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_outline.py --db $(FINAL_ODB) --floorplan $(FLOW_PLAN)
+
+.PHONY: layout-checks check-clock check-trunk check-current check-outline layout-checks-selftest \
+	check-clock-selftest check-trunk-selftest check-current-selftest check-outline-selftest
+
+layout-checks: check-clock check-trunk check-current check-outline
+layout-checks-selftest: check-clock-selftest check-trunk-selftest check-current-selftest check-outline-selftest
+
+# Run one check with its log in LAYOUT_WORK: name, command
+define layout_check
+	@mkdir -p $(LAYOUT_WORK)
+	@start=$$SECONDS; \
+	$(2) 2>&1 | tee $(LAYOUT_WORK)/$(1).log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "check-$(1): $$((SECONDS - start)) s, log in $(LAYOUT_WORK)/$(1).log"; \
+	exit $$status
+endef
+
+# Show a check failing on each of its bad cases: name, command
+# Each case must fail with its expected message, which the unchanged design must not give.
+define layout_selftest
+	@mkdir -p $(LAYOUT_WORK)/selftest
+	@start=$$SECONDS; \
+	echo "check-$(1)-selftest: the unchanged design"; \
+	$(2) > $(LAYOUT_WORK)/selftest/$(1).log 2>&1; \
+	echo "check-$(1)-selftest: exit status $$? on the unchanged design"; \
+	for case in $(sort $(wildcard $(FLOW_ROOT)/tests/cases/phys_$(1)_*)); do \
+		name=$$(basename $$case); \
+		log=$(LAYOUT_WORK)/selftest/$$name.log; \
+		echo "check-$(1)-selftest: $$name"; \
+		if $(2) --case $$case > $$log 2>&1; then \
+			echo "check-$(1)-selftest: $$name passed, so the check missed it"; exit 1; \
+		fi; \
+		if ! grep -E -f $$case/expect $$log; then \
+			echo "check-$(1)-selftest: $$name failed without the expected message, see $$log"; exit 1; \
+		fi; \
+		if grep -q -E -f $$case/expect $(LAYOUT_WORK)/selftest/$(1).log; then \
+			echo "check-$(1)-selftest: the unchanged design gives the same message, so $$name shows nothing"; \
+			exit 1; \
+		fi; \
+	done; \
+	echo "check-$(1)-selftest: every bad case was caught, $$((SECONDS - start)) s"
+endef
+
+# Clock insertion and skew, the fast corner reported and the slow one judged
+check-clock:
+	$(call layout_check,clock-fast,$(CLOCK_FAST))
+	$(call layout_check,clock-slow,$(CLOCK_SLOW))
+
+check-clock-selftest:
+	$(call layout_selftest,clock,$(CLOCK_SLOW))
+
+# Clock trunk rule, width, layers and spacing
+check-trunk:
+	$(call layout_check,trunk,$(TRUNK_CHECK) --report $(LAYOUT_WORK)/trunk_nets.tsv)
+
+check-trunk-selftest:
+	$(call layout_selftest,trunk,$(TRUNK_CHECK))
+
+# Supply current density from signoff's currents
+check-current:
+	$(call layout_check,current,$(CURRENT_CHECK))
+
+check-current-selftest:
+	$(call layout_selftest,current,$(CURRENT_CHECK))
+
+# Utilization and outline against the floorplan
+check-outline:
+	$(call layout_check,outline,$(OUTLINE_CHECK))
+
+check-outline-selftest:
+	$(call layout_selftest,outline,$(OUTLINE_CHECK))
