@@ -70,10 +70,14 @@ cts:
 	@echo "flow: clock tree"
 	$(FLOW_ORFS) do-cts
 
+# Repair at global routing works on the worse half of the failing endpoints only, since it ran for
+# over 20 minutes on the rest without gain; the routed design is repaired by ECO.
+GRT_TNS_END_PERCENT ?= 50
+
 grt:
 	@test -f $(FLOW_RESULTS)/4_cts.odb || { echo "flow: no clock tree in $(FLOW_WORK)"; exit 1; }
 	@echo "flow: global routing"
-	$(FLOW_ORFS) do-grt
+	$(FLOW_ORFS) do-grt TNS_END_PERCENT=$(GRT_TNS_END_PERCENT)
 
 route:
 	@test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "flow: no global routing in $(FLOW_WORK)"; exit 1; }
