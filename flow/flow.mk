@@ -6,9 +6,8 @@ FLOW_ROOT := $(abspath $(dir $(FLOW_MK))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 8
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# The platform holds sizing to cells of one footprint, which leaves repair almost no stronger cell
-# on this kit (after the tree it resized 384 cells and stopped at -0.52 ns). Its setting overrides
-# the design's, so this one is given on the command line.
+# The platform holds sizing to cells of one footprint, which leaves repair few stronger cells on this
+# kit. Its setting overrides the design's, so this one is given on the command line.
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) MATCH_CELL_FOOTPRINT=0
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tsa/base
