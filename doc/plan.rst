@@ -233,33 +233,37 @@ take no cycle.
 Floorplan
 ---------
 
-The outline is derived from synthesis by ``flow/floorplan.py`` on every run, so it follows the RTL. At
-``LANES`` = 4 (runs record, run 12) the sum is:
+The outline is derived from synthesis by ``flow/floorplan.py`` on every run, so it follows the RTL. For
+the RTL of run 19 at ``LANES`` = 4 the sum is:
 
 ==============================  ============  =========================================
 Item                            Area (um2)    Basis
 ==============================  ============  =========================================
-logic                           676,577       40,028 cells, ABC buffers removed
-scan replacement                85,306        5,877 flops swapped to scan flops
+logic                           698,637       43,672 cells, ABC buffers removed
+scan replacement                87,411        6,022 flops swapped to scan flops
 hold delay cells                26,127        1,600 ``sg13g2_dlygate4sd3_1`` (two per
                                               driven macro input)
-clock tree and repair buffers   152,377       20% of logic and scan
+clock tree and repair buffers   157,209       20% of logic and scan
 macros                          981,294       11 SRAMs
-total                           1,921,681
+total                           1,950,678
 ==============================  ============  =========================================
 
-At 53% utilization the core is 3.626 mm2, which at 1.8:1 gives 2,557.92 x 1,417.50 um on the site and
-row grid, inside a die of 2,573.28 x 1,432.62 um. Utilization measured on the placed design, cells and
-macros without fill over the core, is lower because the allowances for hold cells and the clock tree
-are not yet used.
+At 53% utilization the core is 3.681 mm2, which at 1.8:1 gives 2,575.68 x 1,428.84 um on the site and
+row grid, inside a die of 2,591.04 x 1,443.96 um (3.741 mm2). Utilization measured on the placed design,
+cells and macros without fill over the core, is lower because the allowances for hold cells and the
+clock tree are not yet used.
 
-The macros stand in east-aligned rows of two, 1,609.12 um wide with a 40 um gap, which leaves a west
-column of 948.5 um for the lanes and the loop next to the input pins. ``capture_bank0`` to ``3`` are in
-the two north rows (R0), ``capture_bank4`` to ``7`` and ``chip_seq_bank0`` and ``1`` in the three south
-rows (MX), so that every pin edge faces a channel of 100.5 um (a whole number of rows) or the centre
-band. ``coef_mem`` is in the south-west corner with its pins facing the lanes. Rows are cut 2 um around
-each macro. A 10 um hard blockage runs along each pin edge, and soft blockages cover the row gaps and
-channel mouths. Pins are on the edges their interfaces face:
+The macros stand in east-aligned rows of two with a 140 um gap, which leaves a west column of 866.4 um
+for the lanes and the loop next to the input pins. North to south a row of SRAMs can be crossed only on
+TopMetal1, since the macros block Metal1 to Metal4 and Metal5 runs east to west, or in the gap. About
+510 nets cross the row of ``capture_bank4`` and ``5``, against roughly 330 TopMetal1 tracks over the row
+and 2.5 tracks for each um of gap on Metal2 and Metal4 after the router's reserve, so the gap is wide
+enough for about 350 nets and the global router keeps none of TopMetal1 in reserve. ``capture_bank0`` to
+``3`` are in the two north rows (R0), ``capture_bank4`` to ``7`` and ``chip_seq_bank0`` and ``1`` in the
+three south rows (MX), so that every pin edge faces a channel of 100.5 um (a whole number of rows) or
+the centre band. ``coef_mem`` is in the south-west corner with its pins facing the lanes. Rows are cut 2
+um around each macro. A 10 um hard blockage runs along each pin edge, and soft blockages cover the row
+gaps and channel mouths. Pins are on the edges their interfaces face:
 
 =====  ======  =============================================================
 Edge   Pins    Ports
@@ -299,7 +303,9 @@ acknowledge and done bits (synchronized into ``tck``), and the fault injection s
 which are held stable across the handshake and read as qualified data.
 
 Sign-off modes are ``func`` (functional, scan capture included), ``shift`` (scan shift at 25 MHz) and
-``mbist``.
+``mbist``. The block is flat, with no hardened partition, so the sign-off timing of every mode and
+corner is flat timing of the whole netlist with its extracted parasitics, and no timing view of a
+partition enters it.
 
 Clock tree
 ~~~~~~~~~~
