@@ -45,9 +45,9 @@ endif
 # Skip Yosys's generic gate mapping, which the Liberty mapping that follows redoes.
 export SYNTH_ARGS = -noabc
 # Map with &nf, which recovers area under the delay target. ORFS's area script buffered and upsized
-# the whole netlist to 66,533 cells; this script gives about 48,000 at LANES = 4 and better slack.
+# the whole netlist to 66,533 cells; this script gives 49,027 at LANES = 4 (run 19) and better slack.
 # The &syn2 restructuring ahead of the mapping shortens the correlator's dot products by about a
-# tenth (ABC's own estimate), for 7% more cells; &nf ignores the -D delay target.
+# tenth (ABC's own estimate), for 7 to 12% more cells; &nf ignores the -D delay target.
 export SYNTH_SCRIPT = $(TSA_FLOW)/synth.tcl
 export TSA_ABC_SCRIPT = $(TSA_FLOW)/abc_map.script
 # ABC leaves a buffer on about half the nets; removing them beats repairing through them.
