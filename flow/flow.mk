@@ -34,7 +34,7 @@ CI_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/ci_*))
 FLOORPLAN_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/floorplan_*))
 
 .PHONY: synth floorplan place flow-checks flow-checks-selftest flow-ci check-floorplan \
-	check-floorplan-selftest place-image cts grt route gds
+	check-floorplan-selftest place-image route-image cts grt route gds
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -152,6 +152,14 @@ flow-ci:
 		$(FLOW_WORK)/floorplan $(FLOW_WORK)/selftest
 	$(MAKE) --no-print-directory -f $(FLOW_MK) place
 	$(MAKE) --no-print-directory -f $(FLOW_MK) flow-checks
+
+# Draw the routed design
+route-image:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow: no final database in $(FLOW_WORK)"; exit 1; }
+	@mkdir -p $(FLOW_ROOT)/runs
+	TSA_IMAGE_DB=$(FLOW_RESULTS)/6_final.odb TSA_IMAGE=$(FLOW_ROOT)/runs/route_layout.png \
+		TSA_IMAGE_VIEW=route_image_view.tcl QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit $(FLOW_ROOT)/flow/layout_image.tcl
 
 # Draw the placed design
 place-image: $(PLACED_ODB)

@@ -2,6 +2,10 @@
 
 read_db $::env(TSA_IMAGE_DB)
 
-# Draw cells, macros and the supply straps without signal wires, 800 pixels wide
-set script [file join [file dirname [file normalize [info script]]] layout_image_view.tcl]
+# Draw the layout in the chosen view, 800 pixels wide
+set view layout_image_view.tcl
+if {[info exists ::env(TSA_IMAGE_VIEW)]} {
+    set view $::env(TSA_IMAGE_VIEW)
+}
+set script [file join [file dirname [file normalize [info script]]] $view]
 gui::show "source $script" false
