@@ -5,7 +5,7 @@ Each row is one run of the flow. Setup figures are at the slow corner and hold a
 with ideal clocks and estimated wire parasitics, in the ``func`` mode unless the row says otherwise. From
 run 13 on, figures after the clock tree are with propagated clocks, and those at global routing with its
 parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. No
-run has finished detailed routing, so there is no DRC count yet. Utilization is cells and macros without
+run has reached a GDS yet, so there is no DRC count. Utilization is cells and macros without
 fill over the core. Runs that decided something have a record.
 
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
@@ -40,7 +40,29 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        after 2 iterations
 15     44,804          CI at 57aae9c, all steps  -0.082 ns    -1.1      -0.262 ns  not read            50.7%        none (same placed figures as run
                        passed in 17 min 22 s                                                                          12)
+16     44,793          global route with         -1.276 ns    -146      not taken  153 cells over by   not taken    ``11_crossings_and_tree.rst``
+                       repair, stopped in        (global                           one track (router)
+                       repair                    route)
+16c    44,793          global route, trunk on    -1.077 ns    -167      not taken  0 in the round      not taken    ``11_crossings_and_tree.rst``
+                       Metal4 and Metal5,        (global                           reports (router)
+                       stopped in repair         route)
+16d    44,793          detailed route without    not timed    n/a       n/a        51 cells over by    not taken    ``11_crossings_and_tree.rst``
+                       repair, stopped at 9                                        one track (router)
+                       violations after 28
+                       iterations
+17     50,172          detailed placement,       -0.809 ns    -15.3     not taken  not read            not taken    ``11_crossings_and_tree.rst``
+                       ``&syn2`` mapping
+18     47,877          detailed placement, loop  -0.145 ns    -0.8      not taken  not read            not taken    ``11_crossings_and_tree.rst``
+                       filter rewritten
+19     49,027          make signoff from a       -1.547 ns    -79.9     +0.050 ns  0 (router)          50.5%        ``12_first_full_run.rst``
+                       clean clone: detailed     (global                (global
+                       route to 0 violations,    route)                 route)
+                       antenna rounds
+                       unfinished
+20     49,027          CI at 5fd55e3, all steps  -0.410 ns    -2.7      not read   not read            50.5%        none (same placed figures as run
+                       passed in 18 min 0 s                                                                         19)
+                       beside run 19
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout picture ``place_layout.png`` is of run 12. The placed design checks were shown to fail on
+The layout picture ``place_layout.png`` is of run 19. The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

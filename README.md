@@ -9,32 +9,39 @@ a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
 <img src="runs/place_layout.png" alt="Placed layout" width="480">
 
-The picture is the placed design of run 12: the macro rows on the east, the lanes and timing loop in
-the west column, and the TopMetal1 straps with their tap pairs reaching the north and south edges.
+The picture is the placed design of run 19: the macro rows on the east with 140 um gaps, the lanes
+and timing loop in the west column, and the TopMetal1 straps with their tap pairs reaching the north
+and south edges.
 
 ## Status
 
-The design is not signed off. It has been taken from the specification through placement; the clock
-tree, routing, GDS and the whole sign-off run come next.
+The design is not signed off. Run 19, `make signoff` in a clean clone of commit 602151b, took the
+current RTL through placement, the clock tree, global routing without overflow and detailed routing to
+no violation, but its antenna repair rounds had not finished when the session ended, so there is no GDS
+and no whole sign-off run yet. The RTL is not frozen, because the layout calls for one more change (the
+scheduler's decision path, below).
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 12, `workload` | 703ad80 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 12, `latency` | 703ad80 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 12, `latency` | 703ad80 |
-| Testbench runs | all pass | 10 of 10 BENCH PASS | run 12 | 703ad80 |
-| Mutants, all modules | at least 85% of 30 | 28 of 30 (93%) | run 12 | 703ad80 |
-| Mutants, control logic | at least 70% of 20 | 18 of 20 (90%) | run 12 | 703ad80 |
-| Cells at first synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 44,804 at `LANES` = 4 | runs 9 and 12 | 703ad80 |
-| Outline | 53% utilization, 1.8:1 | 2,557.92 x 1,417.50 um core, 1.805:1, 53.0% planned | run 12 | 703ad80 |
-| Utilization, placed | | 50.7% without fill | run 12 | 703ad80 |
-| Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.082 ns (TNS -1.1 ns) | run 12 | 703ad80 |
-| Placed hold WNS, fast corner | repaired after the clock tree | -0.262 ns (not yet repaired) | run 12 | 703ad80 |
-| Early sign-off (`signoff run --early`) | no failure | SIGNOFF PARTIAL, no failure | run 12 | 703ad80 |
-| Global routing overflow | none | none (estimate, on run 8's floorplan) | run 8 | fd8da7e |
-| Static IR drop at the workload's power | at most 1.6% | not run | | |
-| Clock insertion and skew | at most 3.0 ns and 0.6 ns | not built | | |
-| Setup and hold after routing, DRC, LVS, antennas | clean | not run | | |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 20, `workload` | 5fd55e3 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 20, `latency` | 5fd55e3 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 20, `latency` | 5fd55e3 |
+| Testbench runs | all pass | 12 of 12 BENCH PASS | run 20 | 5fd55e3 |
+| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 20 | 5fd55e3 |
+| Mutants, control logic | at least 70% of 20 | 18 of 20 (90%) | run 20 | 5fd55e3 |
+| Coverage | at least 90% of lines and of branches | 99.69% of lines, 99.14% of branches | run 20 | 5fd55e3 |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 49,027 at `LANES` = 4 | run 19 | 602151b |
+| Outline | 53% utilization, 1.8:1 | core 2,575.68 x 1,428.84 um (1.803:1), die 2,591.04 x 1,443.96 um (3.741 mm2), 53.0% planned | run 19 | 602151b |
+| Utilization, placed | | 50.5% without fill | run 20 | 5fd55e3 |
+| Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.410 ns (TNS -2.7 ns), the scheduler's decision | run 19 | 602151b |
+| Early sign-off (`signoff run --early`) | no failure | SIGNOFF PARTIAL, no failure | run 20 | 5fd55e3 |
+| Clock insertion and skew (slow corner) | at most 3.0 ns and 0.6 ns | 2.674 ns and 0.643 ns with the 5% derates, placement parasitics; not yet measured on extracted parasitics | run 19 | 602151b |
+| Setup and hold at global routing | no negative slack | setup -1.547 ns (TNS -79.9 ns), hold +0.05 ns after repair | run 19 | 602151b |
+| Global routing overflow | none | none; trunk on Metal4 and Metal5 | run 19 | 602151b |
+| Detailed routing | no violation | none after 35 iterations; antenna rounds not finished | run 19 | 602151b |
+| Scan flush, eight chains | every chain flushes | PASS, 743 to 745 flops a chain, on the global-route netlist | run 19 | 602151b |
+| Four-state reset | no unknown control output | PASS, 7 control outputs known in all 200 cycles after reset, on the RTL and on the global-route netlist | run 19 | 602151b |
+| GDS, DRC, LVS, antennas, IR drop, current density, whole sign-off | clean | not reached | | |
 
 Run numbers refer to `runs/index.rst`, where each run that decided something has a record.
 
@@ -45,33 +52,43 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
 - The bit-accurate reference model (`model/tsa_model.py`) and the vectors generated from it
   (`tests/gen_cases.py` writes `tests/cases/*.hex`; CI regenerates them and compares).
 - The RTL of all six units at `LANES` = 4, with all 11 macros, clock gates and synchronizers behind
-  wrappers.
-- The self-checking testbench (`tb/tsa_tb.sv`), 10 runs, all passing, and mutants in CI.
-- Constraints for the `func`, `shift` and `mbist` modes, and the flow through placement with its CI
-  checks, which were each seen to fail on a bad input (`runs/07_check_selftests.rst`).
+  wrappers, and the self-checking testbench with 12 runs, all passing.
+- Mutants and coverage in CI (99.69% of lines, 99.14% of branches).
+- Constraints for the `func`, `shift` and `mbist` modes, and the flow from synthesis to GDS with its CI
+  checks, each seen to fail on a bad input (`runs/07_check_selftests.rst`).
+- The project's own scripts, each with bad cases under `tests/cases` that it must fail on: the scan
+  flush through all eight chains and the four-state reset simulation (`scripts/scan_flush.py`,
+  `scripts/reset_sim.py`), clock insertion and skew, the trunk's rule, width and layers, current
+  density from the sign-off's `ir/*.current.csv`, and utilization and outline
+  (`scripts/check_clock.py`, `check_trunk.py`, `check_current.py`, `check_outline.py`).
 
 ### Open
 
-- Clock tree, hold repair, routing, fill and GDS. A first pass (runs 13 and 14,
-  `runs/10_first_route.rst`) built the tree and reached global routing with no overflow, but missed the
-  3.0 ns insertion target (3.42 ns), left setup at -0.495 ns after the tree and far off at global
-  routing (-12.7 ns, without repair there), and did not hold the trunk to Metal4 and Metal5. Detailed
-  routing was stopped after two iterations (3,902 violations left); no GDS was written.
-- The whole sign-off run in every mode and corner, with the workload's power for IR drop.
-- The project's own scripts for scan shift through every chain, the four-state reset simulation, clock
-  insertion and skew, the trunk's width and layers, and current density.
-- Coverage in CI and the RTL freeze.
+- Run 19 has no GDS and no whole sign-off run yet. Its detailed routing reached no violation, and the
+  antenna repair rounds that follow were still rerouting when the session ended
+  (`runs/12_first_full_run.rst`). The next run repairs antennas with a margin at global routing.
+- Setup timing. The scheduler's decision path, from the word count through the decision to
+  `distance`, is -0.410 ns at placement and -1.547 ns at global routing (run 19); it is the RTL change
+  that the layout calls for before the RTL freeze. An ECO stage on the routed database is still to be
+  written for what is left after it.
+- Clock skew: 0.643 ns at the slow corner with the 5% derates on placement parasitics. Without the
+  derates the same tree settings spread 0.52 ns on run 16. `scripts/check_clock.py` judges it on the
+  final database.
+- The layout checks (clock, trunk, current density, outline) have only been run on their bad cases and
+  trial databases, not on a final database of this RTL.
+- `signoff/pending` is not written yet, since no whole sign-off run has finished.
+- The RTL is not frozen. The die area that 53% utilization gives for the current RTL is 3.741 mm2
+  (2,591.04 x 1,443.96 um, run 19).
+- The scheduler reads the sequence eight entries at a time, so a segment whose pass is shorter than
+  five entries can lose pulses while the analyzer catches up (`doc/interface.rst`). Hand-made mutants of
+  the new scheduler code showed four that the bench doesn't catch: the pass end compare (`<` for `<=`),
+  the read credit one higher or lower, and the `LEAD` limit, which matters only 8,192 slots ahead.
 - The block is larger than planned. The plan estimated 32,000 cells; every lane count from 4 to 8 gives
-  more (44,804 at 4, 49,630 at 5 and 55,007 at 6), so `LANES` is 4. The sign-off ceiling is met.
-- Four mutants survive. A side-by-side simulation of each against the original design, on every
-  testbench run and on directed BIST, reset and read-back sequences, showed no difference at any port in
-  functional operation, and the RTL gives the reason for each:
+  more, so `LANES` is 4. The sign-off ceiling is met.
+- Three mutants survive. A side-by-side simulation of each against the original design showed no
+  difference at any port in functional operation:
   - `tsa_mbist.sv`: March C- reads skipped in elements 1 and 3. With fault-free macros the contents are
-    the same, and fault injection acts on the first read of a run whichever read that is. Only a real
-    macro defect would show it.
-  - `tsa_packer.sv`: the bypass data register without reset. It loads zeros during the reset, which the
-    synchronizer holds for two edges; in test mode it can change `m_axis_tdata` while `m_axis_tvalid` is
-    low, which the interface leaves open.
+    the same, and fault injection acts on the first read of a run whichever read that is.
   - `tsa_scheduler.sv`: an extra queue write when the queue is empty, which lands on the slot that the
     next write fills before any read.
   - `tsa_capture.sv`: one extra capture read as the BIST hold starts, which never reaches the read-back
@@ -79,9 +96,6 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
 - The testbench fixes `LANES` at 4, so other lane counts need its constant changed.
 - R2 (coefficients of pulses in flight) is covered only by the vector compare of the `tracking` run,
   without a directed check of its own.
-- The worst placed path (run 12) closes the timing loop: from the loop filter's error register through
-  tau to the address of `coef_mem` (E8), -0.082 ns. It is expected to get worse with the clock tree and
-  extracted parasitics, and the interpolator's four-tap sum (E2) follows close behind.
 
 ## Building and testing
 
@@ -90,18 +104,21 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It checks the model, regenerates the vectors and compares them, runs
-`signoff run signoff/tsa.toml --only lock,design,bench,mutants` beside the flow from a clean start
-through placement with its checks, then `signoff run --early` on the placed database and
-`scripts/check_floorplan.py`. A clean clone with an empty `HOME` passed it in 17 min 22 s on 15 cores (run 15). Other targets:
+`signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
+beside the flow from a clean start through placement with its checks, then `signoff run --early` on
+the placed database and `scripts/check_floorplan.py`. A clean clone with an empty `HOME` passed it in
+18 min 0 s on 15 cores, with a layout run beside it (run 20). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | `signoff run --only lock,design,bench` |
-| `make mutants` | the same with mutants |
-| `make place` | synthesis, floorplan and placement in `build/flow` |
+| `make signoff` | the whole build from a clean start to GDS in `build/flow`, then `signoff run` with every check in `build/signoff/full` and the project's own checks; hours, outside CI |
+| `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
+| `make place`, `make cts`, `make grt`, `make route`, `make gds` | the flow a stage at a time; the last four start from the database already in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
+| `make check-scan`, `check-reset`, `check-clock`, `check-trunk`, `check-current`, `check-outline` | the project's own checks on the final netlist and database |
+| `make check-scan-selftest` and the other `-selftest` targets | show each check failing on its bad cases |
 | `make flow-checks-selftest`, `make check-floorplan-selftest` | show each flow check failing on its bad input |
-| `make place-image` | the layout picture |
+| `make place-image`, `make route-image` | the layout pictures |
 | `make cases` | regenerate the test vectors |
 
 Tools the project needs, none of them in this repository:
@@ -122,12 +139,12 @@ Tools the project needs, none of them in this repository:
 | `doc/` | specification, interface and review table |
 | `model/` | reference model |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench |
+| `tb/` | testbench, and the benches of the scan and reset checks |
 | `tests/` | model self-test, vector generator, vectors and bad inputs for the checks |
 | `constraints/` | SDC by mode |
-| `flow/` | ORFS configuration, floorplan generator and Tcl hooks |
-| `scripts/` | the floorplan and scan check |
+| `flow/` | ORFS configuration, floorplan generator, Tcl hooks and ABC script |
+| `scripts/` | the project's own checks: floorplan, scan flush, reset, clock, trunk, current density, outline |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
 
-The figures in this file come from commit 703ad80.
+The figures in this file come from commits 602151b (run 19) and 5fd55e3 (run 20), as the table says.
