@@ -93,11 +93,14 @@ module tsa_scheduler #(
     logic        closing;
     logic        interrupted;
     logic [4:0]  arm_age;
+    logic        start_ready;
     logic [4:0]  last_age;
     logic [3:0]  drain_count;
     logic [2:0]  start_index;
     logic [13:0] word_count;
+    logic        word_pending;
     logic [15:0] skip_count;
+    logic        skip_pending;
 
     // Sequence walk
     logic        walking;
@@ -147,6 +150,7 @@ module tsa_scheduler #(
     logic [CHUNK_ENTRIES-1:0] left_over;
     logic        emit;
     logic        pick_valid;
+    logic [13:0] found_slot;
     logic [13:0] pick_slot;
     logic        pick_negative;
     logic        push;
@@ -156,6 +160,12 @@ module tsa_scheduler #(
     logic [2:0]  queue_write;
     logic [2:0]  queue_read;
     logic [3:0]  queue_count;
+    logic [13:0] front_slot;
+    logic        front_negative;
+    logic [3:0]  stay_count;
+    logic [3:0]  refill_count;
+    logic [14:0] front_stay;
+    logic [14:0] front_refill;
     logic        head_valid;
     logic [13:0] head_slot;
     logic        head_negative;
@@ -168,50 +178,107 @@ module tsa_scheduler #(
     // Window position from tau
     logic [16:0] shifted_tau;
     logic [9:0]  end_position;
-    logic [13:0] word_count_next;
+    logic signed [6:0] end_word;
     logic [2:0]  end_index;
     logic [7:0]  phase;
+
+    // Distance of each head the next edge can bring
+    logic signed [2:0] head_distance;
+    logic signed [2:0] front_distance;
 
     // Decision
     logic        start_now;
     logic        decide;
     logic [2:0]  index_now;
-    logic [3:0]  end_sum;
+    logic [2:0]  end_offset;
+    logic        start_carry;
+    logic        open_carry;
     logic        word_carry;
-    logic [13:0] distance;
+    logic signed [2:0] distance;
     logic        on_time;
     logic        late;
     logic        skip;
 
     // Accept the start word
-    assign start_now = sample_valid & sample_start & armed & (arm_age >= 5'(START_GAP));
+    assign start_now = sample_valid & sample_start & start_ready;
     assign packet_word = sample_valid & (start_now | (open & ~ending));
     assign decide = head_valid & (open | start_now) & ~bist_close;
 
     // Locate the window end from tau after the edge before last
     assign shifted_tau = {tau[15], tau} + HALF_SAMPLE;
     assign end_position = {shifted_tau[16], shifted_tau[16:8]} + END_OFFSET;
-    assign word_count_next = word_count + 14'(packet_word);
+    assign end_word = end_position[9:3];
 
-    // Register the distance from the coming head's window word to the newest packet word, so
-    // that the decision itself only decodes a register and two one-bit corrections.
+    // Saturate the word distance from a slot's window to the newest packet word at -2 and 3, which
+    // the decision can't tell from any lower or higher distance. Only the low five bits see tau and
+    // the words, and the window end lies within 16 words of its slot for up to 12 lanes, so the
+    // carry into the upper nine bits is -2 to 1, and the upper bits are compared for each carry.
+    function automatic logic signed [2:0] distance_to(
+        input logic [13:0] slot_value,
+        input logic [13:0] counted,
+        input logic pending,
+        input logic signed [6:0] window_end,
+        input logic word
+    );
+        logic signed [6:0] low;
+        logic [8:0] high;
+        logic [3:0] high_zero;
+        logic [3:0] high_ones;
+        logic [3:0] high_negative;
+        logic [1:0] carry;
+
+        for (int k = 0; k < 4; k++) begin
+            high = counted[13:5] - slot_value[13:5] + 9'(k) - 9'd2;
+            high_zero[k] = (high == 9'd0);
+            high_ones[k] = (high == 9'h1ff);
+            high_negative[k] = high[8];
+        end
+
+        low = 7'(counted[4:0]) - 7'(slot_value[4:0]) - 7'd1 - window_end + 7'(pending) + 7'(word);
+        carry = {~low[6], low[5]};
+
+        if (high_ones[carry] && low[4:0] == 5'h1f) begin
+            return -3'sd1;
+        end else if (high_negative[carry]) begin
+            return -3'sd2;
+        end else if (high_zero[carry] && low[4:0] <= 5'd2) begin
+            return 3'(low[1:0]);
+        end else begin
+            return 3'sd3;
+        end
+    endfunction
+
+    // Form the distance for the head that stays and for the one a refill brings, each with and
+    // without this cycle's word, and select last, because packet_word and refill settle late
+    always_comb begin
+        head_distance = distance_to(head_slot, word_count, word_pending, end_word, 1'b0);
+        front_distance = distance_to(front_slot, word_count, word_pending, end_word, 1'b0);
+        if (packet_word) begin
+            head_distance = distance_to(head_slot, word_count, word_pending, end_word, 1'b1);
+            front_distance = distance_to(front_slot, word_count, word_pending, end_word, 1'b1);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             distance <= '0;
             end_index <= '0;
             phase <= '0;
         end else begin
-            distance <= word_count_next - 14'd1 - {{7{end_position[9]}}, end_position[9:3]}
-                        - head_next[14:1];
+            distance <= refill ? front_distance : head_distance;
             end_index <= end_position[2:0];
             phase <= shifted_tau[7:0];
         end
     end
 
-    // Correct the distance for this cycle's word and the start index
+    // Place the window end in the word by the start index
     assign index_now = start_now ? sample_start_index : start_index;
-    assign end_sum = {1'b0, end_index} + {1'b0, index_now};
-    assign word_carry = end_sum[3];
+    assign end_offset = end_index + index_now;
+
+    // Form the word carry for a start word and for a later word, and select it last
+    assign start_carry = (4'(end_index) + 4'(sample_start_index)) > 4'd7;
+    assign open_carry = (4'(end_index) + 4'(start_index)) > 4'd7;
+    assign word_carry = start_now ? start_carry : open_carry;
 
     // Decide on D = distance + word - carry: 0 on time, 1 late, 2 or more skipped
     always_comb begin
@@ -220,26 +287,26 @@ module tsa_scheduler #(
         skip = 1'b0;
         case ({packet_word, word_carry})
             2'b10: begin
-                on_time = (distance == 14'h3fff);
-                late = (distance == 14'd0);
-                skip = ~distance[13] & (distance != 14'd0);
+                on_time = (distance == -3'sd1);
+                late = (distance == 3'sd0);
+                skip = (distance > 3'sd0);
             end
             2'b01: begin
-                on_time = (distance == 14'd1);
-                late = (distance == 14'd2);
-                skip = ~distance[13] & (distance > 14'd2);
+                on_time = (distance == 3'sd1);
+                late = (distance == 3'sd2);
+                skip = (distance == 3'sd3);
             end
             default: begin
-                on_time = (distance == 14'd0);
-                late = (distance == 14'd1);
-                skip = ~distance[13] & (distance > 14'd1);
+                on_time = (distance == 3'sd0);
+                late = (distance == 3'sd1);
+                skip = (distance > 3'sd1);
             end
         endcase
     end
 
     assign take = decide & (on_time | late);
     assign take_late = late;
-    assign take_offset = end_sum[2:0];
+    assign take_offset = end_offset;
     assign take_slot = head_slot;
     assign take_negative = head_negative;
     assign take_phase = phase;
@@ -310,6 +377,17 @@ module tsa_scheduler #(
 
     assign arm_ready = ~armed & ~open & ~closing & (last_age >= 5'(REARM_GAP));
 
+    // Register the start condition one edge ahead, from armed and arm_age as they will be after
+    // the edge
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_ready <= 1'b0;
+        end else begin
+            start_ready <= ~arm & armed & ~disarm & ~bist_close & ~start_now
+                           & (arm_age >= 5'(START_GAP - 1));
+        end
+    end
+
     // Flag ignored start marks
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -319,19 +397,24 @@ module tsa_scheduler #(
         end
     end
 
-    // Count packet words and skipped pulses
+    // Count packet words and skipped pulses one edge late, from word_pending and skip_pending, so
+    // that no increment waits for the decision. The distance and close_skipped add the pending one.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_count <= '0;
+            word_pending <= 1'b0;
             skip_count <= '0;
+            skip_pending <= 1'b0;
         end else if (arm) begin
             word_count <= '0;
+            word_pending <= 1'b0;
             skip_count <= '0;
+            skip_pending <= 1'b0;
         end else begin
-            word_count <= word_count_next;
-            if (decide && skip && skip_count != 16'hffff) begin
-                skip_count <= skip_count + 16'd1;
-            end
+            word_count <= word_count + 14'(word_pending);
+            word_pending <= packet_word;
+            skip_count <= skip_count + 16'(skip_pending);
+            skip_pending <= decide & skip & (close_skipped != 16'hffff);
         end
     end
 
@@ -531,11 +614,12 @@ module tsa_scheduler #(
             pick_negative <= 1'b0;
         end else begin
             pick_valid <= emit & ~flush;
-            pick_slot <= chunk_base[0] + 14'(found);
+            pick_slot <= found_slot;
             pick_negative <= chunk_signs[0][found];
         end
     end
 
+    assign found_slot = chunk_base[0] + 14'(found);
     assign push = pick_valid & ~flush;
 
     // Queue the pulse entries behind a registered head
@@ -544,10 +628,8 @@ module tsa_scheduler #(
     always_comb begin
         if (!refill) begin
             head_next = {head_slot, head_negative};
-        end else if (queue_count != 4'd0) begin
-            head_next = queue[queue_read];
         end else begin
-            head_next = {pick_slot, pick_negative};
+            head_next = {front_slot, front_negative};
         end
     end
 
@@ -583,13 +665,48 @@ module tsa_scheduler #(
         end
     end
 
+    // Write every pushed entry, also one that a refill takes straight to the head, so that the
+    // write waits for no refill. queue_write does not move then, and the entry is never read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < DEPTH; i++) begin
                 queue[i] <= '0;
             end
-        end else if (push && !flush && (!refill || queue_count != 4'd0)) begin
+        end else if (push && !flush) begin
             queue[queue_write] <= {pick_slot, pick_negative};
+        end
+    end
+
+    // Hold the entry that a refill brings (the queue front, or the pick while the queue is empty)
+    // in a register. It is formed for both outcomes of refill, which settles late, so that the
+    // distance and the head wait for no queue read.
+    assign stay_count = queue_count + 4'(push);
+    assign refill_count = queue_count - 4'(!push && queue_count != 4'd0);
+
+    always_comb begin
+        if (flush || stay_count == 4'd0) begin
+            front_stay = {found_slot, chunk_signs[0][found]};
+        end else if (push && queue_write == queue_read) begin
+            front_stay = {pick_slot, pick_negative};
+        end else begin
+            front_stay = queue[queue_read];
+        end
+
+        if (flush || refill_count == 4'd0) begin
+            front_refill = {found_slot, chunk_signs[0][found]};
+        end else if (push && queue_write == queue_read + 3'd1) begin
+            front_refill = {pick_slot, pick_negative};
+        end else begin
+            front_refill = queue[queue_read + 3'd1];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            front_slot <= '0;
+            front_negative <= 1'b0;
+        end else begin
+            {front_slot, front_negative} <= refill ? front_refill : front_stay;
         end
     end
 
@@ -609,7 +726,7 @@ module tsa_scheduler #(
         end
     end
 
-    assign close_skipped = skip_count;
+    assign close_skipped = skip_count + 16'(skip_pending);
     assign close_interrupted = interrupted;
 
     always_comb begin
