@@ -4,8 +4,9 @@ Run 19: the first run of make signoff from a clean clone
 Run 19 is ``make signoff FLOW_THREADS=10`` in a fresh clone of commit 602151b (RTL of e5e2b6c), with
 every change of runs 16 to 18 and the scheduler's catch-up fix. It synthesized, placed, built the tree,
 routed globally with no overflow and routed in detail to no violation. The antenna repair that follows
-detailed routing was still rerouting when the session had to end, so this run has no GDS and no
-sign-off report yet. The figures below are the flow's own, with placement or global-route parasitics.
+detailed routing found new violations in every round, and the fifth round was stopped once the RTL
+changed (run 21), so this run has no GDS and no sign-off report. The figures below are the flow's own,
+with placement or global-route parasitics.
 
 Stages
 ------
@@ -32,8 +33,9 @@ spread 0.52 ns. The trunk rule was given to 683 of the 1,993 clock nets.
 
 Detailed routing went from 21,769 violations after the first pass to 4,447, 4,032, 558 and then slowly
 down (98 at iteration 10, 24 at 20, 1 at 28) to none at iteration 35. ``check_antennas`` then found 49
-violations. Each of ORFS's up to five rounds of antenna repair reroutes from the first pass, and two
-rounds took 40 minutes between them. Global routing had already repaired 261 antenna violations with
+violations. Each of ORFS's up to five rounds of antenna repair adds diodes and reroutes, and each
+reroute reached no violation but left new antenna violations behind: 49, then 4, 1 and 2. The four
+rounds took about 65 minutes. Global routing had already repaired 261 antenna violations with
 266 jumpers and 113 diodes, so the next run should repair with a ratio margin at global routing and
 leave fewer for these rounds.
 
@@ -48,8 +50,11 @@ worst path of runs 16 and 17, is at -0.124 ns at placement. Repair at global rou
 half of the 199 failing endpoints and stopped at -79.9 ns of TNS; hold was repaired there with 191 delay
 cells, to +0.05 ns.
 
-The scheduler's decision path is the RTL change that this run calls for. It is the reason the RTL is
-not frozen yet.
+The scheduler's decision path is the RTL change that this run called for. Commit 6198936 keeps the
+distance saturated at three bits and forms the next one for both outcomes of the queue refill; an
+induction proof matched all 897 signals of the old and new scheduler. Run 21, ``make place`` on a clone
+with only that change, gives the path +1.89 ns of slack and the block -0.269 ns (TNS -1.4 ns), with the
+correlator's dot products and the scheduler's sequence walk nearest. Run 21 was not routed.
 
 Own checks on this run's netlist
 --------------------------------

@@ -57,11 +57,13 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 19     49,027          make signoff from a       -1.547 ns    -79.9     +0.050 ns  0 (router)          50.5%        ``12_first_full_run.rst``
                        clean clone: detailed     (global                (global
                        route to 0 violations,    route)                 route)
-                       antenna rounds
-                       unfinished
+                       antenna rounds stopped
 20     49,027          CI at 5fd55e3, all steps  -0.410 ns    -2.7      not read   not read            50.5%        none (same placed figures as run
                        passed in 18 min 0 s                                                                         19)
                        beside run 19
+21     49,418          detailed placement,       -0.269 ns    -1.4      not taken  not read            not taken    ``12_first_full_run.rst``
+                       scheduler decision path
+                       shortened
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``place_layout.png`` is of run 19. The placed design checks were shown to fail on

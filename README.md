@@ -18,8 +18,9 @@ and south edges.
 The design is not signed off. Run 19, `make signoff` in a clean clone of commit 602151b, took the
 current RTL through placement, the clock tree, global routing without overflow and detailed routing to
 no violation, but its antenna repair rounds had not finished when the session ended, so there is no GDS
-and no whole sign-off run yet. The RTL is not frozen, because the layout calls for one more change (the
-scheduler's decision path, below).
+and no whole sign-off run yet. The change that run 19 called for, the scheduler's decision path, is
+made (commit 6198936, run 21): on a placement of that RTL the path has +1.89 ns of slack. The RTL freeze
+follows the whole sign-off run of this RTL.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -30,15 +31,15 @@ scheduler's decision path, below).
 | Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 20 | 5fd55e3 |
 | Mutants, control logic | at least 70% of 20 | 18 of 20 (90%) | run 20 | 5fd55e3 |
 | Coverage | at least 90% of lines and of branches | 99.69% of lines, 99.14% of branches | run 20 | 5fd55e3 |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 49,027 at `LANES` = 4 | run 19 | 602151b |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 49,418 at `LANES` = 4 | run 21 | 6198936 |
 | Outline | 53% utilization, 1.8:1 | core 2,575.68 x 1,428.84 um (1.803:1), die 2,591.04 x 1,443.96 um (3.741 mm2), 53.0% planned | run 19 | 602151b |
 | Utilization, placed | | 50.5% without fill | run 20 | 5fd55e3 |
-| Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.410 ns (TNS -2.7 ns), the scheduler's decision | run 19 | 602151b |
+| Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.269 ns (TNS -1.4 ns); -0.410 ns in run 19 before the scheduler change | run 21 | 6198936 |
 | Early sign-off (`signoff run --early`) | no failure | SIGNOFF PARTIAL, no failure | run 20 | 5fd55e3 |
 | Clock insertion and skew (slow corner) | at most 3.0 ns and 0.6 ns | 2.674 ns and 0.643 ns with the 5% derates, placement parasitics; not yet measured on extracted parasitics | run 19 | 602151b |
 | Setup and hold at global routing | no negative slack | setup -1.547 ns (TNS -79.9 ns), hold +0.05 ns after repair | run 19 | 602151b |
 | Global routing overflow | none | none; trunk on Metal4 and Metal5 | run 19 | 602151b |
-| Detailed routing | no violation | none after 35 iterations; antenna rounds not finished | run 19 | 602151b |
+| Detailed routing | no violation | none after 35 iterations; the antenna rounds found 49, 4, 1 and 2 new violations and were stopped | run 19 | 602151b |
 | Scan flush, eight chains | every chain flushes | PASS, 743 to 745 flops a chain, on the global-route netlist | run 19 | 602151b |
 | Four-state reset | no unknown control output | PASS, 7 control outputs known in all 200 cycles after reset, on the RTL and on the global-route netlist | run 19 | 602151b |
 | GDS, DRC, LVS, antennas, IR drop, current density, whole sign-off | clean | not reached | | |
@@ -64,25 +65,31 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
 
 ### Open
 
-- Run 19 has no GDS and no whole sign-off run yet. Its detailed routing reached no violation, and the
-  antenna repair rounds that follow were still rerouting when the session ended
-  (`runs/12_first_full_run.rst`). The next run repairs antennas with a margin at global routing.
-- Setup timing. The scheduler's decision path, from the word count through the decision to
-  `distance`, is -0.410 ns at placement and -1.547 ns at global routing (run 19); it is the RTL change
-  that the layout calls for before the RTL freeze. An ECO stage on the routed database is still to be
-  written for what is left after it.
+- Run 19 has no GDS and no whole sign-off run. Its detailed routing reached no violation, but each of
+  the antenna repair rounds that follow found a few new violations (49, 4, 1, 2), and the fifth was
+  stopped when the RTL changed (`runs/12_first_full_run.rst`). The next run repairs antennas with a
+  margin at global routing.
+- Setup timing. Run 19's worst path, the scheduler's decision (-0.410 ns at placement, -1.547 ns at
+  global routing), is fixed in commit 6198936, proven equal to the old scheduler by induction. On a
+  placement of that RTL (run 21) the worst slack is -0.269 ns (TNS -1.4 ns, ideal clocks), with the
+  correlator's dot products and the scheduler's sequence walk nearest. It has not been routed yet. An
+  ECO stage on the routed database is still to be written for what is left.
 - Clock skew: 0.643 ns at the slow corner with the 5% derates on placement parasitics. Without the
   derates the same tree settings spread 0.52 ns on run 16. `scripts/check_clock.py` judges it on the
   final database.
 - The layout checks (clock, trunk, current density, outline) have only been run on their bad cases and
   trial databases, not on a final database of this RTL.
 - `signoff/pending` is not written yet, since no whole sign-off run has finished.
-- The RTL is not frozen. The die area that 53% utilization gives for the current RTL is 3.741 mm2
-  (2,591.04 x 1,443.96 um, run 19).
+- The RTL is not frozen. For the current RTL (commit 6198936, 49,418 cells at synthesis) 53%
+  utilization gives a die of 2,593.92 x 1,447.74 um (3.755 mm2, run 21).
 - The scheduler reads the sequence eight entries at a time, so a segment whose pass is shorter than
   five entries can lose pulses while the analyzer catches up (`doc/interface.rst`). Hand-made mutants of
   the new scheduler code showed four that the bench doesn't catch: the pass end compare (`<` for `<=`),
   the read credit one higher or lower, and the `LEAD` limit, which matters only 8,192 slots ahead.
+- The equality of the old and new scheduler rests on an induction proof whose start state was shown
+  for three edges from reset and by reading the reset values, on a SAT check of the decision, and on a
+  random differential simulation. These scripts ran from the build folder and are not in the
+  repository; the bench, mutants and coverage in CI pass on the new scheduler.
 - The block is larger than planned. The plan estimated 32,000 cells; every lane count from 4 to 8 gives
   more, so `LANES` is 4. The sign-off ceiling is met.
 - Three mutants survive. A side-by-side simulation of each against the original design showed no
@@ -147,4 +154,4 @@ Tools the project needs, none of them in this repository:
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
 
-The figures in this file come from commits 602151b (run 19) and 5fd55e3 (run 20), as the table says.
+The figures in this file come from commits 602151b (run 19), 5fd55e3 (run 20) and 6198936 (run 21), as the table says.
