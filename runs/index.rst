@@ -64,6 +64,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 21     49,418          detailed placement,       -0.269 ns    -1.4      not taken  not read            not taken    ``12_first_full_run.rst``
                        scheduler decision path
                        shortened
+22     49,418          CI at 6198936, all steps  -0.269 ns    -1.4      not read   not read            50.5%        none (same placed figures as run
+                       passed in 19 min 20 s                                                                        21)
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``place_layout.png`` is of run 19. The placed design checks were shown to fail on

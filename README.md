@@ -24,18 +24,18 @@ follows the whole sign-off run of this RTL.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 20, `workload` | 5fd55e3 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 20, `latency` | 5fd55e3 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 20, `latency` | 5fd55e3 |
-| Testbench runs | all pass | 12 of 12 BENCH PASS | run 20 | 5fd55e3 |
-| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 20 | 5fd55e3 |
-| Mutants, control logic | at least 70% of 20 | 18 of 20 (90%) | run 20 | 5fd55e3 |
-| Coverage | at least 90% of lines and of branches | 99.69% of lines, 99.14% of branches | run 20 | 5fd55e3 |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 22, `workload` | 6198936 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 22, `latency` | 6198936 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 22, `latency` | 6198936 |
+| Testbench runs | all pass | 12 of 12 BENCH PASS | run 22 | 6198936 |
+| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 22 | 6198936 |
+| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 22 | 6198936 |
+| Coverage | at least 90% of lines and of branches | 99.70% of lines, 99.16% of branches | run 22 | 6198936 |
 | Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 49,418 at `LANES` = 4 | run 21 | 6198936 |
 | Outline | 53% utilization, 1.8:1 | core 2,575.68 x 1,428.84 um (1.803:1), die 2,591.04 x 1,443.96 um (3.741 mm2), 53.0% planned | run 19 | 602151b |
-| Utilization, placed | | 50.5% without fill | run 20 | 5fd55e3 |
+| Utilization, placed | | 50.5% without fill | run 22 | 6198936 |
 | Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.269 ns (TNS -1.4 ns); -0.410 ns in run 19 before the scheduler change | run 21 | 6198936 |
-| Early sign-off (`signoff run --early`) | no failure | SIGNOFF PARTIAL, no failure | run 20 | 5fd55e3 |
+| Early sign-off (`signoff run --early`) | no failure | SIGNOFF PARTIAL, no failure | run 22 | 6198936 |
 | Clock insertion and skew (slow corner) | at most 3.0 ns and 0.6 ns | 2.674 ns and 0.643 ns with the 5% derates, placement parasitics; not yet measured on extracted parasitics | run 19 | 602151b |
 | Setup and hold at global routing | no negative slack | setup -1.547 ns (TNS -79.9 ns), hold +0.05 ns after repair | run 19 | 602151b |
 | Global routing overflow | none | none; trunk on Metal4 and Metal5 | run 19 | 602151b |
@@ -54,7 +54,7 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   (`tests/gen_cases.py` writes `tests/cases/*.hex`; CI regenerates them and compares).
 - The RTL of all six units at `LANES` = 4, with all 11 macros, clock gates and synchronizers behind
   wrappers, and the self-checking testbench with 12 runs, all passing.
-- Mutants and coverage in CI (99.69% of lines, 99.14% of branches).
+- Mutants and coverage in CI (99.70% of lines, 99.16% of branches).
 - Constraints for the `func`, `shift` and `mbist` modes, and the flow from synthesis to GDS with its CI
   checks, each seen to fail on a bad input (`runs/07_check_selftests.rst`).
 - The project's own scripts, each with bad cases under `tests/cases` that it must fail on: the scan
@@ -92,14 +92,13 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   repository; the bench, mutants and coverage in CI pass on the new scheduler.
 - The block is larger than planned. The plan estimated 32,000 cells; every lane count from 4 to 8 gives
   more, so `LANES` is 4. The sign-off ceiling is met.
-- Three mutants survive. A side-by-side simulation of each against the original design showed no
-  difference at any port in functional operation:
-  - `tsa_mbist.sv`: March C- reads skipped in elements 1 and 3. With fault-free macros the contents are
-    the same, and fault injection acts on the first read of a run whichever read that is.
-  - `tsa_scheduler.sv`: an extra queue write when the queue is empty, which lands on the slot that the
-    next write fills before any read.
-  - `tsa_capture.sv`: one extra capture read as the BIST hold starts, which never reaches the read-back
-    register.
+- Two mutants survive (run 22), and a side-by-side simulation of each against the original design, on
+  every testbench run and on directed BIST, reset and read-back sequences, showed no difference at any
+  port in functional operation:
+  - `tsa_mbist.sv:131`: March C- reads skipped in elements 1 and 3. With fault-free macros the contents
+    are the same, and fault injection acts on the first read of a run whichever read that is.
+  - `tsa_capture.sv:167`: one extra capture read as the BIST hold starts, which never reaches the
+    read-back register.
 - The testbench fixes `LANES` at 4, so other lane counts need its constant changed.
 - R2 (coefficients of pulses in flight) is covered only by the vector compare of the `tracking` run,
   without a directed check of its own.
@@ -113,8 +112,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone with an empty `HOME` passed it in
-18 min 0 s on 15 cores, with a layout run beside it (run 20). Other targets:
+the placed database and `scripts/check_floorplan.py`. A clean clone of commit 6198936 with an empty
+`HOME` passed it in 19 min 20 s on 15 cores (run 22). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -154,4 +153,4 @@ Tools the project needs, none of them in this repository:
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
 
-The figures in this file come from commits 602151b (run 19), 5fd55e3 (run 20) and 6198936 (run 21), as the table says.
+The figures in this file come from commits 602151b (run 19) and 6198936 (runs 21 and 22), as the table says.
