@@ -15,9 +15,9 @@ and south edges.
 
 ## Status
 
-The design is not signed off. Run 19, `make signoff` in a clean clone of commit 602151b, took the
-current RTL through placement, the clock tree, global routing without overflow and detailed routing to
-no violation, but its antenna repair rounds had not finished when the session ended, so there is no GDS
+The design is not signed off. Run 19, `make signoff` in a clean clone of commit 602151b, took that
+commit's RTL through placement, the clock tree, global routing without overflow and detailed routing to
+no violation, but it was stopped in its antenna repair rounds when the RTL changed, so there is no GDS
 and no whole sign-off run yet. The change that run 19 called for, the scheduler's decision path, is
 made (commit 6198936, run 21): on a placement of that RTL the path has +1.89 ns of slack. The RTL freeze
 follows the whole sign-off run of this RTL.
