@@ -78,7 +78,14 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   derates the same tree settings spread 0.52 ns on run 16. `scripts/check_clock.py` judges it on the
   final database.
 - The layout checks (clock, trunk, current density, outline) have only been run on their bad cases and
-  trial databases, not on a final database of this RTL.
+  on run 16d's global-route database, not on a final database. There, with global-route parasitics,
+  the clock check passed (insertion 2.339 ns, skew 0.567 ns without derates at the slow corner) and so
+  did the outline (53.73%, 1.796:1). The trunk check failed because that database had no detailed
+  wiring, and it also found 36 nets that feed clock gates without the `clock_trunk` rule, since
+  `flow/post_cts.tcl` counts only buffer and inverter loads as trunk. A current density trial on
+  OpenROAD's own power estimate, not the workload's, put the Metal1 rails and the two-cut Via1 to Via3
+  stacks near (1390-1500, 755-820) um well over 60% of the LEF limits; the sign-off run's currents are
+  needed to judge it.
 - `signoff/pending` is not written yet, since no whole sign-off run has finished.
 - The RTL is not frozen. For the current RTL (commit 6198936, 49,418 cells at synthesis) 53%
   utilization gives a die of 2,593.92 x 1,447.74 um (3.755 mm2, run 21).
