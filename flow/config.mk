@@ -113,6 +113,11 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TSA_FLOW)/pre_grt.tcl
+# Antennas are repaired again with a ratio margin once global routing is done.
+export POST_GLOBAL_ROUTE_TCL = $(TSA_FLOW)/post_grt.tcl
+# Each post-route antenna round is another detailed route of 10 to 15 minutes; after three the
+# rest goes to the ECO stage.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # The router needed 27 of the stock 30 rounds to clear overflow on this block, so it gets 50.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5
 

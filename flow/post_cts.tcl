@@ -31,6 +31,8 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 
 # Walk each tree from its port through buffers, inverters and clock gates
+# A net whose loads are all buffers, inverters or clock gates lies above the leaf buffers, so it is
+# trunk; a net that reaches a register or a macro pin is a leaf net.
 set queue {}
 foreach port {clk tck} {
     lappend queue [[[ord::get_db_block] findBTerm $port] getNet]
@@ -50,10 +52,9 @@ while {[llength $queue] > 0} {
         }
         incr loads
         set cell [[[$iterm getInst] getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv)_} $cell]} {
+        if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $cell]} {
             set trunk 0
-        }
-        if {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $cell]} {
+        } else {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend queue [$output getNet]
