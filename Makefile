@@ -64,6 +64,7 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j 4 --out build/signoff/full || status=1; \

@@ -34,7 +34,7 @@ CI_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/ci_*))
 FLOORPLAN_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/floorplan_*))
 
 .PHONY: synth floorplan place flow-checks flow-checks-selftest flow-ci check-floorplan \
-	check-floorplan-selftest place-image route-image cts grt route gds
+	check-floorplan-selftest place-image route-image cts grt route eco gds
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -82,6 +82,19 @@ route:
 	@test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "flow: no global routing in $(FLOW_WORK)"; exit 1; }
 	@echo "flow: detailed routing and fill cells"
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Size cells on the last setup misses and buffer the last hold misses on the routed database, then
+# reroute the touched nets; the database before the ECO is kept as 5_route_pre_eco.odb.
+ECO_SETUP_MARGIN ?= 0.03
+ECO_HOLD_MARGIN ?= 0.03
+
+eco:
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }
+	@echo "flow: ECO on the routed database"
+	set -o pipefail; $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		> $(FLOW_LOGS)/5_4_eco.out 2>&1
+	@grep "^eco:" $(FLOW_LOGS)/5_4_eco.out
 
 gds:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }

@@ -1,0 +1,162 @@
+# ECO on the routed database: the last setup and hold misses
+
+# Run by `make eco` between detailed routing and the GDS. It reads 5_route.odb, extracts, sizes cells
+# on failing setup paths and buffers failing hold paths, reroutes only the nets whose cells changed,
+# and writes 5_route.odb again (the routed database before the ECO is kept as 5_route_pre_eco.odb).
+# Other cells stay where they are: they are locked while the new and resized cells are legalized.
+
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+set setup_margin $::env(TSA_ECO_SETUP_MARGIN)
+set hold_margin $::env(TSA_ECO_HOLD_MARGIN)
+
+# Extract with the platform's rules, as the final report does, and time on that
+proc eco_extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc eco_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    foreach corner {slow fast} {
+        puts [format "eco: %s %s setup %.3f ns, hold %.3f ns" $label $corner \
+            [eco_slack $corner max] [eco_slack $corner min]]
+    }
+}
+
+# Worst slack of one corner in ns
+proc eco_slack {corner min_max} {
+    return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
+}
+
+# Each instance's master, place and connections, to find what the repair touched
+proc eco_signatures {} {
+    set signatures [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set signatures [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient] $pins]
+    }
+    return $signatures
+}
+
+eco_extract 5_eco_before
+eco_report "before"
+
+set worst_setup [expr {min([eco_slack slow max], [eco_slack fast max])}]
+set worst_hold [expr {min([eco_slack slow min], [eco_slack fast min])}]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+    puts "eco: no setup or hold miss, the routed database stands as it is"
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+    exit
+}
+
+# Free the fill sites and lock every placed cell, so that only new and resized cells move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set before [eco_signatures]
+
+global_route -start_incremental
+if {$worst_setup < 0} {
+    # Sizing and pin swaps only: no new nets on setup paths
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+}
+if {$worst_hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
+# Free the resized cells, so that the legalizer can move them off their neighbours
+foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose cells changed, moved or were added
+set after [eco_signatures]
+set touched [dict create]
+set changed 0
+dict for {name signature} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+        continue
+    }
+    incr changed
+    foreach {pin net} [lindex $signature 3] {
+        dict set touched $net 1
+    }
+    if {[dict exists $before $name]} {
+        foreach {pin net} [lindex [dict get $before $name] 3] {
+            dict set touched $net 1
+        }
+    }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: $changed cells changed or added, wires taken off $destroyed of [dict size $touched] nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route the touched nets again, with the flow's own arguments
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after the ECO"
+}
+
+# Fill the free sites again and connect the new cells' supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract 5_eco_after
+eco_report "after"
+
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
