@@ -198,8 +198,8 @@ window that would need a second late cycle is skipped.
 The sequence is read eight entries at a time, and a read never spans the end of a segment pass. A
 segment whose pass is shorter than five entries therefore can't supply one pulse a cycle, so when the
 analyzer has fallen behind (tau near its minimum, or a large step back of the loop), such a segment can
-lose pulses that this rule would analyze. Every segment of at least five entries follows the rule
-exactly. The standard preamble and STS segments are far longer.
+lose pulses that this rule would analyze. While the analyzer keeps up, short segments follow the rule
+too, down to passes of one entry. Every segment of at least five entries follows the rule exactly. The standard preamble and STS segments are far longer.
 
 The packet ends with its ``tlast`` word. Decisions go on for two more cycles, so that windows that
 complete on the ``tlast`` word are still analyzed, and the packet then closes. Pulses whose windows need

@@ -2107,10 +2107,6 @@ module tsa_tb;
         check(packets_started == 2 && start_unarmed == 2 && skips_total > 0,
               "limits lacks its two packets, its two trigger marks or its skips");
       end
-      "catch_up": begin
-        check(skips_total > 0 && late_records <= 1 && records_seen > 2 * skips_total,
-              "catch_up does not take the pulses after its first skipped windows");
-      end
       "mbist", "reset_tap": begin
         check(arm_refused_invalid > 0 && discarded_words > 0, "after_bist lacks a discarded word or a refused ARM");
       end
@@ -2129,6 +2125,24 @@ module tsa_tb;
     load_case(name);
     play_case();
     drain(8000, name);
+  endtask
+
+  // Play the scheduler edge case in the catch_up run, since sign-off allows twelve runs. It starts with its
+  // own reset, and its four packets run with the loop off, so that the bench decides every window too.
+  task automatic run_sched_edges();
+    int packets_before, late_before, skips_before, repeated_before;
+    packets_before = packets_started;
+    late_before = late_records;
+    skips_before = skips_total;
+    repeated_before = repeated_records;
+    run_vectors("sched_edges");
+    check(packets_started - packets_before == 4, $sformatf("sched_edges started %0d packets, want 4",
+          packets_started - packets_before));
+    check(late_records == late_before && skips_total == skips_before,
+          $sformatf("sched_edges has %0d late records and %0d skipped pulses", late_records - late_before,
+          skips_total - skips_before));
+    check(repeated_records - repeated_before >= 400, $sformatf("sched_edges has %0d records from repeated passes",
+          repeated_records - repeated_before));
   endtask
 
   task automatic run_mbist();
@@ -2370,7 +2384,13 @@ module tsa_tb;
         run_vectors("latency");
         print_latency_figures();
       end
-      "tracking", "offsets", "reset_clk", "limits", "catch_up": run_vectors(test_name);
+      "tracking", "offsets", "reset_clk", "limits": run_vectors(test_name);
+      "catch_up": begin
+        run_vectors("catch_up");
+        check(skips_total > 0 && late_records <= 1 && records_seen > 2 * skips_total,
+              "catch_up does not take the pulses after its first skipped windows");
+        run_sched_edges();
+      end
       "energy": begin
         run_vectors("energy");
         run_mirror();
