@@ -80,6 +80,8 @@ foreach inst [$block getInsts] {
 }
 set before [eco_signatures]
 
+# Route with the same layer limits and SRAM adjustments as global routing
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 if {$worst_setup < 0} {
     # Sizing and pin swaps only: no new nets on setup paths
