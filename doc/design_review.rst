@@ -40,14 +40,16 @@ R13  minor      Metal1 rails missing from the current-density    Metal1 at 1 mA/
                 table
 S1   major      a 64 MHz PRF STS of 32,768 chips does not fit    one ternary entry per four-chip slot: 65,536   bench run ``tracking`` (STS segment)
                 16,384 stored chips                              chips in the same two macros
-S2   major      tau at packet start undefined; the previous      ``ARM`` loads tau from ``TAU_INIT``, refused   bench runs ``config`` (ARM at 20 and 21
-                packet's pulses could overwrite it               until 20 cycles after ``tlast``; start mark    cycles after ``tlast``, start marks at 15
-                                                                 honoured 16 cycles after ``ARM``               and 16 cycles after ``ARM``), ``offsets``
+S2   major      tau at packet start undefined; the previous      ``ARM`` loads tau from ``TAU_INIT``, refused   bench runs ``config`` (ARM on the summary's
+                packet's pulses could overwrite it               until the previous packet's summary has been   last beat and one edge later, start marks
+                                                                 sent; start mark honoured 16 cycles after      at 15 and 16 cycles after ``ARM``),
+                                                                 ``ARM``                                        ``offsets``
 S3   major      after a reset in mid-configuration, the rest     first configuration word marked by             bench run ``reset_clk``
                 of the packet was decoded as commands            ``tuser[1]``; words discarded until the mark,
                                                                  ``config_error`` set
-S4   major      a sequence rewritten after the prefetch mixed    writes to memories and registers refused from  bench run ``config``
-                old and new chips                                ``ARM`` until the packet closes
+S4   major      a sequence rewritten after the prefetch mixed    writes to memories and registers refused from  bench run ``config`` (writes between
+                old and new chips                                ``ARM`` until the packet's summary has been    ``tlast`` and the summary)
+                                                                 sent
 S5   minor      lanes at p + k - LANES/2 are not centred, so     lanes at p + k - (LANES - 1)/2, half a sample  bench runs ``offsets`` and ``tracking``
                 timing error is biased by about 9 ps             added for even ``LANES``                       (first phase ``TAU_INIT`` + 128)
 ==== ========== ================================================ ============================================== ==========================================

@@ -95,13 +95,17 @@ A command that is refused has no effect and sets the sticky ``config_error`` bit
 
 - an unknown opcode, and ``WRITE_REG`` to an address that the register table does not list;
 - ``WRITE_REG``, ``WRITE_COEF``, ``WRITE_SEQ`` and ``ARM`` from the acceptance of ``ARM`` until the
-  packet closes (or until ``DISARM``);
-- ``ARM`` while ``coef_valid`` or ``seq_valid`` is low, and ``ARM`` within 20 cycles of the previous
-  packet's ``tlast`` word;
+  packet's summary has been sent (or until ``DISARM``);
+- ``ARM`` while ``coef_valid`` or ``seq_valid`` is low;
 - ``READBACK`` while capture is not frozen, while a read-back is running, or with a count of 0;
 - ``CAPTURE_ARM`` while a read-back is running;
 - ``STATUS`` while 16 status beats are still waiting to be sent;
 - ``DISARM`` while a packet is in progress.
+
+The lock on writes and ``ARM`` ends with the last beat of the summary, for an interrupted packet as
+well. A command word accepted at the edge that launches that beat is still refused, and one accepted at
+the next edge or later is not. Every register and memory that the packet's pulses, its ``past_end``
+count and its summary read therefore holds its value until the summary has left.
 
 After a reset of ``rst_n`` and after memory BIST, the decoder discards configuration words until one
 arrives with ``tuser[1]`` high, so that the rest of a configuration packet cut by the reset is never
@@ -206,9 +210,9 @@ complete on the ``tlast`` word are still analyzed, and the packet then closes. P
 later words are not analyzed and not counted. Slots that the sequence does not reach, because the packet
 has more words than the sequence has slots, are counted as ``past_end``.
 
-A start mark that arrives while a packet is in progress is ignored and sets ``config_error``. ``ARM``
-is refused when it is accepted 20 or fewer cycles after the ``tlast`` word, and a start mark is honoured
-when it is accepted 16 or more cycles after the ``ARM`` word. The sample history holds zeros after a
+A start mark that arrives while a packet is in progress is ignored and sets ``config_error``. The next
+packet can be armed once the summary of this one has been sent, and a start mark is honoured when it
+is accepted 16 or more cycles after the ``ARM`` word. The sample history holds zeros after a
 reset, so you should send four sample words before a start mark.
 
 Timing loop
@@ -229,8 +233,9 @@ case for every window while the stream brings one word a cycle and one window co
 window leaves at 16 cycles. The second of two windows that complete on one word also leaves at 16 cycles
 when no newer word has arrived, since it is taken one edge later without being late. Pulse records are
 never delayed by other beats. The packet's summary follows its last pulse record and the last tau update of the packet,
-which it reports. Its launch edge is not fixed. The running energy and normalizer are updated by every
-analyzed pulse whatever ``loop_enable`` is.
+which it reports. Its launch edge is not fixed. Its last beat leaves 22 or more cycles after the ``tlast``
+word, and later when the count of ``past_end`` slots takes longer. The running energy and normalizer are
+updated by every analyzed pulse whatever ``loop_enable`` is.
 
 Output stream
 -------------
@@ -418,13 +423,17 @@ Configuration against traffic
 ======================================================  ==================================================
 Requests that meet                                      Outcome
 ======================================================  ==================================================
-``WRITE_COEF`` or ``WRITE_SEQ`` against datapath reads  refused while armed or in a packet; outside that,
-                                                        the write takes the port for its cycle
+``WRITE_COEF`` or ``WRITE_SEQ`` against datapath reads  refused from ``ARM`` until the packet's summary
+                                                        has been sent; outside that, the write takes the
+                                                        port for its cycle
 Capture writes against read-back                        read-back runs only while capture is frozen
 ``ARM`` or packet start during read-back                read-back pauses until the packet's summary
 Packet start while capture is frozen                    the packet is analyzed; nothing is captured
 Configuration during a packet                           only ``NOP``, ``STATUS``, ``CAPTURE_ARM`` and
                                                         ``READBACK`` are accepted
+Configuration after ``tlast``, before the summary       ``WRITE_REG``, ``WRITE_COEF``, ``WRITE_SEQ`` and
+                                                        ``ARM`` are refused, so the last pulses and the
+                                                        summary use the packet's own settings
 ``STATUS`` during a packet                              the status beat may interleave with records
 BIST request during a packet                            the packet closes as interrupted
 BIST request while armed                                the analyzer is disarmed, so ``ARM`` must be sent

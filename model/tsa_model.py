@@ -6,9 +6,10 @@ from dataclasses import dataclass, field
 SLOT_ENTRIES = 16384
 CAPTURE_WORDS = 1024
 ARM_TO_START = 16
-TLAST_TO_ARM = 20
 RECORD_DELAY = 14
 LOOP_DELAY = 7
+SUMMARY_DELAY = 17
+DRAIN_EDGES = 12
 READY_DELAY = 3
 HISTORY_WORDS = 4
 
@@ -244,6 +245,7 @@ class Beat:
     complete_edge: int = None
     fixed_edge: bool = False
     model_edge: int = None
+    packet: object = None
 
 
 @dataclass
@@ -264,6 +266,9 @@ class Packet:
     past_end: int = 0
     interrupted: int = 0
     energies: list = field(default_factory=list)
+    last_popped: int = -1
+    summary_edge: int = None
+    walk_margin: int = 0
     last_take: int = None
     last_record_edge: int = None
     amplitude_sum: int = 0
@@ -288,6 +293,7 @@ class TsaModel:
         self.reset_edges = []
         self.readback_spans = []
         self.closed_packets = []
+        self.lock_judged = []
         self.taken = []
         self.events = []
         self.dropped_records = 0
@@ -312,7 +318,6 @@ class TsaModel:
         self.armed = False
         self.arm_edge = None
         self.packet = None
-        self.last_tlast_edge = None
         self.packet_number = 0
         self.capture_state = "running"
         self.write_pointer = 0
@@ -452,6 +457,7 @@ class TsaModel:
             newest = packet.words - 1
             if complete <= newest:
                 packet.head = None
+                packet.last_popped = slot
                 if complete >= newest - 1:
                     self._take(edge, slot, polarity, base, phase, complete, complete == newest - 1)
                 else:
@@ -519,9 +525,13 @@ class TsaModel:
         self.events.append((edge, "close"))
         self.packet = None
         self.armed = False
-        ready_edge = edge + 3
+        ready_edge = edge + SUMMARY_DELAY
         if packet.last_take is not None:
-            ready_edge = max(ready_edge, packet.last_take + LOOP_DELAY + 1, packet.last_record_edge + 1)
+            ready_edge = max(ready_edge, packet.last_record_edge + 1)
+
+        # The design walks the sequence on to the packet's last word before the summary, one or more
+        # slots an edge, so the summary can leave later by up to this many edges
+        packet.walk_margin = max(0, min(words, packet.total_slots) - packet.last_popped - 1 - DRAIN_EDGES)
         self.pending_summaries.append((ready_edge, packet))
         self.closed_packets.append(packet)
 
@@ -561,7 +571,6 @@ class TsaModel:
             self.packet.words += 1
             if tlast:
                 self.packet.last_edge = edge
-                self.last_tlast_edge = edge
                 self.events.append((edge, "tlast"))
             if start:
                 self.config_error = 1
@@ -575,7 +584,6 @@ class TsaModel:
                 self.events.append((edge, "start"))
                 if tlast:
                     self.packet.last_edge = edge
-                    self.last_tlast_edge = edge
                     self.events.append((edge, "tlast"))
             else:
                 self.config_error = 1
@@ -606,7 +614,10 @@ class TsaModel:
             self.config_error = 1
 
     def _command(self, edge, opcode, address, data):
-        locked = self.armed or self.packet is not None
+        summary_owed = bool(self.pending_summaries or self.summary_queue)
+        locked = self.armed or self.packet is not None or summary_owed
+        if opcode in (OP_WRITE_REG, OP_WRITE_COEF, OP_WRITE_SEQ, OP_ARM):
+            self.lock_judged.append(edge)
         if opcode == OP_NOP:
             return True
         if opcode == OP_WRITE_REG:
@@ -628,8 +639,7 @@ class TsaModel:
             self.seq_valid = 1
             return True
         if opcode == OP_ARM:
-            too_soon = self.last_tlast_edge is not None and edge - self.last_tlast_edge <= TLAST_TO_ARM
-            if locked or not self.coef_valid or not self.seq_valid or too_soon:
+            if locked or not self.coef_valid or not self.seq_valid:
                 self.events.append((edge, "arm_refused"))
                 return False
             self.events.append((edge, "arm"))
@@ -672,7 +682,7 @@ class TsaModel:
             if edge >= ready_edge:
                 self.pending_summaries.remove((ready_edge, packet))
                 for b, value in enumerate(self._summary_beats(packet)):
-                    self.summary_queue.append(Beat(None, KIND_SUMMARY, int(b == 3), value))
+                    self.summary_queue.append(Beat(None, KIND_SUMMARY, int(b == 3), value, packet=packet))
 
         beat = self.records.pop(edge, None)
         if beat is None and self.summary_queue:
@@ -684,6 +694,8 @@ class TsaModel:
         if beat is not None:
             beat.model_edge = edge
             self.beats.append(beat)
+            if beat.kind == KIND_SUMMARY and beat.last:
+                beat.packet.summary_edge = edge
 
     def _readback_allowed(self, edge):
         if edge < self.readback["ready"]:
@@ -712,10 +724,6 @@ class TsaModel:
 
     def events_of(self, kind):
         return [edge for edge, name in self.events if name == kind]
-
-    def last_tlast_before(self, edge):
-        earlier = [e for e in self.events_of("tlast") if e < edge]
-        return earlier[-1] if earlier else None
 
     # Expected beat list
 

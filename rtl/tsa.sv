@@ -77,6 +77,7 @@ module tsa #(
     // Datapath status
     logic         armed;
     logic         packet_active;
+    logic         summary_sent;
     logic         arm_ready;
     logic         start_ignored;
     logic [15:0]  packet_number;
@@ -230,6 +231,7 @@ module tsa #(
         .disarm(disarm),
         .armed(armed),
         .packet_active(packet_active),
+        .summary_sent(summary_sent),
         .arm_ready(arm_ready),
         .start_ignored(start_ignored),
         .packet_number(packet_number),
@@ -443,6 +445,9 @@ module tsa #(
         .m_axis_tlast(m_axis_tlast),
         .m_axis_tvalid(m_axis_tvalid)
     );
+
+    // Last beat of a summary on the east port
+    assign summary_sent = m_axis_tvalid & (m_axis_tuser == 2'd1) & m_axis_tlast;
 
     tsa_tap u_tap (
         .tck(tck),

@@ -30,6 +30,7 @@ module tsa_config #(
     output logic         disarm,
     input  logic         armed,
     input  logic         packet_active,
+    input  logic         summary_sent,
     input  logic         arm_ready,
     input  logic         start_ignored,
     input  logic [15:0]  packet_number,
@@ -110,6 +111,7 @@ module tsa_config #(
     logic        coef_valid;
     logic        seq_valid;
     logic        armed_now;
+    logic        summary_owed;
     logic [9:0]  command_address;
     logic [63:0] command_data;
     logic [63:0] snapshot;
@@ -135,7 +137,21 @@ module tsa_config #(
 
     // Armed as seen by the next word, ahead of the datapath's own flag
     assign armed_now = (armed & ~disarm) | arm;
-    assign locked = armed_now | packet_active;
+
+    // Keep the lock after the packet until the last beat of its summary has left. The error
+    // unit reads LOOP_GAIN, CONTROL, FIT_SCALE and CEV_SHIFT up to seven edges after the last
+    // window is taken, and the scheduler reads the segments until the close.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            summary_owed <= 1'b0;
+        end else if (packet_active) begin
+            summary_owed <= 1'b1;
+        end else if (summary_sent) begin
+            summary_owed <= 1'b0;
+        end
+    end
+
+    assign locked = armed_now | packet_active | summary_owed;
 
     // A DISARM in flight means that the analyzer was armed with every other
     // ARM condition met and no packet since, so an ARM right behind it may go.
@@ -160,7 +176,7 @@ module tsa_config #(
     assign accept_register = command && opcode == OP_WRITE_REG && listed && !locked;
     assign accept_coef = command && opcode == OP_WRITE_COEF && !locked;
     assign accept_seq = command && opcode == OP_WRITE_SEQ && !locked;
-    assign accept_arm = command && opcode == OP_ARM && !arm && arm_allowed && coef_valid && seq_valid;
+    assign accept_arm = command && opcode == OP_ARM && !locked && arm_allowed && coef_valid && seq_valid;
     assign accept_capture_arm = command && opcode == OP_CAPTURE_ARM && !readback_running && !readback_start;
     assign accept_readback = command && opcode == OP_READBACK && capture_frozen && !capture_arm
                              && !readback_running && !readback_start && data[10:0] != '0;

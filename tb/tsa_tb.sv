@@ -40,6 +40,7 @@ module tsa_tb;
   // Registers the bench follows
   localparam int REG_CONTROL = 'h00;
   localparam int REG_TAU_INIT = 'h01;
+  localparam int REG_LOOP_GAIN = 'h03;
   localparam int REG_CAPTURE_POST = 'h04;
   localparam int REG_SEGMENT = 'h20;
   localparam int REG_SEGMENT_REPEAT = 'h28;
@@ -51,7 +52,7 @@ module tsa_tb;
   localparam int SEQUENCE_WORDS = 512;
   localparam int CAPTURE_WORDS = 1024;
   localparam int ARM_TO_START = 16;
-  localparam int TLAST_TO_ARM = 20;
+  localparam int TLAST_TO_SUMMARY = 22;
   localparam int CLOSE_DELAY = 2;
   localparam int TAKE_TO_LAUNCH = 14;
   localparam int UPDATE_VISIBLE = 9;
@@ -305,8 +306,9 @@ module tsa_tb;
   bit track_armed = 1'b0;
   int track_arm_edge = 0;
   int track_arm_tau = 0;
-  bit track_had_tlast = 1'b0;
-  int track_tlast_edge = 0;
+  bit track_had_summary = 1'b0;
+  int track_summary_edge = 0;
+  int track_arm_waiting = -1;
   int track_packet_number = 0;
   measured_packet track_packet;
   measured_packet open_packets [$];
@@ -323,7 +325,7 @@ module tsa_tb;
   bit port_was_ready = 1'b0;
 
   // Events that the runs must reach
-  int arm_refused_soon = 0;
+  int arm_refused_summary = 0;
   int arm_refused_invalid = 0;
   int arm_refused_locked = 0;
   int start_early = 0;
@@ -352,7 +354,7 @@ module tsa_tb;
   measured_packet replay_reference;
   int replay_relation = RELATION_NONE;
   int related_records = 0;
-  int arm_gap_refused = -1;
+  int arm_gap_refused = -(1 << 30);
   int arm_gap_accepted = 1 << 30;
   int start_gap_ignored = -1;
   int start_gap_honoured = 1 << 30;
@@ -391,7 +393,8 @@ module tsa_tb;
     track_seq_valid = 1'b0;
     track_config_error = 1'b0;
     track_armed = 1'b0;
-    track_had_tlast = 1'b0;
+    track_had_summary = 1'b0;
+    track_arm_waiting = -1;
     track_packet_number = 0;
     track_capture_state = CAPTURE_RUNNING;
     track_write_pointer = 0;
@@ -513,11 +516,7 @@ module tsa_tb;
     track_packet = p;
     open_packets.push_back(p);
     packets_started++;
-    if (last) begin
-      p.tlast_edge = edge_number;
-      track_had_tlast = 1'b1;
-      track_tlast_edge = edge_number;
-    end
+    if (last) p.tlast_edge = edge_number;
   endfunction
 
   function automatic void track_sample(int edge_number, logic [127:0] data, logic [4:0] user, bit last);
@@ -547,11 +546,7 @@ module tsa_tb;
     if (packet_open()) extends_packet = track_packet.tlast_edge < 0;
     if (extends_packet) begin
       track_packet.word_edges.push_back(edge_number);
-      if (last) begin
-        track_packet.tlast_edge = edge_number;
-        track_had_tlast = 1'b1;
-        track_tlast_edge = edge_number;
-      end
+      if (last) track_packet.tlast_edge = edge_number;
       if (start) begin
         track_config_error = 1'b1;
         start_in_packet++;
@@ -595,7 +590,8 @@ module tsa_tb;
     opcode = data[127:120];
     address = data[111:96];
     value = data[63:0];
-    locked = track_armed || packet_open();
+    // Writes and ARM wait from ARM until the last beat of the packet's summary has left
+    locked = track_armed || open_packets.size() > 0;
     accepted = 1'b1;
     case (opcode)
       OP_NOP: ;
@@ -607,6 +603,12 @@ module tsa_tb;
           accepted = 1'b0;
           locked_writes[1]++;
         end else begin
+          // The loop filter reads LOOP_GAIN one edge ahead of the update, so check that no accepted
+          // write changes it from the start of a packet until its summary
+          if (address[7:0] == REG_LOOP_GAIN && open_packets.size() > 0
+              && value[7:0] != track_registers[REG_LOOP_GAIN][7:0])
+            fail($sformatf("LOOP_GAIN changed at edge %0d before the summary of packet %0d",
+                           edge_number, open_packets[0].number));
           track_registers[address[5:0]] = value[31:0];
         end
       end
@@ -630,14 +632,15 @@ module tsa_tb;
       end
       OP_ARM: begin
         accepted = 1'b0;
-        if (locked) arm_refused_locked++;
+        if (track_armed || packet_open()) arm_refused_locked++;
+        else if (locked) arm_refused_summary++;
         else if (!track_coef_valid || !track_seq_valid) arm_refused_invalid++;
-        else if (track_had_tlast && edge_number - track_tlast_edge <= TLAST_TO_ARM) arm_refused_soon++;
         else accepted = 1'b1;
-        if (track_had_tlast && !locked && track_coef_valid && track_seq_valid) begin
-          if (accepted && edge_number - track_tlast_edge < arm_gap_accepted) arm_gap_accepted = edge_number - track_tlast_edge;
-          if (!accepted && edge_number - track_tlast_edge > arm_gap_refused) arm_gap_refused = edge_number - track_tlast_edge;
-        end
+
+        // Measure ARM against the summary's last beat, once that beat is seen
+        if (locked && !track_armed && !packet_open()) track_arm_waiting = edge_number;
+        if (accepted && track_had_summary && edge_number - track_summary_edge < arm_gap_accepted)
+          arm_gap_accepted = edge_number - track_summary_edge;
         if (accepted) begin
           track_armed = 1'b1;
           track_arm_edge = edge_number;
@@ -901,6 +904,10 @@ module tsa_tb;
       return;
     end
     p = open_packets.pop_front();
+    track_had_summary = 1'b1;
+    track_summary_edge = launch;
+    if (track_arm_waiting >= 0 && track_arm_waiting - launch > arm_gap_refused) arm_gap_refused = track_arm_waiting - launch;
+    track_arm_waiting = -1;
     skipped = int'(beat[0][31:16]);
     past_end = longint'(p.word_edges.size()) - p.total_slots;
     if (past_end < 0) past_end = 0;
@@ -1837,19 +1844,20 @@ module tsa_tb;
     add_idle(30);
     send_lines();
 
-    // Start marks 15 and 16 cycles after ARM, on four words of history
-    $display("directed: start marks 15 and 16 cycles after ARM, ARM 20 cycles after tlast");
+    // Start marks 15 and 16 cycles after ARM, on four words of history, and ARM with the summary's
+    // last beat, which leaves 22 cycles after tlast for these short packets
+    $display("directed: start marks 15 and 16 cycles after ARM, ARM with the summary's last beat");
     directed_lines.push_back(command_line(OP_ARM, 16'h0, 64'h0, 1'b1, 1'b1));
     add_idle(10);
     add_packet(2);
-    add_after_tlast(OP_ARM, TLAST_TO_ARM);
+    add_after_tlast(OP_ARM, TLAST_TO_SUMMARY);
 
-    // Start mark 16 cycles after ARM, and ARM 21 cycles after tlast
-    $display("directed: start mark 16 cycles after ARM, ARM 21 cycles after tlast");
+    // Start mark 16 cycles after ARM, and ARM one cycle after the summary's last beat
+    $display("directed: start mark 16 cycles after ARM, ARM one cycle after the summary");
     directed_lines.push_back(command_line(OP_ARM, 16'h0, 64'h0, 1'b1, 1'b1));
     add_idle(11);
     add_packet(1);
-    add_after_tlast(OP_ARM, TLAST_TO_ARM + 1);
+    add_after_tlast(OP_ARM, TLAST_TO_SUMMARY + 1);
     add_command(OP_DISARM, 16'h0, 64'h0);
     add_idle(60);
     send_lines();
@@ -2055,8 +2063,8 @@ module tsa_tb;
              packets_started, late_records, skips_total, shared_words, phase_wraps);
     $display("reached: %0d records past slot 16383, %0d from repeated segment passes, start indices %08b with slot 0",
              slots_past_limit, repeated_records, slot0_indices);
-    $display("refused: ARM %0d locked, %0d invalid, %0d after tlast; start marks %0d early, %0d unarmed, %0d in a packet",
-             arm_refused_locked, arm_refused_invalid, arm_refused_soon, start_early, start_unarmed, start_in_packet);
+    $display("refused: ARM %0d locked, %0d invalid, %0d before a summary; start marks %0d early, %0d unarmed, %0d in a packet",
+             arm_refused_locked, arm_refused_invalid, arm_refused_summary, start_early, start_unarmed, start_in_packet);
     $display("refused: %0d register, %0d coefficient, %0d sequence writes while armed; %0d discarded words; %0d DISARM",
              locked_writes[1], locked_writes[2], locked_writes[3], discarded_words, disarm_refused);
     check(open_packets.size() == 0, $sformatf("%0d packets without a summary", open_packets.size()));
@@ -2081,16 +2089,16 @@ module tsa_tb;
         check(late_after_skip > 0, "offsets has no late first window after a skip");
       end
       "config": begin
-        check(arm_refused_soon > 0, "config sends no ARM within 20 cycles of tlast");
+        check(arm_refused_summary > 0, "config sends no ARM between tlast and the summary");
         check(arm_refused_locked > 0 && arm_refused_invalid > 0, "config lacks an ARM refused while armed or invalid");
         check(start_early > 0 && start_unarmed > 0 && start_in_packet > 0, "config lacks an ignored start mark");
         check(locked_writes[1] > 0 && locked_writes[2] > 0 && locked_writes[3] > 0,
               "config lacks a register, coefficient or sequence write while armed");
         check(disarm_refused > 0 && readback_refused > 0 && capture_arm_refused > 0 && unknown_refused > 0,
               "config lacks a refused DISARM, READBACK, CAPTURE_ARM or unknown command");
-        check(arm_gap_refused == TLAST_TO_ARM && arm_gap_accepted == TLAST_TO_ARM + 1,
-              $sformatf("ARM judged up to %0d and from %0d cycles after tlast, want %0d and %0d", arm_gap_refused,
-              arm_gap_accepted, TLAST_TO_ARM, TLAST_TO_ARM + 1));
+        check(arm_gap_refused == 0 && arm_gap_accepted == 1,
+              $sformatf("ARM judged up to %0d and from %0d cycles after the summary's last beat, want 0 and 1",
+              arm_gap_refused, arm_gap_accepted));
         check(start_gap_ignored == ARM_TO_START - 1 && start_gap_honoured == ARM_TO_START,
               $sformatf("start marks judged up to %0d and from %0d cycles after ARM, want %0d and %0d", start_gap_ignored,
               start_gap_honoured, ARM_TO_START - 1, ARM_TO_START));

@@ -345,10 +345,6 @@ class CaseBuilder:
                 for other, other_kind in model.events:
                     if other_kind in ("start", "start_ignored") and 0 <= other - edge - tm.ARM_TO_START + 4 <= 8:
                         raise AssertionError("%s: start mark at %d too near ARM at %d" % (self.name, other, edge))
-            if kind in ("arm", "arm_refused") and model.last_tlast_before(edge) is not None:
-                gap = edge - model.last_tlast_before(edge)
-                assert not (tm.TLAST_TO_ARM - 5 <= gap <= tm.TLAST_TO_ARM + 6), \
-                    "%s: ARM at %d is %d cycles after tlast" % (self.name, edge, gap)
             if kind == "capture_arm":
                 near = [e for e in range(edge - 6, edge + 7) if e in sample_set]
                 assert not near, "%s: sample words near CAPTURE_ARM at edge %d" % (self.name, edge)
@@ -356,6 +352,17 @@ class CaseBuilder:
                 for other, other_kind in model.events:
                     assert not (other_kind in ("start", "start_ignored") and abs(other - edge) <= 10), \
                         "%s: start mark near DISARM at %d" % (self.name, edge)
+
+        # Keep writes and ARM off the end of each lock, which the model knows only while the design's
+        # sequence walk ends within the drain
+        for packet in model.closed_packets:
+            if packet.summary_edge is None:
+                continue
+            first = packet.summary_edge - 6
+            last = packet.summary_edge + 4 + packet.walk_margin
+            for edge in model.lock_judged:
+                assert not first <= edge <= last, "%s: command at %d near the summary of packet %d at %d" \
+                    % (self.name, edge, packet.number, packet.summary_edge)
 
         # Keep beats clear of each reset
         for edge in model.reset_edges:
@@ -670,6 +677,22 @@ def build_config(lanes, tight_choice):
     case.idle(160)
     case.config(status)
     case.idle(20)
+
+    # Write the registers of the last pulses' loop updates and cev after tlast, before the summary
+    late_writes = [write_reg(tm.REG_LOOP_GAIN, 2 | 3 << 4), write_reg(tm.REG_CONTROL, 0),
+                   write_reg(tm.REG_FIT_SCALE, case.calibration.fit_scale // 2), write_reg(tm.REG_CEV_SHIFT, 0)]
+    case.config(arm)
+    case.idle(30)
+    third = case.packet_waveform(pulses, 4, 60, 3, timing, lambda slot: 1.4)
+    case.send_words(third[:4], last=False)
+    case.send_words(third[4:], start_at=0, start_index=3)
+    tlast_edge = case.edge - 1
+    case.idle(1)
+    write_edges = [case.edge + i for i in range(len(late_writes))]
+    case.config(late_writes)
+    case.idle(30)
+    case.config(status)
+    case.idle(20)
     model = case.run()
     if not tight_choice:
         return case
@@ -688,9 +711,22 @@ def build_config(lanes, tight_choice):
     expect(found[13]["trigger_armed"] == 1 and found[13]["frozen"] == 0 and found[13]["config_error"] == 1,
            "CAPTURE_ARM or start mark in a packet")
     expect(found[14]["armed"] == 0 and found[14]["frozen"] == 1, "DISARM or trigger")
-    expect(len(found) == 16, "config status count %d" % len(found))
+    expect(found[16]["config_error"] == 1, "writes before the third summary not refused")
+    expect(len(found) == 17, "config status count %d" % len(found))
     summary = summaries(model)
-    expect(len(summary) == 2, "config expects two packets, got %d" % len(summary))
+    expect(len(summary) == 3, "config expects three packets, got %d" % len(summary))
+
+    # Check that each late write lands before a read of its register by the third packet's pulses
+    third_packet = [e for e in model.taken if e["packet"] == 2]
+    gain_edge, control_edge, fit_edge, shift_edge = (edge + 1 for edge in write_edges)
+    expect(max(e["edge"] for e in third_packet) - tlast_edge == 1, "third packet has no pulse taken after tlast")
+    gain_read = [e for e in third_packet if e["edge"] + tm.LOOP_DELAY - 1 > gain_edge
+                 and e["error"] >> 8 != e["error"] >> 2]
+    control_read = [e for e in third_packet if e["edge"] + tm.LOOP_DELAY > control_edge and e["error"] >> 8]
+    fit_read = [e for e in third_packet if e["edge"] + tm.LOOP_DELAY - 1 > fit_edge]
+    shift_read = [e for e in third_packet if e["edge"] + tm.LOOP_DELAY > shift_edge and e["result"].residual]
+    expect(gain_read and control_read and fit_read and shift_read, "late writes reach no pulse")
+    expect(model.closed_packets[2].summary_edge > write_edges[-1], "late writes after the third summary")
     first_packet = [e["result"] for e in model.taken if e["packet"] == 0]
     tight_fails = sum(1 for r in first_packet if lane_fails(r, lane, bound, upper))
     expect(len(first_packet) / 5 < tight_fails < len(first_packet) * 4 / 5,
@@ -703,6 +739,9 @@ def build_config(lanes, tight_choice):
                       % (len(found), len(readback), [s["trigger_pointer"] for s in found], packet_edge))
     case.notes.append("lane %d with %s %d fails on %d of %d pulses"
                       % (lane, "mask_high" if upper else "mask_low", bound, tight_fails, len(first_packet)))
+    case.notes.append("writes %d to %d cycles after tlast refused, summary %d cycles after; %d loop updates after them"
+                      % (write_edges[0] - tlast_edge, write_edges[-1] - tlast_edge,
+                         model.closed_packets[2].summary_edge - tlast_edge, len(control_read)))
     return case
 
 
