@@ -113,9 +113,14 @@ module tsa_error #(
     logic [22:0]        scaled;
     logic [15:0]        error_high;
     logic [15:0]        error_low;
+    logic [15:0]        error_saturated;
+    logic [15:0]        integral_select;
+    logic [15:0]        proportional_select;
     logic [27:0]        fit_product;
     logic [24:0]        e7_cordic;
     logic signed [15:0] error;
+    logic signed [15:0] e7_integral;
+    logic signed [15:0] e7_proportional;
     logic [19:0]        fit;
     logic [18:0]        e7_window_energy;
     logic               e7_mask_fail;
@@ -124,17 +129,18 @@ module tsa_error #(
     logic [4:0]         e7_turns;
 
     // E8 and the loop filter
-    logic signed [15:0] integral;
-    logic signed [15:0] proportional;
     logic signed [24:0] frequency_sum;
+    logic signed [17:0] frequency_low_sum;
     logic               frequency_high;
     logic               frequency_low;
     logic signed [23:0] frequency_next;
     logic               frequency_borrow;
     logic signed [17:0] tau_free;
+    logic signed [17:0] tau_borrowed;
     logic signed [17:0] tau_high;
     logic signed [17:0] tau_low;
     logic signed [15:0] tau_free_limited;
+    logic signed [15:0] tau_borrowed_limited;
     logic signed [15:0] tau_high_limited;
     logic signed [15:0] tau_low_limited;
     logic signed [15:0] tau_update;
@@ -334,6 +340,12 @@ module tsa_error #(
 
     assign error_high = {normalizer_reciprocal - 8'd1, 8'hff};
     assign error_low = {8'd0 - normalizer_reciprocal, 8'h00};
+    assign error_saturated = discriminator[24] ? error_low : error_high;
+
+    // Shift err by KI and KP beside it, so that E8 starts from the shifted terms. LOOP_GAIN is
+    // then read one edge ahead of the update, so it must not change on the E7 edge of a pulse.
+    assign integral_select = 16'd1 << loop_ki;
+    assign proportional_select = 16'd1 << loop_kp;
 
     // fit = ((P >>> 8) FIT_SCALE) >>> 8
     assign fit_product = power[23:8] * fit_scale;
@@ -343,6 +355,8 @@ module tsa_error #(
     always_ff @(posedge e7_clk or negedge rst_n) begin
         if (!rst_n) begin
             error <= '0;
+            e7_integral <= '0;
+            e7_proportional <= '0;
             fit <= '0;
             e7_window_energy <= '0;
             e7_mask_fail <= 1'b0;
@@ -353,10 +367,12 @@ module tsa_error #(
         end else begin
             if (!overflow) begin
                 error <= 16'(scaled >> 7);
-            end else if (discriminator[24]) begin
-                error <= error_low;
+                e7_integral <= loop_shift(16'(scaled >> 7), integral_select);
+                e7_proportional <= loop_shift(16'(scaled >> 7), proportional_select);
             end else begin
-                error <= error_high;
+                error <= error_saturated;
+                e7_integral <= loop_shift(error_saturated, integral_select);
+                e7_proportional <= loop_shift(error_saturated, proportional_select);
             end
             fit <= 20'(fit_product >> 8);
             e7_window_energy <= e6_window_energy;
@@ -369,11 +385,13 @@ module tsa_error #(
 
     // E8: loop filter and tau. F' >>> 8 is formed from F >>> 8 and the borrow of the low
     // byte, beside the two saturated cases, so that the frequency overflow only selects.
-    assign integral = error >>> loop_ki;
-    assign proportional = error >>> loop_kp;
-    assign frequency_sum = 25'(frequency) - 25'(integral);
-    assign frequency_high = ~frequency_sum[24] & frequency_sum[23];
-    assign frequency_low = frequency_sum[24] & ~frequency_sum[23];
+    assign frequency_sum = 25'(frequency) - 25'(e7_integral);
+
+    // Find the overflow of F' from the low 16 bits of F and the top byte, since the subtrahend
+    // moves the top byte by one at most
+    assign frequency_low_sum = 18'(frequency[15:0]) - 18'(e7_integral);
+    assign frequency_high = (frequency[23:16] == 8'h7f) & (frequency_low_sum[17:16] == 2'b01);
+    assign frequency_low = (frequency[23:16] == 8'h80) & frequency_low_sum[17];
 
     always_comb begin
         if (frequency_high) begin
@@ -387,12 +405,17 @@ module tsa_error #(
 
     // Each candidate sum is one expression from tau, so that synthesis builds one carry-save tree
     // and one carry chain for it, and each is limited before the frequency overflow selects.
-    assign frequency_borrow = frequency[7:0] < integral[7:0];
-    assign tau_free = 18'($signed(tau)) - 18'(proportional) + 18'(frequency >>> 8) - 18'(integral >>> 8)
-                    - 18'(frequency_borrow);
-    assign tau_high = 18'($signed(tau)) - 18'(proportional) + 18'sd32767;
-    assign tau_low = 18'($signed(tau)) - 18'(proportional) - 18'sd32768;
+    // The free sum is formed with and without the borrow of the low byte, so that the borrow
+    // only selects.
+    assign frequency_borrow = frequency[7:0] < e7_integral[7:0];
+    assign tau_free = 18'($signed(tau)) - 18'(e7_proportional) + 18'(frequency >>> 8)
+                    - 18'(e7_integral >>> 8);
+    assign tau_borrowed = 18'($signed(tau)) - 18'(e7_proportional) + 18'(frequency >>> 8)
+                        - 18'(e7_integral >>> 8) - 18'sd1;
+    assign tau_high = 18'($signed(tau)) - 18'(e7_proportional) + 18'sd32767;
+    assign tau_low = 18'($signed(tau)) - 18'(e7_proportional) - 18'sd32768;
     assign tau_free_limited = limit(tau_free);
+    assign tau_borrowed_limited = limit(tau_borrowed);
     assign tau_high_limited = limit(tau_high);
     assign tau_low_limited = limit(tau_low);
 
@@ -401,6 +424,8 @@ module tsa_error #(
             tau_update = tau_high_limited;
         end else if (frequency_low) begin
             tau_update = tau_low_limited;
+        end else if (frequency_borrow) begin
+            tau_update = tau_borrowed_limited;
         end else begin
             tau_update = tau_free_limited;
         end
@@ -666,6 +691,15 @@ module tsa_error #(
     function automatic logic [511:0] reciprocal_table();
         for (int f = 0; f < 64; f++) begin
             reciprocal_table[8*f +: 8] = 8'((16384 + 64 + f) / (128 + 2 * f));
+        end
+    endfunction
+
+    // Arithmetic right shift by the one-hot amount
+    function automatic logic signed [15:0] loop_shift(input logic signed [15:0] value,
+                                                      input logic [15:0] select);
+        loop_shift = '0;
+        for (int k = 0; k < 16; k++) begin
+            loop_shift = loop_shift | ({16{select[k]}} & 16'(value >>> k));
         end
     endfunction
 
