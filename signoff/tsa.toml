@@ -96,6 +96,18 @@ from = ["u_mbist.*"]
 to = ["u_tap.u_acknowledge_sync.*", "u_tap.u_done_sync.*"]
 reason = "BIST acknowledge and done, levels held across the four-phase handshake"
 
+[[crossing]]
+scheme = "qualified"
+from = ["capture_bank*.fail", "chip_seq_bank*.fail", "coef_mem.fail", "u_mbist.aborted", "u_mbist.pass"]
+to = ["u_tap.dr_shift"]
+reason = "BIST results, held once a run is done; the TAP status word takes them only behind the done synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.start_register"]
+to = ["u_mbist.inject_held"]
+reason = "fault injection select, held in the TAP while the request is high; BIST takes it only behind the request synchronizer"
+
 # Power
 [power]
 workload = "test=workload"
