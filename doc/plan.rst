@@ -167,13 +167,14 @@ Edge   Stage                                                                Loop
 E0     input register at the west pins, sample history                      x      x
 E1     window select from the four-word history, per lane                   x      x
 E2     interpolation: Booth-recoded 8 x 8 products and the four-tap sum     x      x
-       with its rounding term, in one adder tree per lane and rail
-E3     shift and saturation to y_k                                          x      x
-E4     correlation sums C0 and C1, one adder tree each; lane energies m_k   x      x
-E5     A and B with the pulse polarity, Ey                                  x      x
+       with its rounding term, reduced to a sum row and a carry row per
+       lane and rail
+E3     final add of the two rows, shift and saturation to y_k               x      x
+E4     correlation sums C0 and C1 as sum and carry rows; lane energies m_k  x      x
+E5     final add of C0 and C1, A and B with the pulse polarity, Ey          x      x
 E6     e and P, mask compares; CORDIC iterations 0 and 1                    x      x
-E7     err from e and the normalizer, E and the normalizer updated, fit;    x      x
-       CORDIC 2 and 3
+E7     err from e and the normalizer, err shifted by KP and KI, E and the   x      x
+       normalizer updated, fit; CORDIC 2 and 3
 E8     loop filter and tau, the new phase addresses ``coef_mem``;           x      x
        residual and ``cev``; CORDIC 4 to 6
 E9     coefficient register at the macro pins; CORDIC 7 and record fields   x      x

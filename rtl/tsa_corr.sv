@@ -37,14 +37,8 @@ module tsa_corr #(
     // Correlations and lane energies
     logic               dot_clk;
     logic               dot_valid;
-    logic [20:0]        tree_ref_i;
-    logic [20:0]        tree_ref_q;
-    logic [20:0]        tree_deriv_i;
-    logic [20:0]        tree_deriv_q;
-    logic signed [20:0] corr_ref_i;
-    logic signed [20:0] corr_ref_q;
-    logic signed [20:0] corr_deriv_i;
-    logic signed [20:0] corr_deriv_q;
+    logic [20:0]        tree_sum [4];
+    logic [20:0]        tree_carry [4];
     logic [15:0]        lane_energy [LANES];
     logic               dot_negative;
     logic [13:0]        dot_slot;
@@ -53,6 +47,7 @@ module tsa_corr #(
 
     // Scaled values
     logic               scale_clk;
+    logic [11:0]        scaled [4];
     logic [18:0]        sum_energy;
 
     // Correlate over the lanes in one adder tree each
@@ -75,61 +70,94 @@ module tsa_corr #(
         .TERMS(LANES),
         .A_WIDTH(10),
         .B_WIDTH(8),
-        .WIDTH(21)
+        .WIDTH(21),
+        .OFFSET(-1),
+        .CARRY_SAVE(1'b1)
     ) u_ref_i (
         .a(point_i),
         .b(lane_ref),
-        .sum(tree_ref_i)
+        .sum(tree_sum[0]),
+        .carry(tree_carry[0])
     );
 
     tsa_dot #(
         .TERMS(LANES),
         .A_WIDTH(10),
         .B_WIDTH(8),
-        .WIDTH(21)
+        .WIDTH(21),
+        .OFFSET(-1),
+        .CARRY_SAVE(1'b1)
     ) u_ref_q (
         .a(point_q),
         .b(lane_ref),
-        .sum(tree_ref_q)
+        .sum(tree_sum[1]),
+        .carry(tree_carry[1])
     );
 
     tsa_dot #(
         .TERMS(LANES),
         .A_WIDTH(10),
         .B_WIDTH(8),
-        .WIDTH(21)
+        .WIDTH(21),
+        .OFFSET(-1),
+        .CARRY_SAVE(1'b1)
     ) u_deriv_i (
         .a(point_i),
         .b(lane_deriv),
-        .sum(tree_deriv_i)
+        .sum(tree_sum[2]),
+        .carry(tree_carry[2])
     );
 
     tsa_dot #(
         .TERMS(LANES),
         .A_WIDTH(10),
         .B_WIDTH(8),
-        .WIDTH(21)
+        .WIDTH(21),
+        .OFFSET(-1),
+        .CARRY_SAVE(1'b1)
     ) u_deriv_q (
         .a(point_q),
         .b(lane_deriv),
-        .sum(tree_deriv_q)
+        .sum(tree_sum[3]),
+        .carry(tree_carry[3])
     );
+
+    // Add the six low bits of each tree and register the rows above them. The trees are offset
+    // by -1, which the carry in restores for a positive pulse. A negative pulse keeps C - 1, so
+    // that inverting the bits of the scaled value gives sat_12((-C) >>> 6) exactly.
+    for (genvar n = 0; n < 4; n++) begin : g_rows
+        logic [6:0]  low;
+        logic [14:0] high_sum;
+        logic [14:0] high_carry;
+        logic        high_round;
+
+        // Keep the carry in a concatenation. A cast such as 7'(~point_negative) widens the bit
+        // before inverting it and adds 127.
+        assign low = 7'(tree_sum[n][5:0]) + 7'(tree_carry[n][5:0]) + {6'd0, ~point_negative};
+
+        always_ff @(posedge dot_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                high_sum <= '0;
+                high_carry <= '0;
+                high_round <= 1'b0;
+            end else begin
+                high_sum <= tree_sum[n][20:6];
+                high_carry <= tree_carry[n][20:6];
+                high_round <= low[6];
+            end
+        end
+
+        // Finish the sum, then scale and saturate it
+        assign scaled[n] = scale(high_sum + high_carry + 15'(high_round)) ^ {12{dot_negative}};
+    end
 
     always_ff @(posedge dot_clk or negedge rst_n) begin
         if (!rst_n) begin
-            corr_ref_i <= '0;
-            corr_ref_q <= '0;
-            corr_deriv_i <= '0;
-            corr_deriv_q <= '0;
             dot_negative <= 1'b0;
             dot_slot <= '0;
             dot_phase <= '0;
             dot_late <= 1'b0;
         end else begin
-            corr_ref_i <= tree_ref_i;
-            corr_ref_q <= tree_ref_q;
-            corr_deriv_i <= tree_deriv_i;
-            corr_deriv_q <= tree_deriv_q;
             dot_negative <= point_negative;
             dot_slot <= point_slot;
             dot_phase <= point_phase;
@@ -159,9 +187,7 @@ module tsa_corr #(
         end
     end
 
-    // Scale and saturate A and B, and add the lane energies. For a negative pulse the
-    // correlation is taken less one, so that inverting the bits of the scaled value gives
-    // sat_12((-C) >>> 6) exactly.
+    // Add the lane energies
     always_comb begin
         sum_energy = '0;
         for (int k = 0; k < LANES; k++) begin
@@ -196,10 +222,10 @@ module tsa_corr #(
             corr_phase <= '0;
             corr_late <= 1'b0;
         end else begin
-            corr_a_i <= scale(corr_ref_i - 21'(dot_negative)) ^ {12{dot_negative}};
-            corr_a_q <= scale(corr_ref_q - 21'(dot_negative)) ^ {12{dot_negative}};
-            corr_b_i <= scale(corr_deriv_i - 21'(dot_negative)) ^ {12{dot_negative}};
-            corr_b_q <= scale(corr_deriv_q - 21'(dot_negative)) ^ {12{dot_negative}};
+            corr_a_i <= scaled[0];
+            corr_a_q <= scaled[1];
+            corr_b_i <= scaled[2];
+            corr_b_q <= scaled[3];
             corr_window_energy <= sum_energy;
             corr_negative <= dot_negative;
             corr_slot <= dot_slot;
@@ -219,10 +245,8 @@ module tsa_corr #(
         end
     end
 
-    // sat_12(value >>> 6)
-    function automatic logic [11:0] scale(input logic signed [20:0] value);
-        logic signed [14:0] shifted;
-        shifted = 15'(value >>> 6);
+    // sat_12 of a value already shifted right by 6
+    function automatic logic [11:0] scale(input logic signed [14:0] shifted);
         if (shifted > 15'sd2047) begin
             return 12'h7ff;
         end else if (shifted < -15'sd2048) begin

@@ -279,10 +279,18 @@ module tsa_interp #(
     for (genvar k = 0; k < LANES; k++) begin : g_lane
         logic [31:0]        sample_i;
         logic [31:0]        sample_q;
-        logic [17:0]        tree_i;
-        logic [17:0]        tree_q;
-        logic signed [17:0] acc_i;
-        logic signed [17:0] acc_q;
+        logic [17:0]        tree_sum_i;
+        logic [17:0]        tree_carry_i;
+        logic [17:0]        tree_sum_q;
+        logic [17:0]        tree_carry_q;
+        logic [6:0]         low_i;
+        logic [6:0]         low_q;
+        logic [11:0]        acc_sum_i;
+        logic [11:0]        acc_carry_i;
+        logic               acc_round_i;
+        logic [11:0]        acc_sum_q;
+        logic [11:0]        acc_carry_q;
+        logic               acc_round_q;
 
         for (genvar t = 0; t < 4; t++) begin : g_tap
             assign sample_i[8*t +: 8] = window[k+t][7:0];
@@ -294,11 +302,13 @@ module tsa_interp #(
             .A_WIDTH(8),
             .B_WIDTH(8),
             .WIDTH(18),
-            .OFFSET(32)
+            .OFFSET(32),
+            .CARRY_SAVE(1'b1)
         ) u_dot_i (
             .a(sample_i),
             .b(coef_group[k/2]),
-            .sum(tree_i)
+            .sum(tree_sum_i),
+            .carry(tree_carry_i)
         );
 
         tsa_dot #(
@@ -306,31 +316,45 @@ module tsa_interp #(
             .A_WIDTH(8),
             .B_WIDTH(8),
             .WIDTH(18),
-            .OFFSET(32)
+            .OFFSET(32),
+            .CARRY_SAVE(1'b1)
         ) u_dot_q (
             .a(sample_q),
             .b(coef_group[k/2]),
-            .sum(tree_q)
+            .sum(tree_sum_q),
+            .carry(tree_carry_q)
         );
+
+        // Add the six low bits for their carry alone, and keep the two rows above them
+        assign low_i = 7'(tree_sum_i[5:0]) + 7'(tree_carry_i[5:0]);
+        assign low_q = 7'(tree_sum_q[5:0]) + 7'(tree_carry_q[5:0]);
 
         always_ff @(posedge acc_clk or negedge rst_n) begin
             if (!rst_n) begin
-                acc_i <= '0;
-                acc_q <= '0;
+                acc_sum_i <= '0;
+                acc_carry_i <= '0;
+                acc_round_i <= 1'b0;
+                acc_sum_q <= '0;
+                acc_carry_q <= '0;
+                acc_round_q <= 1'b0;
             end else begin
-                acc_i <= tree_i;
-                acc_q <= tree_q;
+                acc_sum_i <= tree_sum_i[17:6];
+                acc_carry_i <= tree_carry_i[17:6];
+                acc_round_i <= low_i[6];
+                acc_sum_q <= tree_sum_q[17:6];
+                acc_carry_q <= tree_carry_q[17:6];
+                acc_round_q <= low_q[6];
             end
         end
 
-        // Scale and saturate to the point
+        // Finish the sums, then scale and saturate to the point
         always_ff @(posedge point_clk or negedge rst_n) begin
             if (!rst_n) begin
                 point_i[10*k +: 10] <= '0;
                 point_q[10*k +: 10] <= '0;
             end else begin
-                point_i[10*k +: 10] <= round_point(acc_i);
-                point_q[10*k +: 10] <= round_point(acc_q);
+                point_i[10*k +: 10] <= round_point(acc_sum_i + acc_carry_i + 12'(acc_round_i));
+                point_q[10*k +: 10] <= round_point(acc_sum_q + acc_carry_q + 12'(acc_round_q));
             end
         end
     end
@@ -378,10 +402,8 @@ module tsa_interp #(
         end
     end
 
-    // y = sat_10(sum >>> 6), the rounding constant being in the sum already
-    function automatic logic [9:0] round_point(input logic signed [17:0] sum);
-        logic signed [11:0] scaled;
-        scaled = 12'(sum >>> 6);
+    // y = sat_10(sum >>> 6), given sum >>> 6 with the rounding constant in it already
+    function automatic logic [9:0] round_point(input logic signed [11:0] scaled);
         if (scaled > 12'sd511) begin
             return 10'h1ff;
         end else if (scaled < -12'sd512) begin
