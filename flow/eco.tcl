@@ -1,9 +1,4 @@
-# ECO on the routed database: the last setup and hold misses
-
-# Run by `make eco` between detailed routing and the GDS. It reads 5_route.odb, extracts, sizes cells
-# on failing setup paths and buffers failing hold paths, reroutes only the nets whose cells changed,
-# and writes 5_route.odb again (the routed database before the ECO is kept as 5_route_pre_eco.odb).
-# Other cells stay where they are: they are locked while the new and resized cells are legalized.
+# ECO on the routed database
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -63,13 +58,16 @@ eco_report "before"
 
 set worst_setup [expr {min([eco_slack slow max], [eco_slack fast max])}]
 set worst_hold [expr {min([eco_slack slow min], [eco_slack fast min])}]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-    puts "eco: no setup or hold miss, the routed database stands as it is"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, $electrical slew and capacitance violations"
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+    puts "eco: no setup, hold, slew or capacitance miss, the routed database stands as it is"
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
     exit
 }
 
-# Free the fill sites and lock every placed cell, so that only new and resized cells move
+# Free the fill sites and lock every placed cell
+# Only new and resized cells may then move, so the wires of every other net stay as routed.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -83,6 +81,10 @@ set before [eco_signatures]
 # Route with the same layer limits and SRAM adjustments as global routing
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+if {$electrical > 0} {
+    # Buffer the wires that the extraction shows too long for their drivers
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 if {$worst_setup < 0} {
     # Sizing and pin swaps only: no new nets on setup paths
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
@@ -160,5 +162,6 @@ check_placement -verbose
 eco_extract 5_eco_after
 eco_report "after"
 
+# Keep the routed database from before the ECO beside the new one
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
