@@ -4,8 +4,8 @@ Flow runs
 Each row is one run of the flow. Setup figures are at the slow corner and hold at the fast corner, both
 with ideal clocks and estimated wire parasitics, in the ``func`` mode unless the row says otherwise. From
 run 13 on, figures after the clock tree are with propagated clocks, and those at global routing with its
-parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. No
-run has reached a GDS yet, so there is no DRC count. Utilization is cells and macros without
+parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. Only
+run 24 has reached a GDS, and its DRC count is in its record. Utilization is cells and macros without
 fill over the core. Runs that decided something have a record.
 
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
@@ -66,7 +66,18 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        shortened
 22     49,418          CI at 6198936, all steps  -0.269 ns    -1.4      not read   not read            50.5%        none (same placed figures as run
                        passed in 19 min 20 s                                                                        21)
+23     49,418          detailed route, stopped   -1.007 ns    -58.5     +0.050 ns  0 (router)          not taken    ``13_first_signoff.rst``
+                       at 441 violations after   (global                (global
+                       14 iterations             route)                 route)
+24     49,418          run 23 routed 5           -2.533 ns    -59.3     -0.192 ns  0 (router)          not taken    ``13_first_signoff.rst``
+                       iterations, GDS, whole    (sign-off)             (sign-off)
+                       sign-off run
+25     49,418          run 23's tree routed      -0.999 ns    -59.9     not read   0 (router)          not taken    ``13_first_signoff.rst``
+                       again, Metal4 kept off    (global
+                       the SRAMs                 route)
+26     51,200          detailed placement,       -0.241 ns    -2.8      not taken  not read            not taken    ``13_first_signoff.rst``
+                       three timing changes
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout picture ``place_layout.png`` is of run 19. The placed design checks were shown to fail on
+The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 24. The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

@@ -2,10 +2,11 @@
 
 LAYOUT_WORK ?= $(FLOW_ROOT)/build/physchk
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-SIGNOFF_IR ?= $(FLOW_ROOT)/build/signoff/full/ir
-CLOCK_SPEF_SLOW ?= $(FINAL_SPEF)
-CLOCK_SPEF_FAST ?= $(FINAL_SPEF)
+# The clock is judged on the sign-off run's own extraction at each corner, maximum and minimum RC.
+SIGNOFF_OUT ?= $(FLOW_ROOT)/build/signoff/full
+SIGNOFF_IR ?= $(SIGNOFF_OUT)/ir
+CLOCK_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 CLOCK_SDC ?= $(FLOW_ROOT)/constraints/tsa_func.sdc
 TRUNK_CLOCKS ?= clk tck
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

@@ -7,42 +7,47 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/place_layout.png" alt="Placed layout" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 24" width="480">
 
-The picture is the placed design of run 19: the macro rows on the east with 140 um gaps, the lanes
-and timing loop in the west column, and the TopMetal1 straps with their tap pairs reaching the north
-and south edges.
+The picture is run 24, the first design to reach a GDS: the macro rows on the east with their 140 um
+gaps, the lanes and timing loop in the west column, and the TopMetal1 straps with their tap pairs at the
+north and south edges. Its detailed routing was stopped after five iterations on purpose, and the
+TopMetal1 signal wires over the two inner SRAM rows show where the router struggled. The placed
+design of run 19 is in `runs/place_layout.png`.
 
 ## Status
 
-The design is not signed off. Run 19, `make signoff` in a clean clone of commit 602151b, took that
-commit's RTL through placement, the clock tree, global routing without overflow and detailed routing to
-no violation, but it was stopped in its antenna repair rounds when the RTL changed, so there is no GDS
-and no whole sign-off run yet. The change that run 19 called for, the scheduler's decision path, is
-made (commit 6198936, run 21): on a placement of that RTL the path has +1.89 ns of slack. The RTL freeze
-follows the whole sign-off run of this RTL.
+The design is not signed off. Run 24 took the RTL of commit 6198936 to a GDS and through a whole
+sign-off run, in all three modes at every corner, with detailed routing deliberately cut short after
+five iterations so that every class of violation showed once (`runs/13_first_signoff.rst`). The full
+detailed routing of the same database (run 23) stalled on shorts to the SRAM supply pins, and its rerun
+with global routing kept off Metal4 over the SRAMs (run 25) had not converged when this was written.
+The three RTL changes that the paths called for are in (commits 1aeba55, 363eedf and 1068eec), and
+have been placed (run 26) but not routed. The RTL is not frozen.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 22, `workload` | 6198936 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 22, `latency` | 6198936 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 22, `latency` | 6198936 |
-| Testbench runs | all pass | 12 of 12 BENCH PASS | run 22 | 6198936 |
-| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 22 | 6198936 |
-| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 22 | 6198936 |
-| Coverage | at least 90% of lines and of branches | 99.70% of lines, 99.16% of branches | run 22 | 6198936 |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 49,418 at `LANES` = 4 | run 21 | 6198936 |
-| Outline | 53% utilization, 1.8:1 | core 2,575.68 x 1,428.84 um (1.803:1), die 2,591.04 x 1,443.96 um (3.741 mm2), 53.0% planned | run 19 | 602151b |
-| Utilization, placed | | 50.5% without fill | run 22 | 6198936 |
-| Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.269 ns (TNS -1.4 ns); -0.410 ns in run 19 before the scheduler change | run 21 | 6198936 |
-| Early sign-off (`signoff run --early`) | no failure | SIGNOFF PARTIAL, no failure | run 22 | 6198936 |
-| Clock insertion and skew (slow corner) | at most 3.0 ns and 0.6 ns | 2.674 ns and 0.643 ns with the 5% derates, placement parasitics; not yet measured on extracted parasitics | run 19 | 602151b |
-| Setup and hold at global routing | no negative slack | setup -1.547 ns (TNS -79.9 ns), hold +0.05 ns after repair | run 19 | 602151b |
-| Global routing overflow | none | none; trunk on Metal4 and Metal5 | run 19 | 602151b |
-| Detailed routing | no violation | none after 35 iterations; the antenna rounds found 49, 4, 1 and 2 new violations and were stopped | run 19 | 602151b |
-| Scan flush, eight chains | every chain flushes | PASS, 743 to 745 flops a chain, on the global-route netlist | run 19 | 602151b |
-| Four-state reset | no unknown control output | PASS, 7 control outputs known in all 200 cycles after reset, on the RTL and on the global-route netlist | run 19 | 602151b |
-| GDS, DRC, LVS, antennas, IR drop, current density, whole sign-off | clean | not reached | | |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | bench, 16 of 16 | 1068eec |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | bench | 1068eec |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | bench | 1068eec |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | clean clone, `--only design,bench` | 1068eec |
+| Mutants, all modules | at least 85% of 30 | 27 of 30 (90%) on the working tree of the three RTL changes; 29 of 30 in run 22 | CI of this commit gives the figure for the committed tree | 1068eec |
+| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | as above | 1068eec |
+| Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.18% of branches on the working tree of the three RTL changes | as above | 1068eec |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,200 at `LANES` = 4 | run 26 | 1068eec |
+| Outline | 53% utilization, 1.8:1 | core 2,594.40 x 1,440.18 um (1.801:1) planned | run 26 | 1068eec |
+| Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.241 ns (TNS -2.8 ns), on the `coef_mem` address | run 26 | 1068eec |
+| Setup and hold at global routing | no negative slack | setup -1.007 ns (TNS -58.5 ns), hold +0.050 ns | run 23 | 6198936 |
+| Global routing overflow | none | none | runs 23 and 25 | 6198936 |
+| Detailed routing | no violation | run 23 stopped at 441 after 14 iterations; run 24 capped at 1,428 after 5; run 25 see its record | runs 23 to 25 | 6198936 |
+| GDS | written | written | run 24 | 6198936 |
+| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL; the failures are listed in `signoff/pending` | run 24 | 6198936 |
+| Setup, sign-off extraction | no negative slack | -2.533 ns (TNS -59.3 ns, 152 endpoints) | run 24 | 6198936 |
+| Hold, sign-off extraction | no negative slack | -0.225 ns (slow), -0.192 ns (fast), into the south capture banks | run 24 | 6198936 |
+| IR drop, workload power, taps only | at most 1.6% | passes | run 24 | 6198936 |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 2.891 ns and 0.963 ns (`check_clock.py`) | run 24 | 6198936 |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 24 | 6198936 |
+| Outline, final | 53%, 1.8:1 | 53.79%, 1.792:1 (`check_outline.py`) | run 24 | 6198936 |
 
 Run numbers refer to `runs/index.rst`, where each run that decided something has a record.
 
@@ -54,58 +59,63 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   (`tests/gen_cases.py` writes `tests/cases/*.hex`; CI regenerates them and compares).
 - The RTL of all six units at `LANES` = 4, with all 11 macros, clock gates and synchronizers behind
   wrappers, and the self-checking testbench with 12 runs, all passing.
-- Mutants and coverage in CI (99.70% of lines, 99.16% of branches).
+- Mutants and coverage in CI. The four scheduler mutants that the bench used to miss are caught by the
+  `sched_edges` case, played in the `catch_up` run.
 - Constraints for the `func`, `shift` and `mbist` modes, and the flow from synthesis to GDS with its CI
   checks, each seen to fail on a bad input (`runs/07_check_selftests.rst`).
 - The project's own scripts, each with bad cases under `tests/cases` that it must fail on: the scan
   flush through all eight chains and the four-state reset simulation (`scripts/scan_flush.py`,
   `scripts/reset_sim.py`), clock insertion and skew, the trunk's rule, width and layers, current
   density from the sign-off's `ir/*.current.csv`, and utilization and outline
-  (`scripts/check_clock.py`, `check_trunk.py`, `check_current.py`, `check_outline.py`).
+  (`scripts/check_clock.py`, `check_trunk.py`, `check_current.py`, `check_outline.py`), and the
+  equivalence scripts of the two timing changes (`scripts/equiv_error.sh`,
+  `scripts/equiv_datapath.sh`).
+- A GDS and a whole sign-off run (run 24). Of its checks, design, size, structure, equiv, placement,
+  bench, coverage, grid, power, parasitics, corners, constrained, exceptions, sdc, ir and macros pass.
+  Crossings failed on two BIST crossings that the configuration did not list; both are listed now as
+  qualified by their synchronizers, and `--only crossings` on run 24 passes with them.
+- The ECO stage (`make eco`, `flow/eco.tcl`), which `make signoff` runs between routing and the GDS.
 
 ### Open
 
-- Run 19 has no GDS and no whole sign-off run. Its detailed routing reached no violation, but each of
-  the antenna repair rounds that follow found a few new violations (49, 4, 1, 2), and the fifth was
-  stopped when the RTL changed (`runs/12_first_full_run.rst`). The next run repairs antennas with a
-  margin at global routing.
-- Setup timing. Run 19's worst path, the scheduler's decision (-0.410 ns at placement, -1.547 ns at
-  global routing), is fixed in commit 6198936, proven equal to the old scheduler by induction. On a
-  placement of that RTL (run 21) the worst slack is -0.269 ns (TNS -1.4 ns, ideal clocks), with the
-  correlator's dot products and the scheduler's sequence walk nearest. It has not been routed yet. An
-  ECO stage on the routed database is still to be written for what is left.
-- Clock skew: 0.643 ns at the slow corner with the 5% derates on placement parasitics. Without the
-  derates the same tree settings spread 0.52 ns on run 16. `scripts/check_clock.py` judges it on the
-  final database.
-- The layout checks (clock, trunk, current density, outline) have only been run on their bad cases and
-  on run 16d's global-route database, not on a final database. There, with global-route parasitics,
-  the clock check passed (insertion 2.339 ns, skew 0.567 ns without derates at the slow corner) and so
-  did the outline (53.73%, 1.796:1). The trunk check failed because that database had no detailed
-  wiring, and it also found 36 nets that feed clock gates without the `clock_trunk` rule, since
-  `flow/post_cts.tcl` counts only buffer and inverter loads as trunk. A current density trial on
-  OpenROAD's own power estimate, not the workload's, put the Metal1 rails and the two-cut Via1 to Via3
-  stacks near (1390-1500, 755-820) um well over 60% of the LEF limits; the sign-off run's currents are
-  needed to judge it.
-- `signoff/pending` is not written yet, since no whole sign-off run has finished.
-- The RTL is not frozen. For the current RTL (commit 6198936, 49,418 cells at synthesis) 53%
-  utilization gives a die of 2,593.92 x 1,447.74 um (3.755 mm2, run 21).
-- The scheduler reads the sequence eight entries at a time, so a segment whose pass is shorter than
-  five entries can lose pulses while the analyzer catches up (`doc/interface.rst`). Hand-made mutants of
-  the new scheduler code showed four that the bench doesn't catch: the pass end compare (`<` for `<=`),
-  the read credit one higher or lower, and the `LEAD` limit, which matters only 8,192 slots ahead.
-- The equality of the old and new scheduler rests on an induction proof whose start state was shown
-  for three edges from reset and by reading the reset values, on a SAT check of the decision, and on a
-  random differential simulation. These scripts ran from the build folder and are not in the
-  repository; the bench, mutants and coverage in CI pass on the new scheduler.
+- Detailed routing over the SRAMs. Run 23's detailed routing stalled over `capture_bank2` to
+  `capture_bank5` on Metal4 and Metal5 shorts to the SRAMs' own supply pins and their Via4 stacks.
+  Global routing now keeps off Metal4 over every SRAM (`flow/pre_grt.tcl`); run 25 tests this.
+- Every failure of run 24's sign-off run is in `signoff/pending`: routing, LVS shorts and antennas from
+  the unfinished routing, setup (-2.533 ns on the capture read-back select) and hold (-0.225 ns into the
+  south capture banks' `A_DIN`), electrical (long-wire slew, SRAM `A_DOUT` load, fanout 16 on the root
+  buffers of the capture banks' dout clocks), and clock pin slew on configuration registers behind
+  `sg13g2_slgcp_1` gates. CHECKS_NOT_DONE
+- Clock skew. On run 24 the tree spread 0.963 ns at the slow corner, from the capture banks' dout
+  registers, whose root buffers drive 16 sinks each, to configuration registers behind weak clock gates.
+  The tree settings need a fanout limit on the gated roots and a stronger gate or a buffer behind it.
+- Setup after the tree. With propagated clocks, registers behind clock gates launch about 0.37 ns after
+  the ungated registers that capture their paths, and global routing reads about 0.6 ns worse than
+  placement. The loop path from `e7_proportional` through tau to the `coef_mem` address is the worst
+  after the three changes (-0.241 ns at placement in run 26), with about 1 ns of wire to `coef_mem` in
+  the south-west corner. Moving `coef_mem` next to the loop logic is the next floorplan change.
+- The ECO stage's steps up to the reroute were tried on run 24's database (setup -1.794 to -0.257 ns and
+  hold -0.222 to +0.028 ns with 491 cells changed, before the touched nets were routed again); it has not
+  run to the end on a finished route.
+- The RTL is not frozen. For the current RTL (commit 1068eec, 51,200 cells) 53% utilization gives a core
+  of 2,594.40 x 1,440.18 um.
+- The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
+  random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
+  proof. The loop filter change is proved by induction under the assumption that `LOOP_GAIN` holds while
+  a pulse is in E7 and E8, which the configuration lock now guarantees; the proof models each clock gate
+  as an enable.
+- The model's end of the configuration lock is exact for packets whose `past_end` walk ends in time.
+  The vectors keep away from the others, and the bench judges the exact edge from the summary it sees.
+- Mutants that survive, each listed as a miss: `tsa_error.sv:702` (an input of `e7_integral` stuck at
+  0, so some `KI` values are not exercised), `tsa_dot.sv:91` (one partial-product bit inverted in a
+  carry-save adder whose other input may be a constant bias bit; not proved equivalent),
+  `tsa_mbist.sv:131` and `tsa_capture.sv:167` (shown equivalent at the ports by side-by-side
+  simulation, run 22).
+- The scheduler's `REARM_GAP` counter no longer decides anything, since the lock now outlasts it.
+- The equality of the old and new scheduler (commit 6198936) rests on scripts that ran from the build
+  folder and are not in the repository.
 - The block is larger than planned. The plan estimated 32,000 cells; every lane count from 4 to 8 gives
   more, so `LANES` is 4. The sign-off ceiling is met.
-- Two mutants survive (run 22), and a side-by-side simulation of each against the original design, on
-  every testbench run and on directed BIST, reset and read-back sequences, showed no difference at any
-  port in functional operation:
-  - `tsa_mbist.sv:131`: March C- reads skipped in elements 1 and 3. With fault-free macros the contents
-    are the same, and fault injection acts on the first read of a run whichever read that is.
-  - `tsa_capture.sv:167`: one extra capture read as the BIST hold starts, which never reaches the
-    read-back register.
 - The testbench fixes `LANES` at 4, so other lane counts need its constant changed.
 - R2 (coefficients of pulses in flight) is covered only by the vector compare of the `tracking` run,
   without a directed check of its own.
@@ -124,9 +134,9 @@ the placed database and `scripts/check_floorplan.py`. A clean clone of commit 61
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole build from a clean start to GDS in `build/flow`, then `signoff run` with every check in `build/signoff/full` and the project's own checks; hours, outside CI |
+| `make signoff` | the whole build from a clean start through routing, the ECO stage and the GDS in `build/flow`, then `signoff run` with every check in `build/signoff/full` and the project's own checks on its extraction and currents; hours, outside CI |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
-| `make place`, `make cts`, `make grt`, `make route`, `make gds` | the flow a stage at a time; the last four start from the database already in `build/flow` |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the flow a stage at a time; the last five start from the database already in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-scan`, `check-reset`, `check-clock`, `check-trunk`, `check-current`, `check-outline` | the project's own checks on the final netlist and database |
 | `make check-scan-selftest` and the other `-selftest` targets | show each check failing on its bad cases |
@@ -160,4 +170,4 @@ Tools the project needs, none of them in this repository:
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
 
-The figures in this file come from commits 602151b (run 19) and 6198936 (runs 21 and 22), as the table says.
+The figures in this file come from commits 6198936 (runs 23 to 25) and 1068eec (run 26 and the bench), as the table says.
