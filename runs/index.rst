@@ -77,6 +77,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        the SRAMs                 route)
 26     51,200          detailed placement,       -0.241 ns    -2.8      not taken  not read            not taken    ``13_first_signoff.rst``
                        three timing changes
+27     51,200          CI at 1a10d6c, all steps  -0.241 ns    -2.8      not read   not read            not read     none (same placed figures as run
+                       passed in 18 min 27 s                                                                        26)
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 24. The placed design checks were shown to fail on

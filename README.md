@@ -27,13 +27,13 @@ have been placed (run 26) but not routed. The RTL is not frozen.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | bench, 16 of 16 | 1068eec |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | bench | 1068eec |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | bench | 1068eec |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | clean clone, `--only design,bench` | 1068eec |
-| Mutants, all modules | at least 85% of 30 | 27 of 30 (90%) on the working tree of the three RTL changes; 29 of 30 in run 22 | CI of this commit gives the figure for the committed tree | 1068eec |
-| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | as above | 1068eec |
-| Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.18% of branches on the working tree of the three RTL changes | as above | 1068eec |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 27, CI | 1a10d6c |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 27, CI | 1a10d6c |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 27, CI | 1a10d6c |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 27, CI | 1a10d6c |
+| Mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | run 27, CI | 1a10d6c |
+| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 27, CI | 1a10d6c |
+| Coverage | at least 90% of lines and of branches | 99.72% of lines (1,401 of 1,405), 99.18% of branches (486 of 490) | run 27, CI | 1a10d6c |
 | Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,200 at `LANES` = 4 | run 26 | 1068eec |
 | Outline | 53% utilization, 1.8:1 | core 2,594.40 x 1,440.18 um (1.801:1) planned | run 26 | 1068eec |
 | Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.241 ns (TNS -2.8 ns), on the `coef_mem` address | run 26 | 1068eec |
@@ -129,8 +129,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone of commit 6198936 with an empty
-`HOME` passed it in 19 min 20 s on 15 cores (run 22). Other targets:
+the placed database and `scripts/check_floorplan.py`. A clean clone of commit 1a10d6c with an empty
+`HOME` passed it in 18 min 27 s on 15 cores (run 27), beside a sign-off run. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -170,4 +170,4 @@ Tools the project needs, none of them in this repository:
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
 
-The figures in this file come from commits 6198936 (runs 23 to 25) and 1068eec (run 26 and the bench), as the table says.
+The figures in this file come from commits 6198936 (runs 23 to 25), 1068eec (run 26) and 1a10d6c (run 27, CI), as the table says.
