@@ -88,10 +88,14 @@ exceptions    pass    3 of 3
 sdc           pass    30 of 30
 ir            pass    2 of 2, fed at the ten TopMetal1 tap shapes of each rail
 macros        pass    11 of 11
+gatesim       fail    0 of 24: every run on the synthesized and on the final netlist, from all four
+                      starts, fails on the summary of packet 0 (amplitude sum), after every record
+                      of that packet matched
+mutants       pass    90% of 30 and 95% of 20 on this commit's RTL
 ============  ======  ============================================================================
 
-The checks drc, gatesim, mutants, rtl, goals, faults and record had not finished when the run was
-stopped after DRCTIME, to free the machine. Lock is not applicable in a clone without the locked
+The checks drc, rtl, goals, faults and record had not finished when the run was
+stopped after 2 h 14 min, to free the machine. Lock is not applicable in a clone without the locked
 files, and rebuilt and frozen have nothing to judge.
 
 The classes of violation, with their cause as far as it is known:
@@ -110,6 +114,12 @@ The classes of violation, with their cause as far as it is known:
 - Electrical. The SRAM ``A_DOUT`` pins drive long wires to the capture logic (up to 93 fF), and the
   tree builder put all 16 sinks of each capture bank's gated dout clock under its root buffer, over
   the fanout limit of 8 that applies to clocks on this kit.
+- Gate-level simulation. The bench fails on both netlists at the first packet summary, on its
+  amplitude sum, in every run, while the records of the packet, amplitude fields included, match.
+  Equiv passes, so the synthesized and final netlists agree and the difference lies between the RTL
+  and synthesis, or in how the gate-level run models the netlist's clock gates. The ``rtl`` check,
+  which compares the final netlist with the RTL, had not finished. Finding it is the first task
+  before the RTL freeze.
 - Clocks. Configuration registers behind ``sg13g2_slgcp_1`` gates get clock slews up to 690 ps at
   the typical corner. These gated nets are the latest sinks of the tree, and the capture banks' dout
   registers the earliest, which makes the skew of 0.963 ns that ``check_clock.py`` measured on this

@@ -71,13 +71,19 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   equivalence scripts of the two timing changes (`scripts/equiv_error.sh`,
   `scripts/equiv_datapath.sh`).
 - A GDS and a whole sign-off run (run 24). Of its checks, design, size, structure, equiv, placement,
-  bench, coverage, grid, power, parasitics, corners, constrained, exceptions, sdc, ir and macros pass.
+  bench, coverage, mutants, grid, power, parasitics, corners, constrained, exceptions, sdc, ir and
+  macros pass.
   Crossings failed on two BIST crossings that the configuration did not list; both are listed now as
   qualified by their synchronizers, and `--only crossings` on run 24 passes with them.
 - The ECO stage (`make eco`, `flow/eco.tcl`), which `make signoff` runs between routing and the GDS.
 
 ### Open
 
+- Gate-level simulation fails. In run 24's sign-off run the bench failed on both the synthesized and the
+  final netlist, in all 12 runs and from all four starts, at the first packet summary's amplitude sum,
+  after every record of the packet had matched. Equiv passes, so the two netlists agree, and the cause
+  lies between the RTL and synthesis or in the gate-level model of the clock gates. It is not found
+  yet, and it comes first, before the RTL freeze.
 - Detailed routing over the SRAMs. Run 23's detailed routing stalled over `capture_bank2` to
   `capture_bank5` on Metal4 and Metal5 shorts to the SRAMs' own supply pins and their Via4 stacks.
   Global routing now keeps off Metal4 over every SRAM (`flow/pre_grt.tcl`); run 25 tests this.
@@ -85,7 +91,8 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   the unfinished routing, setup (-2.533 ns on the capture read-back select) and hold (-0.225 ns into the
   south capture banks' `A_DIN`), electrical (long-wire slew, SRAM `A_DOUT` load, fanout 16 on the root
   buffers of the capture banks' dout clocks), and clock pin slew on configuration registers behind
-  `sg13g2_slgcp_1` gates. CHECKS_NOT_DONE
+  `sg13g2_slgcp_1` gates. The checks drc, rtl, goals, faults and record had not finished when the run
+  was stopped to free the machine, so their results are not known.
 - Clock skew. On run 24 the tree spread 0.963 ns at the slow corner, from the capture banks' dout
   registers, whose root buffers drive 16 sinks each, to configuration registers behind weak clock gates.
   The tree settings need a fanout limit on the gated roots and a stronger gate or a buffer behind it.
