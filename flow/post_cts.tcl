@@ -13,6 +13,121 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Find the clock nets from the ports through buffers, inverters and clock gates
+proc tsa_clock_nets {} {
+    set nets {}
+    set queue {}
+    foreach port {clk tck} {
+        set term [[ord::get_db_block] findBTerm $port]
+        if {$term ne "NULL"} {
+            lappend queue [get_nets [[$term getNet] getName]]
+        }
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set inst [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [get_property $inst ref_name]]} {
+                foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next ne "" && $next ne "NULL"} {
+                        lappend queue $next
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc tsa_centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    return [list [ord::dbu_to_microns [expr {round($x / $count)}]] \
+        [ord::dbu_to_microns [expr {round($y / $count)}]]]
+}
+
+# Split pins into groups of at most size by halving along the wider side
+proc tsa_split {pins size} {
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
+    set points {}
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        lappend points [list $pin [$box xMin] [$box yMin]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tsa_split [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [tsa_split [lrange $sorted $half end] $size]]
+}
+
+# Buffer each clock gate that drives registers directly
+# A sg13g2_slgcp_1 driving configuration registers spread across the die gave up to 690 ps of clock
+# slew at the typical corner in run 24, against a limit of 150 ps.
+set gate_buffers 0
+foreach net [tsa_clock_nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || ![string match sg13g2_slgcp_* \
+            [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set sinks 0
+    foreach pin $loads {
+        if {![regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [tsa_centroid $loads] \
+            -buffer_name clkgate_buf -net_name clkgate_net
+        incr gate_buffers
+    }
+}
+puts "post_cts: buffered $gate_buffers clock gates"
+
+# Split clock nets over the fanout limit
+# The tree builder left the root buffers of the capture banks' gated dout clocks driving 16 leaf
+# buffers in run 24, over the kit's limit of 8.
+set split_nets 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set found 0
+    foreach net [tsa_clock_nets] {
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength $loads] <= 8} {
+            continue
+        }
+        foreach group [tsa_split $loads 8] {
+            if {[llength $group] > 1} {
+                insert_buffer -net $net -load_pins $group -buffer_cell sg13g2_buf_8 \
+                    -location [tsa_centroid $group] -buffer_name clksplit_buf -net_name clksplit_net
+            }
+        }
+        incr found
+    }
+    incr split_nets $found
+    if {$found == 0} {
+        break
+    }
+}
+puts "post_cts: split $split_nets clock nets over a fanout of 8"
+detailed_placement
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

@@ -22,3 +22,34 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
     set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.3
 }
+
+# Block Metal4 over each SRAM body for the detailed router too
+# With only the global adjustment, run 25 still ended with 397 of its 487 violations over the SRAMs,
+# since the detailed router keeps trying the narrow gaps between the SRAM's own Metal4 shapes. The
+# ECO sources this file again, so an SRAM that already has its blockage is left alone.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $metal4} {
+        lappend blocked [list [$box xMin] [$box yMin]]
+    }
+}
+set inset_dbu [expr {round($inset * $dbu)}]
+set added 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] + $inset_dbu}]
+    set y0 [expr {[$box yMin] + $inset_dbu}]
+    if {[lsearch -exact $blocked [list $x0 $y0]] >= 0} {
+        continue
+    }
+    odb::dbObstruction_create $block $metal4 $x0 $y0 \
+        [expr {[$box xMax] - $inset_dbu}] [expr {[$box yMax] - $inset_dbu}]
+    incr added
+}
+puts "pre_grt: Metal4 blockage added over $added SRAMs"
+
