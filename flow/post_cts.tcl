@@ -126,6 +126,124 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 puts "post_cts: split $split_nets clock nets over a fanout of 8"
+
+# Delay the early branches of the clk tree
+# The builder balances gated branches against free ones coarsely: run 24 had 0.963 ns of skew at
+# sign-off against a budget of 0.6 ns. A buffer goes at the top of each branch whose sinks all arrive
+# more than the goal ahead of the latest sink, pass by pass, and leaves 0.15 ns for routing.
+proc tsa_is_tree_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [get_property $inst ref_name]]
+}
+
+# Children nets and sink pins of each clk net, in breadth-first order from the port
+proc tsa_clock_tree {port} {
+    global tsa_children tsa_sinks
+    array unset tsa_children
+    array unset tsa_sinks
+    set term [[ord::get_db_block] findBTerm $port]
+    set queue [list [get_nets [[$term getNet] getName]]]
+    set order {}
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set name [get_full_name $net]
+        lappend order $name
+        set tsa_children($name) {}
+        set tsa_sinks($name) {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set inst [get_cells -of_objects $pin]
+            if {[tsa_is_tree_cell $inst]} {
+                foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next ne "" && $next ne "NULL"} {
+                        lappend tsa_children($name) [get_full_name $next]
+                        lappend queue $next
+                    }
+                }
+            } else {
+                lappend tsa_sinks($name) $pin
+            }
+        }
+    }
+    return $order
+}
+
+# Latest and earliest sink arrival below each net
+proc tsa_subtree_arrivals {order} {
+    global tsa_children tsa_sinks tsa_late tsa_early tsa_arrival
+    array unset tsa_late
+    array unset tsa_early
+    foreach name [lreverse $order] {
+        set late -1e9
+        set early 1e9
+        foreach pin $tsa_sinks($name) {
+            set time [get_property $pin arrival_max_rise]
+            set tsa_arrival([get_full_name $pin]) $time
+            set late [expr {max($late, $time)}]
+            set early [expr {min($early, $time)}]
+        }
+        foreach child $tsa_children($name) {
+            set late [expr {max($late, $tsa_late($child))}]
+            set early [expr {min($early, $tsa_early($child))}]
+        }
+        set tsa_late($name) $late
+        set tsa_early($name) $early
+    }
+}
+
+proc tsa_balance_clock {port skew_goal max_passes} {
+    global tsa_children tsa_sinks tsa_late tsa_early tsa_arrival
+    set added 0
+    for {set pass 0} {$pass < $max_passes} {incr pass} {
+        estimate_parasitics -placement
+        set order [tsa_clock_tree $port]
+        tsa_subtree_arrivals $order
+        set root [lindex $order 0]
+        set latest $tsa_late($root)
+        set floor [expr {$latest - $skew_goal}]
+        puts [format "balance: pass %d, sinks %.3f to %.3f ns, skew %.3f ns" $pass $tsa_early($root) \
+            $latest [expr {$latest - $tsa_early($root)}]]
+        if {$tsa_early($root) >= $floor} {
+            break
+        }
+
+        # Walk down to the highest nets whose whole subtree is early
+        set queue [list $root]
+        set inserted 0
+        while {[llength $queue] > 0} {
+            set name [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$tsa_early($name) >= $floor} {
+                continue
+            }
+            if {$name ne $root && $tsa_late($name) < $floor} {
+                insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+                    -buffer_name clkdelay_buf -net_name clkdelay_net
+                incr inserted
+                continue
+            }
+            set early_pins {}
+            foreach pin $tsa_sinks($name) {
+                if {$tsa_arrival([get_full_name $pin]) < $floor} {
+                    lappend early_pins $pin
+                }
+            }
+            if {[llength $early_pins] > 0 && $name ne $root} {
+                insert_buffer -net [get_nets $name] -load_pins $early_pins -buffer_cell sg13g2_buf_8 \
+                    -buffer_name clkdelay_buf -net_name clkdelay_net
+                incr inserted
+            }
+            lappend queue {*}$tsa_children($name)
+        }
+        incr added $inserted
+        if {$inserted == 0} {
+            break
+        }
+    }
+    puts "balance: $added delay buffers on $port"
+}
+
+tsa_balance_clock clk 0.45 8
 detailed_placement
 
 # Repair setup and hold, then legalize
