@@ -192,6 +192,7 @@ module tsa_tb;
     int close_edge = -1;
     int word_edges [$];
     bit loop_enable;
+    logic [7:0] loop_gain;
     int tau_init;
     longint total_slots;
     bit interrupted;
@@ -491,6 +492,7 @@ module tsa_tb;
     p.start_edge = edge_number;
     p.word_edges.push_back(edge_number);
     p.loop_enable = track_registers[REG_CONTROL][0];
+    p.loop_gain = track_registers[REG_LOOP_GAIN][7:0];
     p.tau_init = track_arm_tau;
     p.segments = 0;
     p.total_slots = 0;
@@ -2111,10 +2113,6 @@ module tsa_tb;
         check(discarded_words > 0, "reset_clk discards no configuration word after reset");
         check(packets_cut_by_reset > 0, "reset_clk cuts no packet by reset");
       end
-      "limits": begin
-        check(packets_started == 2 && start_unarmed == 2 && skips_total > 0,
-              "limits lacks its two packets, its two trigger marks or its skips");
-      end
       "mbist", "reset_tap": begin
         check(arm_refused_invalid > 0 && discarded_words > 0, "after_bist lacks a discarded word or a refused ARM");
       end
@@ -2151,6 +2149,54 @@ module tsa_tb;
           skips_total - skips_before));
     check(repeated_records - repeated_before >= 400, $sformatf("sched_edges has %0d records from repeated passes",
           repeated_records - repeated_before));
+  endtask
+
+  // Play the loop gain case in the limits run. It starts with its own reset, and its packets saturate the
+  // normalized error upward and then downward at every KI, with KP = 15 - KI.
+  task automatic run_loop_gains();
+    int packets_before, summaries_before, sign;
+    logic [15:0] integral_signs [2];
+    logic [15:0] proportional_signs [2];
+    measured_packet p;
+    packets_before = packets_started;
+    summaries_before = summarized.size();
+    run_vectors("loop_gains");
+    check(packets_started - packets_before == 32, $sformatf("loop_gains started %0d packets, want 32",
+          packets_started - packets_before));
+
+    // Note each gain that met an error of one sign over a whole packet
+    integral_signs = '{default: '0};
+    proportional_signs = '{default: '0};
+    for (int i = summaries_before; i < summarized.size(); i++) begin
+      p = summarized[i];
+      if (p.record_words.size() == 0) continue;
+      sign = p.record_words[0][21];
+      foreach (p.record_words[r]) begin
+        if (p.record_words[r][21] != sign || p.record_words[r][21:12] == '0) sign = -1;
+      end
+      if (sign < 0) continue;
+      integral_signs[sign][p.loop_gain[7:4]] = 1'b1;
+      proportional_signs[sign][p.loop_gain[3:0]] = 1'b1;
+    end
+    $display("loop_gains: KI met positive errors %04h and negative %04h, KP %04h and %04h", integral_signs[0],
+             integral_signs[1], proportional_signs[0], proportional_signs[1]);
+    check(integral_signs[0] == '1 && integral_signs[1] == '1 && proportional_signs[0] == '1
+          && proportional_signs[1] == '1, "loop_gains lacks a KI or KP value with errors of one sign");
+  endtask
+
+  // Play the lane weight case in the energy run. It starts with its own reset, and each of its packets has
+  // its own weights drawn over the whole signed range, with the loop off.
+  task automatic run_lane_weights();
+    int packets_before, late_before, skips_before;
+    packets_before = packets_started;
+    late_before = late_records;
+    skips_before = skips_total;
+    run_vectors("lane_weights");
+    check(packets_started - packets_before == 8, $sformatf("lane_weights started %0d packets, want 8",
+          packets_started - packets_before));
+    check(late_records == late_before && skips_total == skips_before,
+          $sformatf("lane_weights has %0d late records and %0d skipped pulses", late_records - late_before,
+          skips_total - skips_before));
   endtask
 
   task automatic run_mbist();
@@ -2392,7 +2438,13 @@ module tsa_tb;
         run_vectors("latency");
         print_latency_figures();
       end
-      "tracking", "offsets", "reset_clk", "limits": run_vectors(test_name);
+      "tracking", "offsets", "reset_clk": run_vectors(test_name);
+      "limits": begin
+        run_vectors("limits");
+        check(packets_started == 2 && start_unarmed == 2 && skips_total > 0,
+              "limits lacks its two packets, its two trigger marks or its skips");
+        run_loop_gains();
+      end
       "catch_up": begin
         run_vectors("catch_up");
         check(skips_total > 0 && late_records <= 1 && records_seen > 2 * skips_total,
@@ -2404,6 +2456,7 @@ module tsa_tb;
         run_mirror();
         run_energy_replay(RELATION_SEED_RAISED);
         run_energy_replay(RELATION_FIRST_SILENCED);
+        run_lane_weights();
       end
       "config": begin
         run_vectors("config");

@@ -60,7 +60,10 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
 - The RTL of all six units at `LANES` = 4, with all 11 macros, clock gates and synchronizers behind
   wrappers, and the self-checking testbench with 12 runs, all passing.
 - Mutants and coverage in CI. The four scheduler mutants that the bench used to miss are caught by the
-  `sched_edges` case, played in the `catch_up` run.
+  `sched_edges` case, played in the `catch_up` run. The `loop_gains` case, played in the `limits` run,
+  saturates the normalized error upward and downward at every `KI` and `KP` and catches the mutant at
+  `tsa_error.sv:702`. The `lane_weights` case, played in the `energy` run, correlates with lane weights
+  drawn over the whole signed range and catches the one at `tsa_dot.sv:91`.
 - Constraints for the `func`, `shift` and `mbist` modes, and the flow from synthesis to GDS with its CI
   checks, each seen to fail on a bad input (`runs/07_check_selftests.rst`).
 - The project's own scripts, each with bad cases under `tests/cases` that it must fail on: the scan
@@ -113,11 +116,14 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   as an enable.
 - The model's end of the configuration lock is exact for packets whose `past_end` walk ends in time.
   The vectors keep away from the others, and the bench judges the exact edge from the summary it sees.
-- Mutants that survive, each listed as a miss: `tsa_error.sv:702` (an input of `e7_integral` stuck at
-  0, so some `KI` values are not exercised), `tsa_dot.sv:91` (one partial-product bit inverted in a
-  carry-save adder whose other input may be a constant bias bit; not proved equivalent),
-  `tsa_mbist.sv:131` and `tsa_capture.sv:167` (shown equivalent at the ports by side-by-side
-  simulation, run 22).
+- Two mutants survive, and both are equivalent at the ports. `tsa_mbist.sv:131` drops the reads of
+  March elements 1 and 3. The kit's SRAM model has no faults, so those reads always match, and fault
+  injection still fails the first read of the run, which is then in element 2. `tsa_capture.sv:167`
+  issues one capture read in the cycle in which BIST takes the banks from a running read-back. Its data
+  is loaded neither into a read-back beat, since the read-back is cancelled on that edge, nor into a
+  BIST compare, which follows a read of its own. A side-by-side simulation of all 12 runs, with each
+  mutant switched on in a scratch copy of the RTL that is not kept, gave the same port trace as
+  without it.
 - The scheduler's `REARM_GAP` counter no longer decides anything, since the lock now outlasts it.
 - The equality of the old and new scheduler (commit 6198936) rests on scripts that ran from the build
   folder and are not in the repository.
