@@ -78,7 +78,8 @@ foreach inst [$block getInsts] {
 }
 set before [eco_signatures]
 
-# Route with the same layer limits and SRAM adjustments as global routing
+# Route with the same layers, adjustments and SRAM blockages as global routing
+source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 if {$electrical > 0} {
