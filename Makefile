@@ -55,6 +55,8 @@ ci-flow:
 
 # Whole build and sign-off from a clean start, outside CI
 # Every check runs even after a failure, and the target fails if any did.
+# The checks run side by side once the flow has finished, so most cores are free by then.
+SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline
 
 signoff:
@@ -67,7 +69,7 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j 4 --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

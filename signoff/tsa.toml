@@ -108,6 +108,12 @@ from = ["u_tap.start_register"]
 to = ["u_mbist.inject_held"]
 reason = "fault injection select, held in the TAP while the request is high; BIST takes it only behind the request synchronizer"
 
+# Decks
+# The kit's extra rules took over an hour and a half on this die in run 24, and a release of a block
+# over 10,000 cells leaves them out, so whole runs do the same.
+[decks]
+extra_rules = false
+
 # Power
 [power]
 workload = "test=workload"
