@@ -256,7 +256,11 @@ clock tree are not yet used.
 
 The macros stand in east-aligned rows of two with a 140 um gap, which leaves a west column of 866.4 um
 for the lanes and the loop next to the input pins. North to south a row of SRAMs can be crossed only on
-TopMetal1, since the macros block Metal1 to Metal4 and Metal5 runs east to west, or in the gap. About
+TopMetal1, since the macros block Metal1 to Metal4 and Metal5 runs east to west, or in the gap. The
+SRAM's own Metal4 supply pins and blockage cover about 91% of its width, and the detailed router could
+not use the narrow gaps between them, so a routing blockage keeps signals off Metal4 over every SRAM.
+TopMetal1 tracks are spaced at 3.28 um, its minimum width plus spacing, rather than at the 2.28 um
+pitch of the technology LEF, on which two neighbouring wires break the spacing rule. About
 510 nets cross the row of ``capture_bank4`` and ``5``, against roughly 330 TopMetal1 tracks over the row
 and 2.5 tracks for each um of gap on Metal2 and Metal4 after the router's reserve, so the gap is wide
 enough for about 350 nets and the global router keeps none of TopMetal1 in reserve. ``capture_bank0`` to
@@ -319,3 +323,11 @@ gate drives a subtree of its own. The nets above the leaf buffers form the trunk
 Metal4 and Metal5 only, at twice the minimum width and spacing, and they cross the SRAM rows in the row
 gaps. Insertion is at most 3.0 ns and skew at most 0.6 ns over every register and macro clock pin, at
 the slow corner without the timing derates, which belong to the timing checks.
+
+Three steps follow the builder, before timing repair. A clock gate that drives registers directly gets
+an ``sg13g2_buf_8`` at the centre of its loads, because a ``sg13g2_slgcp_1`` driving registers across
+the die gave 690 ps of clock slew. A clock net with more than eight loads is split by location into
+groups of at most eight, each behind its own buffer. Then every branch whose sinks all arrive more than
+0.45 ns ahead of the latest sink gets a buffer at its top, pass by pass, since the builder balances
+gated branches against free ones only coarsely. The 0.15 ns left to the skew budget covers the change
+from placement estimates to routed parasitics.

@@ -118,8 +118,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TSA_FLOW)/post_grt.tcl
 # Each post-route antenna round is another detailed route of 10 to 15 minutes; after three the
 # rest goes to the ECO stage.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# The router needed 27 of the stock 30 rounds to clear overflow on this block, so it gets 50.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5
+# The router needed 27 of the stock 30 rounds to clear overflow on this block, and with TopMetal1 on
+# its true pitch 50 rounds left three gcells over by one, so it gets 100.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10
 
 # Fill
 # Decap cells in the fill list break Metal1 rules once routed.

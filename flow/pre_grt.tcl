@@ -23,11 +23,14 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # routing violations were shorts and spacing there. A blockage inset by 10 um still left 351 Metal4
 # violations in that border in run 28, so it now covers the whole body; the SRAM's signal pins are on
 # Metal2 and need no Metal4.
+# The Metal5 reserve stops 10 um inside the body, since over the whole body it left a single track in
+# the gcells along the west edges of the south rows, which then overflowed.
+set inset 10.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        set region [list [expr {[$box xMin] / double($dbu) + $inset}] [expr {[$box yMin] / double($dbu) + $inset}] \
+            [expr {[$box xMax] / double($dbu) - $inset}] [expr {[$box yMax] / double($dbu) - $inset}]]
         set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
         set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.3
     }
