@@ -4,8 +4,8 @@ Flow runs
 Each row is one run of the flow. Setup figures are at the slow corner and hold at the fast corner, both
 with ideal clocks and estimated wire parasitics, in the ``func`` mode unless the row says otherwise. From
 run 13 on, figures after the clock tree are with propagated clocks, and those at global routing with its
-parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. Only
-run 24 has reached a GDS, and its DRC count is in its record. Utilization is cells and macros without
+parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. Runs
+24 and 28 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
 fill over the core. Runs that decided something have a record.
 
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
@@ -79,7 +79,13 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        three timing changes
 27     51,200          CI at 1a10d6c, all steps  -0.241 ns    -2.8      not read   not read            not read     none (same placed figures as run
                        passed in 18 min 27 s                                                                        26)
+28     51,200          detailed route with no    -2.959 ns    -60.7     -0.070 ns  0 (router)          not taken    ``14_routed_signoff.rst``
+                       violation, GDS, whole     (sign-off)             (sign-off)
+                       sign-off run; ECO
+                       stopped
+29     51,200          CI at 09d99b7, all steps  not read     not read  not read   not read            not read     none
+                       passed in 23 min 41 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 24. The placed design checks were shown to fail on
+The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 28. The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

@@ -7,49 +7,48 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 24" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 28" width="480">
 
-The picture is run 24, the first design to reach a GDS: the macro rows on the east with their 140 um
-gaps, the lanes and timing loop in the west column, and the TopMetal1 straps with their tap pairs at the
-north and south edges. Its detailed routing was stopped after five iterations on purpose, and the
-TopMetal1 signal wires over the two inner SRAM rows show where the router struggled. The placed
-design of run 19 is in `runs/place_layout.png`.
+The picture is run 28, the first design with a detailed route free of violations: the macro rows on the
+east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1 straps
+with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or in the
+row gaps, since Metal4 is blocked over every SRAM.
 
 ## Status
 
-The design is not signed off. Run 24 took the RTL of commit 6198936 to a GDS and through a whole
-sign-off run, in all three modes at every corner, with detailed routing deliberately cut short after
-five iterations so that every class of violation showed once (`runs/13_first_signoff.rst`). The full
-detailed routing of the same database (run 23) stalled on shorts to the SRAM supply pins, and its rerun
-with global routing kept off Metal4 over the SRAMs (run 25) had not converged when this was written.
-The three RTL changes that the paths called for are in (commits 1aeba55, 363eedf and 1068eec), and
-have been placed (run 26) but not routed. The RTL is not frozen.
+The design is not signed off. Run 28 took the RTL of commit 1068eec (51,200 cells) through the stages
+of `make signoff` in a clean clone to a GDS with no detailed routing violation, and through a whole
+sign-off run in all three modes at every corner (`runs/14_routed_signoff.rst`). Routing, LVS,
+antennas, gate-level simulation and the `rtl` comparison pass. Its ECO stage did not run to the end,
+so the GDS and the sign-off run are of the routed database without it, and setup, hold, slew,
+capacitance and clock slew fail, each listed in `signoff/pending`. The RTL is not frozen, because the
+loop path to tau is still too deep for the clock.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 27, CI | 1a10d6c |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 27, CI | 1a10d6c |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 27, CI | 1a10d6c |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 27, CI | 1a10d6c |
-| Mutants, all modules | at least 85% of 30 | 27 of 30 (90%) | run 27, CI | 1a10d6c |
-| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 27, CI | 1a10d6c |
-| Coverage | at least 90% of lines and of branches | 99.72% of lines (1,401 of 1,405), 99.18% of branches (486 of 490) | run 27, CI | 1a10d6c |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,200 at `LANES` = 4 | run 26 | 1068eec |
-| Outline | 53% utilization, 1.8:1 | core 2,594.40 x 1,440.18 um (1.801:1) planned | run 26 | 1068eec |
-| Placed setup WNS, `func`, slow corner | no worse than -0.38 ns | -0.241 ns (TNS -2.8 ns), on the `coef_mem` address | run 26 | 1068eec |
-| Setup and hold at global routing | no negative slack | setup -1.007 ns (TNS -58.5 ns), hold +0.050 ns | run 23 | 6198936 |
-| Global routing overflow | none | none | runs 23 and 25 | 6198936 |
-| Detailed routing | no violation | run 23 stopped at 441 after 14 iterations; run 24 capped at 1,428 after 5; run 25 see its record | runs 23 to 25 | 6198936 |
-| GDS | written | written | run 24 | 6198936 |
-| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL; the failures are listed in `signoff/pending` | run 24 | 6198936 |
-| Setup, sign-off extraction | no negative slack | -2.533 ns (TNS -59.3 ns, 152 endpoints) | run 24 | 6198936 |
-| Hold, sign-off extraction | no negative slack | -0.225 ns (slow), -0.192 ns (fast), into the south capture banks | run 24 | 6198936 |
-| IR drop, workload power, taps only | at most 1.6% | passes | run 24 | 6198936 |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 2.891 ns and 0.963 ns (`check_clock.py`) | run 24 | 6198936 |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 24 | 6198936 |
-| Outline, final | 53%, 1.8:1 | 53.79%, 1.792:1 (`check_outline.py`) | run 24 | 6198936 |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 29, CI | 09d99b7 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 29, CI | 09d99b7 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 29, CI | 09d99b7 |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 29, CI | 09d99b7 |
+| Gate-level runs | all pass | 24 of 24 runs from every start, both netlists | run 28 | 09d99b7 |
+| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 29, CI | 09d99b7 |
+| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 29, CI | 09d99b7 |
+| Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.18% of branches | run 29, CI | 09d99b7 |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,200 at `LANES` = 4 | run 28 | 1068eec |
+| Outline | 53% utilization, 1.8:1 | core 2,594.40 x 1,440.18 um (1.801:1) | run 28 | 1068eec |
+| Global routing overflow | none | none | run 28 | 09d99b7 |
+| Setup at global routing | no negative slack | -1.237 ns (TNS -48.0 ns) on the loop path to tau | run 28 | 09d99b7 |
+| Detailed routing | no violation | none after 8 iterations, 41 min; none after two antenna rounds | run 28 | 09d99b7 |
+| GDS | written | written | run 28 | 09d99b7 |
+| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL; every miss is in `signoff/pending` | run 28 | 09d99b7 |
+| Setup, sign-off extraction | no negative slack | -2.959 ns (TNS -60.66 ns, 163 endpoints), on a configuration clock gate's enable | run 28 | 09d99b7 |
+| Hold, sign-off extraction | no negative slack | -0.070 ns (fast, 23 endpoints), -0.017 ns (typical, 1) | run 28 | 09d99b7 |
+| Clock pin slew, typical corner | at most 150 ps | 1,325 ps on 37 pins | run 28 | 09d99b7 |
+| IR drop, workload power, taps only | at most 1.6% | passes | run 28 | 09d99b7 |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record.
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 28
+started at commit 32cba0a and ran from global routing on at commit 09d99b7, after two fixes that its
+own routing called for; its RTL is that of commit 1068eec.
 
 ### Closed
 
@@ -73,42 +72,39 @@ Run numbers refer to `runs/index.rst`, where each run that decided something has
   (`scripts/check_clock.py`, `check_trunk.py`, `check_current.py`, `check_outline.py`), and the
   equivalence scripts of the two timing changes (`scripts/equiv_error.sh`,
   `scripts/equiv_datapath.sh`).
-- A GDS and a whole sign-off run (run 24). Of its checks, design, size, structure, equiv, placement,
-  bench, coverage, mutants, grid, power, parasitics, corners, constrained, exceptions, sdc, ir and
-  macros pass.
-  Crossings failed on two BIST crossings that the configuration did not list; both are listed now as
-  qualified by their synchronizers, and `--only crossings` on run 24 passes with them.
-- The ECO stage (`make eco`, `flow/eco.tcl`), which `make signoff` runs between routing and the GDS.
+- A routed GDS and a whole sign-off run (run 28). Of its checks, design, size, structure, equiv, rtl,
+  crossings, placement, bench, gatesim, coverage, mutants, routing, antenna, lvs, grid, power, ir,
+  parasitics, corners, constrained, exceptions, sdc and macros pass.
+- Detailed routing over the SRAMs. A Metal4 routing blockage covers every SRAM body, and TopMetal1
+  tracks are spaced at its minimum width plus spacing (3.28 um) instead of the technology LEF's 2.28 um,
+  on which neighbouring wires broke the spacing rule. Run 28 routed with no violation after eight
+  iterations, where run 23 stalled at 441.
+- Gate-level simulation. The bench left four of its running packet sums without a start value, which
+  gate-level runs fill with random values or all ones; it starts them at zero now, and all runs pass on
+  both netlists.
+- The clock tree steps after the builder: a buffer behind each clock gate that drives registers
+  directly, clock nets split at a fanout of 8, and delay buffers at the tops of early branches.
 
 ### Open
 
-- Gate-level simulation fails. In run 24's sign-off run the bench failed on both the synthesized and the
-  final netlist, in all 12 runs and from all four starts, at the first packet summary's amplitude sum,
-  after every record of the packet had matched. Equiv passes, so the two netlists agree, and the cause
-  lies between the RTL and synthesis or in the gate-level model of the clock gates. It is not found
-  yet, and it comes first, before the RTL freeze.
-- Detailed routing over the SRAMs. Run 23's detailed routing stalled over `capture_bank2` to
-  `capture_bank5` on Metal4 and Metal5 shorts to the SRAMs' own supply pins and their Via4 stacks.
-  Global routing now keeps off Metal4 over every SRAM (`flow/pre_grt.tcl`); run 25 tests this.
-- Every failure of run 24's sign-off run is in `signoff/pending`: routing, LVS shorts and antennas from
-  the unfinished routing, setup (-2.533 ns on the capture read-back select) and hold (-0.225 ns into the
-  south capture banks' `A_DIN`), electrical (long-wire slew, SRAM `A_DOUT` load, fanout 16 on the root
-  buffers of the capture banks' dout clocks), and clock pin slew on configuration registers behind
-  `sg13g2_slgcp_1` gates. The checks drc, rtl, goals, faults and record had not finished when the run
-  was stopped to free the machine, so their results are not known.
-- Clock skew. On run 24 the tree spread 0.963 ns at the slow corner, from the capture banks' dout
-  registers, whose root buffers drive 16 sinks each, to configuration registers behind weak clock gates.
-  The tree settings need a fanout limit on the gated roots and a stronger gate or a buffer behind it.
-- Setup after the tree. With propagated clocks, registers behind clock gates launch about 0.37 ns after
-  the ungated registers that capture their paths, and global routing reads about 0.6 ns worse than
-  placement. The loop path from `e7_proportional` through tau to the `coef_mem` address is the worst
-  after the three changes (-0.241 ns at placement in run 26), with about 1 ns of wire to `coef_mem` in
-  the south-west corner. Moving `coef_mem` next to the loop logic is the next floorplan change.
-- The ECO stage's steps up to the reroute were tried on run 24's database (setup -1.794 to -0.257 ns and
-  hold -0.222 to +0.028 ns with 491 cells changed, before the touched nets were routed again); it has not
-  run to the end on a finished route.
+- The ECO stage did not run to the end on run 28. Its detailed router first stopped on 65 SRAM and
+  port nets whose wires it could not read back (DRT-1010, a non-orthogonal wire). With those nets'
+  wires taken off as well, its first two iterations left 569,156 and 562,879 violations, and it was
+  stopped. The cause is not found. Until it runs, the routed database keeps the misses that the ECO is
+  there to repair.
+- Setup. Run 28's worst path (-2.959 ns) runs from `u_input/config_data[102]` over a long unbuffered
+  wire to the enable of a configuration segment's clock gate, the kind of miss that the ECO's
+  `repair_design` buffers. Behind it, the loop path from `e7_proportional` to tau is 42 cells deep with
+  no long wire, and reads -1.237 ns at global routing. It needs an RTL change, and the RTL freeze
+  waits for it.
+- Hold (-0.070 ns at the fast corner, 23 endpoints), recovery from `rst_n` in the `shift` mode
+  (-0.462 ns, 103 endpoints), slew on 105 pins (up to 4.591 ns) and capacitance on 80 pins (up to
+  696.5 fF) in run 28, all listed in `signoff/pending`.
+- Clock pin slew of up to 1,325 ps at the typical corner on 37 pins of the `u_config/u_argument`
+  registers in run 28 (limit 150 ps).
 - The RTL is not frozen. For the current RTL (commit 1068eec, 51,200 cells) 53% utilization gives a core
   of 2,594.40 x 1,440.18 um.
+- The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
   proof. The loop filter change is proved by induction under the assumption that `LOOP_GAIN` holds while
@@ -143,7 +139,7 @@ It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
 the placed database and `scripts/check_floorplan.py`. A clean clone of commit 1a10d6c with an empty
-`HOME` passed it in 18 min 27 s on 15 cores (run 27), beside a sign-off run. Other targets:
+`HOME` passed it in 23 min 41 s on 15 cores at a lower priority beside detailed routing (run 29, commit 09d99b7). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -183,4 +179,4 @@ Tools the project needs, none of them in this repository:
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
 
-The figures in this file come from commits 6198936 (runs 23 to 25), 1068eec (run 26) and 1a10d6c (run 27, CI), as the table says.
+The figures in this file come from run 28 (RTL of commit 1068eec, flow of commit 09d99b7) and run 29 (CI at commit 09d99b7), as the table says.
