@@ -66,9 +66,12 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory eco
+	rm -f $(FLOW_WORK)/eco_failed
+	$(MAKE) --no-print-directory eco || { touch $(FLOW_WORK)/eco_failed; \
+		echo "signoff: the ECO stage failed, so the GDS is of the routed database without it"; }
 	$(MAKE) --no-print-directory gds
 	@status=0; \
+	test ! -f $(FLOW_WORK)/eco_failed || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \

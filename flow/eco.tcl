@@ -125,6 +125,24 @@ dict for {name signature} $after {
         }
     }
 }
+
+# Route the SRAM and port nets again too
+# The detailed router cannot read back its own wires at the off-grid SRAM and port pins: in run 28 it
+# stopped on 65 of those nets with DRT-1010 (a non-orthogonal wire) before its first iteration.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pin_net [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin_net 1
+        }
+    }
+    if {$pin_net} {
+        dict set touched [$net getName] 1
+    }
+}
 set destroyed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -141,8 +159,9 @@ puts "eco: $changed cells changed or added, wires taken off $destroyed of [dict 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route the touched nets again, with the flow's own arguments
+# Give up after ten iterations, since a reroute that has not converged by then did not converge at all
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1]
+    -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
@@ -153,6 +172,17 @@ while {[check_antennas] && $rounds < 2} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets after the ECO"
+}
+
+# Stop on any violation the reroute left, and keep the routed database as it was
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+    set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+if {$violations > 0} {
+    error "eco: $violations routing violations after the reroute; 5_route.odb is kept as it was"
 }
 
 # Fill the free sites again and connect the new cells' supplies
