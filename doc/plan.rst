@@ -261,7 +261,7 @@ SRAM's own Metal4 supply pins and blockage cover about 91% of its width, and the
 not use the narrow gaps between them, so a routing blockage keeps signals off Metal4 over every SRAM.
 TopMetal1 tracks are spaced at 3.28 um, its minimum width plus spacing, rather than at the 2.28 um
 pitch of the technology LEF, on which two neighbouring wires break the spacing rule. About
-510 nets cross the row of ``capture_bank4`` and ``5``, against roughly 330 TopMetal1 tracks over the row
+510 nets cross the row of ``capture_bank4`` and ``5``, against roughly 230 TopMetal1 tracks over the row
 and 2.5 tracks for each um of gap on Metal2 and Metal4 after the router's reserve, so the gap is wide
 enough for about 350 nets and the global router keeps none of TopMetal1 in reserve. ``capture_bank0`` to
 ``3`` are in the two north rows (R0), ``capture_bank4`` to ``7`` and ``chip_seq_bank0`` and ``1`` in the

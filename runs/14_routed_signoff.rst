@@ -152,3 +152,24 @@ The worst setup path runs from ``u_input/config_data[102]`` to the enable of the
 ``u_config/gen_segment[6].u_segment`` over a long wire with no buffer. Slew, capacitance and this path
 are what the ECO stage's ``repair_design`` is for; the capture banks' dout registers drive up to
 696.5 fF into the read-back select.
+
+The project's own checks, from ``make check-scan check-reset check-clock check-trunk check-current
+check-outline`` on the sign-off run's extraction and currents::
+
+    scan_flush.py: PASS 8 chains, 6130 flops, 64 bits through each, 32 s
+    reset_sim.py: PASS 7 control outputs known in every one of 200 cycles after reset, 2 run(s), 16 s
+    check_clock.py: FAIL skew 0.940 ns is above 0.6 ns, from u_capture/u_din_north/value[1] to
+                    u_config/u_argument/value[69] (insertion 2.906 ns, slow corner)
+    check_trunk.py: FAIL 53 trunk nets run 1050 um beyond pin access off Metal4 and Metal5, the
+                    longest piece 83.2 um of delaynet_97_clk on Metal2 (96.0% of 149,139 um on
+                    Metal4 and Metal5)
+    check_current.py: PASS every strap and via of 2 nets within 60% of its limit at 1.25 times the
+                      workload's power
+    check_outline.py: PASS die 3.798 mm2, aspect 1.793, utilization 53.51%
+
+Below the single latest sink, ``u_config/u_argument/value[69]`` at 2.906 ns, the next arrives at
+2.623 ns, so the branch delays took the rest of the tree to 0.657 ns of skew at the slow corner against
+0.963 ns in run 24. The ``u_config/u_argument`` registers also carry the worst clock pin slew. Their
+leaf net, ``clknet_4_15_0_u_config/u_argument/register_clk``, drives five registers spread from y 173.88
+to 601.02 um, across the rows of ``capture_bank6`` and ``capture_bank4``, because the tree builder's
+sink clusters have no diameter limit. A limit on the cluster diameter is the next change to the tree.

@@ -45,6 +45,11 @@ loop path to tau is still too deep for the clock.
 | Hold, sign-off extraction | no negative slack | -0.070 ns (fast, 23 endpoints), -0.017 ns (typical, 1) | run 28 | 09d99b7 |
 | Clock pin slew, typical corner | at most 150 ps | 1,325 ps on 37 pins | run 28 | 09d99b7 |
 | IR drop, workload power, taps only | at most 1.6% | passes | run 28 | 09d99b7 |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 2.906 ns and 0.940 ns (`check_clock.py`), one register at 2.906 ns and the rest by 2.623 ns | run 28 | 09d99b7 |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 96.0%; 53 nets run 1,050 um on Metal2 and Metal3 (`check_trunk.py`) | run 28 | 09d99b7 |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 28 | 09d99b7 |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,130 flops; 7 outputs known (`scan_flush.py`, `reset_sim.py`) | run 28 | 09d99b7 |
+| Outline, final | 53%, 1.8:1 | 53.51%, 1.793:1, die 3.798 mm2 (`check_outline.py`) | run 28 | 09d99b7 |
 
 Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 28
 started at commit 32cba0a and ran from global routing on at commit 09d99b7, after two fixes that its
@@ -101,7 +106,13 @@ own routing called for; its RTL is that of commit 1068eec.
   (-0.462 ns, 103 endpoints), slew on 105 pins (up to 4.591 ns) and capacitance on 80 pins (up to
   696.5 fF) in run 28, all listed in `signoff/pending`.
 - Clock pin slew of up to 1,325 ps at the typical corner on 37 pins of the `u_config/u_argument`
-  registers in run 28 (limit 150 ps).
+  registers in run 28 (limit 150 ps). The same registers are the latest clock sinks (2.906 ns at the
+  slow corner), which makes the skew of 0.940 ns; without them the sinks spread over 0.657 ns. Their
+  leaf net drives five registers spread over 427 um across two SRAM rows, since the tree builder's sink
+  clusters have no diameter limit.
+- 53 trunk nets still run 1,050 um on Metal2 and Metal3 beyond pin access (`check_trunk.py`).
+- NW.b1 along the north edges of `capture_bank2` and `capture_bank3` (520 markers): the first cell row
+  above them ends its n-well 1.79 um from the SRAM's, against 1.8 um. The row cut there needs to grow.
 - The RTL is not frozen. For the current RTL (commit 1068eec, 51,200 cells) 53% utilization gives a core
   of 2,594.40 x 1,440.18 um.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
