@@ -21,7 +21,8 @@ of `make signoff` in a clean clone to a GDS with no detailed routing violation, 
 sign-off run in all three modes at every corner (`runs/14_routed_signoff.rst`). Routing, LVS,
 antennas, gate-level simulation and the `rtl` comparison pass. Its ECO stage did not run to the end,
 so the GDS and the sign-off run are of the routed database without it, and setup, hold, slew,
-capacitance and clock slew fail, each listed in `signoff/pending`. The RTL is not frozen, because the
+capacitance and clock slew fail. The DRC finds 520 NW.b1 markers along the north edges of two SRAMs.
+Every miss is listed in `signoff/pending`. The RTL is not frozen, because the
 loop path to tau is still too deep for the clock.
 
 | Item | Target | Measured | Run | Commit |
@@ -30,7 +31,7 @@ loop path to tau is still too deep for the clock.
 | Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 29, CI | 09d99b7 |
 | Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 29, CI | 09d99b7 |
 | Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 29, CI | 09d99b7 |
-| Gate-level runs | all pass | 24 of 24 runs from every start, both netlists | run 28 | 09d99b7 |
+| Gate-level runs | all pass | 12 of 12 runs on each netlist, from all four starts | run 28 | 09d99b7 |
 | Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 29, CI | 09d99b7 |
 | Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 29, CI | 09d99b7 |
 | Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.18% of branches | run 29, CI | 09d99b7 |
