@@ -155,7 +155,7 @@ the placed database and `scripts/check_floorplan.py`. A clean clone of commit 1a
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole build from a clean start through routing, the ECO stage and the GDS in `build/flow`, then `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when the ECO stage fails, the GDS is streamed from the routed database without it and the target fails at the end; about two hours on 15 cores, outside CI |
+| `make signoff` | the whole build from a clean start through routing, the ECO stage and the GDS in `build/flow`, then `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when the ECO stage fails, the GDS is streamed from the routed database without it and the target fails at the end; about three hours on 15 cores (run 28), outside CI |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the flow a stage at a time; the last five start from the database already in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
