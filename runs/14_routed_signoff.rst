@@ -173,3 +173,9 @@ Below the single latest sink, ``u_config/u_argument/value[69]`` at 2.906 ns, the
 leaf net, ``clknet_4_15_0_u_config/u_argument/register_clk``, drives five registers spread from y 173.88
 to 601.02 um, across the rows of ``capture_bank6`` and ``capture_bank4``, because the tree builder's
 sink clusters have no diameter limit. A limit on the cluster diameter is the next change to the tree.
+
+A second ``signoff run`` on the same database, with ``--record`` and with the four stale pending rows
+gone, wrote ``runs/signoff.csv`` (18 main figures, equal to the first run's) and passed gatesim,
+routing, antenna and lvs. It ended SIGNOFF FAIL on the record check only because the pending list still
+named it, and that row is gone too. The remaining misses, drc, slack, clocks and electrical, are open
+in ``signoff/pending``.

@@ -85,6 +85,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        stopped
 29     51,200          CI at 09d99b7, all steps  not read     not read  not read   not read            not read     none
                        passed in 23 min 41 s
+30     51,200          CI at 18f17cd, all steps  not read     not read  not read   not read            not read     none
+                       passed in 20 min 38 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 28. The placed design checks were shown to fail on

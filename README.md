@@ -27,14 +27,14 @@ loop path to tau is still too deep for the clock.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 29, CI | 09d99b7 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 29, CI | 09d99b7 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 29, CI | 09d99b7 |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 29, CI | 09d99b7 |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 30, CI | 18f17cd |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 30, CI | 18f17cd |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 30, CI | 18f17cd |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 30, CI | 18f17cd |
 | Gate-level runs | all pass | 12 of 12 runs on each netlist, from all four starts | run 28 | 09d99b7 |
-| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 29, CI | 09d99b7 |
-| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 29, CI | 09d99b7 |
-| Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.18% of branches | run 29, CI | 09d99b7 |
+| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%) | run 30, CI | 18f17cd |
+| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 30, CI | 18f17cd |
+| Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.18% of branches | run 30, CI | 18f17cd |
 | Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,200 at `LANES` = 4 | run 28 | 1068eec |
 | Outline | 53% utilization, 1.8:1 | core 2,594.40 x 1,440.18 um (1.801:1) | run 28 | 1068eec |
 | Global routing overflow | none | none | run 28 | 09d99b7 |
@@ -151,7 +151,7 @@ It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
 the placed database and `scripts/check_floorplan.py`. A clean clone of commit 1a10d6c with an empty
-`HOME` passed it in 23 min 41 s on 15 cores at a lower priority beside detailed routing (run 29, commit 09d99b7). Other targets:
+`HOME` passed it in 20 min 38 s on 15 cores beside a sign-off run (run 30, commit 18f17cd). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -191,4 +191,4 @@ Tools the project needs, none of them in this repository:
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
 
-The figures in this file come from run 28 (RTL of commit 1068eec, flow of commit 09d99b7) and run 29 (CI at commit 09d99b7), as the table says.
+The figures in this file come from run 28 (RTL of commit 1068eec, flow of commit 09d99b7) and run 30 (CI at commit 18f17cd), as the table says. `runs/signoff.csv` holds run 28's main figures, written by `signoff run signoff/tsa.toml --record` on its database; the sign-off's record check compares later runs with it.
