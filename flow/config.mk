@@ -80,6 +80,11 @@ export SKIP_REPORT_METRICS = 1
 # Routability-driven inflation kept reverting to its snapshot and ran past 14 minutes at 88,000
 # cells; congestion is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Slew and load are repaired 20% under the Liberty limits. In run 28, detours in detailed routing
+# took 105 pins past the 2.507 ns slew limit and 80 past the 300 fF load limit that global routing
+# had left clean.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Chains are stitched by location once cells have a place.
 export POST_GLOBAL_PLACE_TCL = $(TSA_FLOW)/scan_stitch.tcl
 # Setup is repaired on the placed netlist, and new buffers join the supply nets.
@@ -105,8 +110,11 @@ export POST_CTS_TCL = $(TSA_FLOW)/post_cts.tcl
 export TSA_FLOW_SDC = $(SDC_FILE)
 # CTS_ARGS replaces the two settings above, so they are repeated as flags. The builder's own rule is
 # left off, and flow/post_cts.tcl gives the trunk its double-width rule once repair is done.
+# Leaf clusters are kept to 100 um across, since in run 28 one leaf net of u_config/u_argument spread
+# over 427 um and two SRAM rows and was the latest sink by 0.28 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_size $(CTS_MACRO_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter 100 -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-macro_clustering_size $(CTS_MACRO_CLUSTER_SIZE) \
 	-macro_clustering_max_diameter $(CTS_MACRO_CLUSTER_DIAMETER) -apply_ndr none
 # Hold is repaired with 50 ps to spare, since 30 ps left nothing at sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
