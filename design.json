@@ -8,6 +8,7 @@
     "rtl/tsa_coef_copy.sv",
     "rtl/tsa_square.sv",
     "rtl/tsa_dot.sv",
+    "rtl/tsa_add_pair.sv",
     "rtl/tsa_sram_256x64.sv",
     "rtl/tsa_sram_256x32.sv",
     "rtl/tsa_capture.sv",

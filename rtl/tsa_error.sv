@@ -52,6 +52,12 @@ module tsa_error #(
 
     localparam logic [511:0] RECIPROCAL = reciprocal_table();
 
+    // Width of the lower half of the tau sums
+    localparam int SPLIT = 9;
+
+    // Offsets of the four tau terms, with the ones of -P and -(I >>> 8)
+    localparam logic [17:0] ROW_OFFSET = 18'(1 - 3 * 32768 - 128);
+
     // Vectoring angles, 65,536 to a turn, iteration 0 in the low bits
     localparam logic [127:0] ANGLE = {
         16'd81, 16'd163, 16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
@@ -135,10 +141,28 @@ module tsa_error #(
     logic               frequency_low;
     logic signed [23:0] frequency_next;
     logic               frequency_borrow;
-    logic signed [17:0] tau_free;
-    logic signed [17:0] tau_borrowed;
-    logic signed [17:0] tau_high;
-    logic signed [17:0] tau_low;
+    logic [15:0]        tau_offset;
+    logic [15:0]        proportional_offset;
+    logic [15:0]        frequency_offset;
+    logic [7:0]         integral_offset;
+    logic [17:0]        first_sum;
+    logic [17:0]        first_carry;
+    logic [17:0]        second_sum;
+    logic [17:0]        second_carry;
+    logic [17:0]        row_sum;
+    logic [17:0]        row_carry;
+    logic [SPLIT:0]     row_low_plain;
+    logic [SPLIT:0]     row_low_carried;
+    logic [17-SPLIT:0]  row_high_plain;
+    logic [17-SPLIT:0]  row_high_carried;
+    logic [SPLIT:0]     difference_low_plain;
+    logic [SPLIT:0]     difference_low_carried;
+    logic [17-SPLIT:0]  difference_high_plain;
+    logic [17-SPLIT:0]  difference_high_carried;
+    logic [18-SPLIT:0]  row_high_sum;
+    logic [18-SPLIT:0]  row_high_sum_carried;
+    logic [16-SPLIT:0]  difference_high_sum;
+    logic [16-SPLIT:0]  difference_high_sum_carried;
     logic signed [15:0] tau_free_limited;
     logic signed [15:0] tau_borrowed_limited;
     logic signed [15:0] tau_high_limited;
@@ -403,21 +427,79 @@ module tsa_error #(
         end
     end
 
-    // Each candidate sum is one expression from tau, so that synthesis builds one carry-save tree
-    // and one carry chain for it, and each is limited before the frequency overflow selects.
-    // The free sum is formed with and without the borrow of the low byte, so that the borrow
-    // only selects.
+    // Candidate sums of tau
     assign frequency_borrow = frequency[7:0] < e7_integral[7:0];
-    assign tau_free = 18'($signed(tau)) - 18'(e7_proportional) + 18'(frequency >>> 8)
-                    - 18'(e7_integral >>> 8);
-    assign tau_borrowed = 18'($signed(tau)) - 18'(e7_proportional) + 18'(frequency >>> 8)
-                        - 18'(e7_integral >>> 8) - 18'sd1;
-    assign tau_high = 18'($signed(tau)) - 18'(e7_proportional) + 18'sd32767;
-    assign tau_low = 18'($signed(tau)) - 18'(e7_proportional) - 18'sd32768;
-    assign tau_free_limited = limit(tau_free);
-    assign tau_borrowed_limited = limit(tau_borrowed);
-    assign tau_high_limited = limit(tau_high);
-    assign tau_low_limited = limit(tau_low);
+
+    // Offset each signed term by half its range, so that no sign bit fans out across the upper
+    // columns. The offsets come back as one constant.
+    assign tau_offset = {~tau[15], tau[14:0]};
+    assign proportional_offset = {e7_proportional[15], ~e7_proportional[14:0]};
+    assign frequency_offset = {~frequency[23], frequency[22:8]};
+    assign integral_offset = {e7_integral[15], ~e7_integral[14:8]};
+
+    // Reduce T + ~P + (F >>> 8) + ~(I >>> 8) + 1 to two rows
+    assign first_sum = 18'(tau_offset ^ proportional_offset ^ frequency_offset);
+    assign first_carry = {1'b0, majority(tau_offset, proportional_offset, frequency_offset), 1'b0};
+    assign second_sum = first_sum ^ first_carry ^ 18'(integral_offset);
+    assign second_carry = {majority(first_sum[15:0], first_carry[15:0], 16'(integral_offset)),
+                           1'b0};
+    assign row_sum = second_sum ^ second_carry ^ ROW_OFFSET;
+    assign row_carry = {17'((second_sum & second_carry) | ((second_sum | second_carry) & ROW_OFFSET)),
+                        1'b0};
+
+    // Add each pair of rows in two halves, the upper one with and without the carry, and limit
+    // both outcomes before the lower carry selects. Each half is a module of its own because the
+    // area-oriented mapping turned one 18-bit sum into a ripple carry.
+    tsa_add_pair #(.WIDTH(SPLIT)) u_row_low (
+        .a(row_sum[SPLIT-1:0]),
+        .b(row_carry[SPLIT-1:0]),
+        .sum(row_low_plain),
+        .sum_carried(row_low_carried)
+    );
+
+    tsa_add_pair #(.WIDTH(18-SPLIT)) u_row_high (
+        .a(row_sum[17:SPLIT]),
+        .b(row_carry[17:SPLIT]),
+        .sum(row_high_sum),
+        .sum_carried(row_high_sum_carried)
+    );
+
+    tsa_add_pair #(.WIDTH(SPLIT)) u_difference_low (
+        .a(tau_offset[SPLIT-1:0]),
+        .b(proportional_offset[SPLIT-1:0]),
+        .sum(difference_low_plain),
+        .sum_carried(difference_low_carried)
+    );
+
+    tsa_add_pair #(.WIDTH(16-SPLIT)) u_difference_high (
+        .a(tau_offset[15:SPLIT]),
+        .b(proportional_offset[15:SPLIT]),
+        .sum(difference_high_sum),
+        .sum_carried(difference_high_sum_carried)
+    );
+
+    assign row_high_plain = row_high_sum[17-SPLIT:0];
+    assign row_high_carried = row_high_sum_carried[17-SPLIT:0];
+    assign difference_high_plain = {{2{~difference_high_sum[16-SPLIT]}},
+                                    difference_high_sum[15-SPLIT:0]};
+    assign difference_high_carried = {{2{~difference_high_sum_carried[16-SPLIT]}},
+                                      difference_high_sum_carried[15-SPLIT:0]};
+
+    // T - P + F' >>> 8, with the borrow of the low byte as the carry in
+    assign tau_free_limited = row_low_carried[SPLIT]
+                            ? limit({row_high_carried, row_low_carried[SPLIT-1:0]})
+                            : limit({row_high_plain, row_low_carried[SPLIT-1:0]});
+    assign tau_borrowed_limited = row_low_plain[SPLIT]
+                                ? limit({row_high_carried, row_low_plain[SPLIT-1:0]})
+                                : limit({row_high_plain, row_low_plain[SPLIT-1:0]});
+
+    // T - P + 32767 and T - P - 32768, from T + ~P and T + ~P + 1
+    assign tau_high_limited = difference_low_plain[SPLIT]
+                            ? raise({difference_high_carried, difference_low_plain[SPLIT-1:0]})
+                            : raise({difference_high_plain, difference_low_plain[SPLIT-1:0]});
+    assign tau_low_limited = difference_low_carried[SPLIT]
+                           ? lower({difference_high_carried, difference_low_carried[SPLIT-1:0]})
+                           : lower({difference_high_plain, difference_low_carried[SPLIT-1:0]});
 
     always_comb begin
         if (frequency_high) begin
@@ -701,6 +783,22 @@ module tsa_error #(
         for (int k = 0; k < 16; k++) begin
             loop_shift = loop_shift | ({16{select[k]}} & 16'(value >>> k));
         end
+    endfunction
+
+    // Carry of three rows
+    function automatic logic [15:0] majority(input logic [15:0] a, input logic [15:0] b,
+                                             input logic [15:0] c);
+        majority = (a & b) | (a & c) | (b & c);
+    endfunction
+
+    // sat_16(E + 32768) for E = T - P - 1, which is at least -65536
+    function automatic logic [15:0] raise(input logic [17:0] sum);
+        raise = sum[17] ? {~sum[15], sum[14:0]} : 16'h7fff;
+    endfunction
+
+    // sat_16(D - 32768) for D = T - P, which is at most 65535
+    function automatic logic [15:0] lower(input logic [17:0] sum);
+        lower = sum[17] ? 16'h8000 : {~sum[15], sum[14:0]};
     endfunction
 
     // Saturate an 18-bit sum to 16 bits from its three top bits

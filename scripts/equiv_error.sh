@@ -33,6 +33,7 @@ grep -q '^module tsa_error_old ' old.sv || fail "tsa_error not found at $OLD_COM
 git -C "$ROOT" show "$OLD_COMMIT:rtl/tsa_dot.sv" > tsa_dot.sv
 git -C "$ROOT" show "$OLD_COMMIT:rtl/tsa_square.sv" > tsa_square.sv
 cp "$NEW" new.sv
+cp "$ROOT/rtl/tsa_add_pair.sv" tsa_add_pair.sv
 
 # Leave the clock gate open, so that its cells can be turned into flop enables
 cat > clock_gate.sv << 'EOF'
@@ -126,7 +127,7 @@ sed 's/^module SIDE /module gate /; s/^    DUT /    tsa_error /' side.sv > gate.
 # Elaborate both sides
 echo "equiv_error: reading both sides"
 cat > read.ys << 'EOF'
-read_slang clock_gate.sv tsa_dot.sv tsa_square.sv old.sv new.sv gold.sv gate.sv --top gold --top gate
+read_slang clock_gate.sv tsa_dot.sv tsa_square.sv tsa_add_pair.sv old.sv new.sv gold.sv gate.sv --top gold --top gate
 proc
 opt_clean
 write_rtlil read.il
