@@ -25,7 +25,7 @@ proc eco_report {label} {
     report_worst_slack -max -digits 3
     report_tns -digits 3
     report_worst_slack -min -digits 3
-    foreach corner {slow fast} {
+    foreach corner $::env(CORNERS) {
         puts [format "eco: %s %s setup %.3f ns, hold %.3f ns" $label $corner \
             [eco_slack $corner max] [eco_slack $corner min]]
     }
@@ -56,8 +56,8 @@ proc eco_signatures {} {
 eco_extract 5_eco_before
 eco_report "before"
 
-set worst_setup [expr {min([eco_slack slow max], [eco_slack fast max])}]
-set worst_hold [expr {min([eco_slack slow min], [eco_slack fast min])}]
+set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $corner max}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $corner min}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $electrical slew and capacitance violations"
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
@@ -107,46 +107,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose cells changed, moved or were added
+# Count the cells that the repair changed, moved or added
 set after [eco_signatures]
-set touched [dict create]
 set changed 0
 dict for {name signature} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
         continue
     }
     incr changed
-    foreach {pin net} [lindex $signature 3] {
-        dict set touched $net 1
-    }
-    if {[dict exists $before $name]} {
-        foreach {pin net} [lindex [dict get $before $name] 3] {
-            dict set touched $net 1
-        }
-    }
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route the SRAM and port nets again too
-# The detailed router cannot read back its own wires at the off-grid SRAM and port pins: in run 28 it
-# stopped on 65 of those nets with DRT-1010 (a non-orthogonal wire) before its first iteration.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set pin_net [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set pin_net 1
-        }
-    }
-    if {$pin_net} {
-        dict set touched [$net getName] 1
-    }
-}
+# Take the wires off every signal net and route the whole block again from its guides
+# The detailed router cannot take up a routed block where it stopped. In run 28 it stopped on 65
+# SRAM and port nets whose wires it could not read back (DRT-1010), and with only the touched nets
+# unrouted its first pass still found 569,156 violations among the wires it had read.
 set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
     set wire [$net getWire]
@@ -155,13 +133,13 @@ foreach name [dict keys $touched] {
         incr destroyed
     }
 }
-puts "eco: $changed cells changed or added, wires taken off $destroyed of [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco: $changed cells changed or added, wires taken off $destroyed nets"
 
-# Route the touched nets again, with the flow's own arguments
-# Give up after ten iterations, since a reroute that has not converged by then did not converge at all
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 10 -verbose 1]
+# Route with the flow's own arguments
+# Give up after 20 iterations. Run 28's first route was clean after eight.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 20 -verbose 1 \
+    -drc_report_iter_step 5]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 2} {

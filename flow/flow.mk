@@ -83,16 +83,20 @@ route:
 	@echo "flow: detailed routing and fill cells"
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Size cells on the last setup misses and buffer the last hold misses on the routed database, then
-# reroute the touched nets; the database before the ECO is kept as 5_route_pre_eco.odb.
+# Repair slew, load, setup and hold on the routed database, then route the block again from its
+# guides. The database before the ECO is kept as 5_route_pre_eco.odb.
 ECO_SETUP_MARGIN ?= 0.03
 ECO_HOLD_MARGIN ?= 0.03
+# The ECO adds the typical corner, where the SRAMs need their longest hold (0.54 ns). In run 28,
+# chip_seq_bank0 A_DIN missed hold by 17 ps there alone.
+ECO_CORNERS = slow fast typ
 
 eco:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }
 	@echo "flow: ECO on the routed database"
 	set -o pipefail; $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		CORNERS="$(ECO_CORNERS)" \
 		> $(FLOW_LOGS)/5_4_eco.out 2>&1
 	@grep "^eco:" $(FLOW_LOGS)/5_4_eco.out
 
