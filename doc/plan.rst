@@ -197,6 +197,13 @@ wire. At the macro the address setup is 0.425 ns instead. The stages nearest tha
 design (runs record, run 12) are E8, from the error register through the loop filter and tau to the
 address of ``coef_mem`` (-0.082 ns of slack with ideal clocks), and E2, the four-tap sum (-0.057 ns).
 
+In the routed design of run 28 the E8 path from ``e7_proportional`` to tau was 40 cells deep and missed
+by 0.564 ns with sign-off parasitics, because the area-oriented mapping turns an 18-bit sum into a
+ripple carry. Each candidate sum of tau is therefore reduced to two rows and added in two 9-bit halves,
+the upper one with and without the carry, and both upper outcomes are limited before the lower carry
+selects. Each half is a module of its own (``tsa_add_pair``), since the mapping folds a split written
+inline back into a ripple.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -267,8 +274,10 @@ enough for about 350 nets and the global router keeps none of TopMetal1 in reser
 ``3`` are in the two north rows (R0), ``capture_bank4`` to ``7`` and ``chip_seq_bank0`` and ``1`` in the
 three south rows (MX), so that every pin edge faces a channel of 100.5 um (a whole number of rows) or
 the centre band. ``coef_mem`` is in the south-west corner with its pins facing the lanes. Rows are cut 2
-um around each macro. A 10 um hard blockage runs along each pin edge, and soft blockages cover the row
-gaps and channel mouths. Pins are on the edges their interfaces face:
+um around each macro, and one row more above the north edge of each R0 macro. That first row is
+flipped, so its n-well would end 1.79 um from the macro's own n-well, against the 1.8 um of NW.b1. A
+10 um hard blockage runs along each pin edge, and soft blockages cover the row gaps and channel
+mouths. Pins are on the edges their interfaces face:
 
 =====  ======  =============================================================
 Edge   Pins    Ports
@@ -316,12 +325,12 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters on the north edge above the gap between the west column and the macro rows. The tree is
-built of ``sg13g2_buf_16`` from that pin, with leaf clusters of at most eight sinks (the Liberty fanout
-limit binds clock nets too) and a buffer at most every 250 um along the branches. The clock gates and
-the SRAM clock pins are the builder's macro sinks, clustered four at a time within 100 um, and each
-gate drives a subtree of its own. The nets above the leaf buffers form the trunk. They are routed on
-Metal4 and Metal5 only, at twice the minimum width and spacing, and they cross the SRAM rows in the row
-gaps. Insertion is at most 3.0 ns and skew at most 0.6 ns over every register and macro clock pin, at
+built of ``sg13g2_buf_16`` from that pin, with leaf clusters of at most eight sinks within 100 um
+(the Liberty fanout limit binds clock nets too, and a wider cluster can span an SRAM row) and a buffer
+at most every 250 um along the branches. The clock gates and the SRAM clock pins are the builder's
+macro sinks, clustered four at a time within 100 um, and each gate drives a subtree of its own. The
+nets above the leaf buffers form the trunk. They are routed on Metal4 and Metal5 only, at twice the
+minimum width and spacing, and they cross the SRAM rows in the row gaps. Insertion is at most 3.0 ns and skew at most 0.6 ns over every register and macro clock pin, at
 the slow corner without the timing derates, which belong to the timing checks.
 
 Three steps follow the builder, before timing repair. A clock gate that drives registers directly gets
