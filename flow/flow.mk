@@ -86,7 +86,9 @@ route:
 # Repair slew, load, setup and hold on the routed database, then route the block again from its
 # guides. The database before the ECO is kept as 5_route_pre_eco.odb.
 ECO_SETUP_MARGIN ?= 0.03
-ECO_HOLD_MARGIN ?= 0.03
+# Hold is repaired with 0.1 ns to spare, since the reroute that follows moves clock and data wires
+# alike. In run 31 one scan input went from at least +0.03 ns before the reroute to -0.07 ns after.
+ECO_HOLD_MARGIN ?= 0.10
 # The ECO adds the typical corner, where the SRAMs need their longest hold (0.54 ns). In run 28,
 # chip_seq_bank0 A_DIN missed hold by 17 ps there alone.
 ECO_CORNERS = slow fast typ
