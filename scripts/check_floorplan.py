@@ -281,6 +281,22 @@ def is_buffer(inst):
     return re.match(r"sg13g2_buf_\d+$", inst.getMaster().getName()) is not None
 
 
+def functional_loads(net):
+    """Input pins other than SCD that a net reaches through buffers."""
+    loads = []
+    for iterm in net_loads(net):
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SCD":
+            continue
+        if is_buffer(inst):
+            output = inst.findITerm("X").getNet()
+            if output is not None:
+                loads.extend(functional_loads(output))
+        else:
+            loads.append(iterm)
+    return loads
+
+
 def scan_successors(net):
     """SCD pins and output ports that a net reaches through buffers."""
     pins, ports = [], [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
@@ -351,8 +367,7 @@ def check_scan(block, report):
             report.fail(f"chain {chain} stops after {length} flops without reaching scan_out[{chain}]")
         lengths.append(length)
         if last is not None:
-            functional = [i for i in net_loads(last.findITerm("Q").getNet())
-                          if i.getMTerm().getName() != "SCD" and not is_buffer(i.getInst())]
+            functional = functional_loads(last.findITerm("Q").getNet())
             if len(functional) == 1 and functional[0].getMTerm().getName() == "D":
                 report.fail(f"chain {chain} ends on {last.getName()}, which feeds only one flop, "
                             "as a synchronizer's first stage does")
@@ -436,6 +451,21 @@ def mutate(block, case):
                            and i.findITerm("SCD").getNet() is not None), key=lambda i: i.getName())[0]
         inst.findITerm("SCD").disconnect()
         print(f"check_floorplan.py: disconnected {inst.getName()}/SCD")
+    elif kind == "synchronizer_end":
+        # Leave the last flop of chain 0 driving one other flop's D and its scan path
+        pins, _ = scan_successors(block.findBTerm("scan_in[0]").getNet())
+        last, seen = None, set()
+        while len(pins) == 1 and pins[0].getName() not in seen:
+            last = pins[0]
+            seen.add(last.getName())
+            pins, _ = scan_successors(last.findITerm("Q").getNet())
+        net = last.findITerm("Q").getNet()
+        for iterm in functional_loads(net):
+            iterm.disconnect()
+        target = block.findInst(case["flop"])
+        target.findITerm("D").disconnect()
+        target.findITerm("D").connect(net)
+        print(f"check_floorplan.py: {last.getName()} now feeds only {target.getName()}/D")
     elif kind == "shrink_core":
         core = block.getCoreArea()
         cut = int(round(case["west_um"] * dbu))
