@@ -168,9 +168,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract 5_eco_after
-eco_report "after"
-
 # Keep the routed database from before the ECO beside the new one
+# Write the new one ahead of the extraction, which drops the router's min-area patches from the
+# wires. Run 32's database came out with no patch at all, against 112,049 before the ECO, and with
+# 9,822 min-area violations.
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+eco_extract 5_eco_after
+eco_report "after"
