@@ -5,7 +5,7 @@ Each row is one run of the flow. Setup figures are at the slow corner and hold a
 with ideal clocks and estimated wire parasitics, in the ``func`` mode unless the row says otherwise. From
 run 13 on, figures after the clock tree are with propagated clocks, and those at global routing with its
 parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. Runs
-24 and 28 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
+24, 28 and 32 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
 fill over the core. Runs that decided something have a record.
 
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
@@ -87,7 +87,18 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        passed in 23 min 41 s
 30     51,200          CI at 18f17cd, all steps  not read     not read  not read   not read            not read     none
                        passed in 20 min 38 s
+31     51,200          run 28's routed database  -0.387 ns    not read  -0.061 ns  0 (router)          not taken    ``15_eco_and_freeze.rst``
+                       through the new ECO       (ECO                   (ECO
+                       stage                     extraction)            extraction)
+32     51,341          make signoff from a       -0.821 ns    -15.5     no miss    0 (router)          not taken    ``15_eco_and_freeze.rst``
+                       clean clone with the      (sign-off)             (sign-off)
+                       ECO, GDS, whole sign-off
+                       run
+33     51,341          CI at 925dcb5, failed on  not read     not read  not read   not read            not read     ``15_eco_and_freeze.rst``
+                       a scan chain end check
+34     51,341          CI at 26ea7a4, all steps  not read     not read  not read   not read            not read     none
+                       passed in 21 min 23 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 28. The placed design checks were shown to fail on
+The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 32. The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).
