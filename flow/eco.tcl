@@ -4,6 +4,10 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
+
+# Read the flow's constraints again, so that a change made since the database was written counts
+set ::clock_tree_built 1
+source $::env(TSA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
