@@ -106,8 +106,11 @@ Two faults of the ECO stage itself spoil the database it wrote:
   read back at the minimum width (2,967 of them, ``check_trunk.py``). ``flow/eco.tcl`` now writes the
   database first (commit 5fed2dc).
 
-Neither fix has run yet. Rerunning the ECO stage from run 32's ``5_route_pre_eco.odb`` is the next
-step.
+The stage now also reads the flow SDC again after loading the routed database, whose stored copy of
+the constraints predates the first fix (commit 8ba658d). On run 32's ``5_route_pre_eco.odb`` it read
+them, repaired 745 hold endpoints with 661 buffers and went on to the reroute, which was stopped.
+Neither fix has run through a whole ECO stage yet, and rerunning the stage from that database is the
+next step.
 
 Whole sign-off run
 ------------------
@@ -179,4 +182,4 @@ that flop's loads without looking through the repair buffers behind its output. 
 through buffers, and a new bad case, ``floorplan_chain_synchronizer_end``, leaves a chain end feeding
 one flop's D and is caught. CI at commit 26ea7a4 (run 34) passed in 21 min 23 s beside run 32: the
 bench 16 of 16, mutants 28 of 30 (one set aside) and 19 of 20, coverage 99.72% of lines and 99.20% of
-branches.
+branches. CI at commit 5fed2dc (run 35) passed in 13 min 58 s.

@@ -98,6 +98,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        a scan chain end check
 34     51,341          CI at 26ea7a4, all steps  not read     not read  not read   not read            not read     none
                        passed in 21 min 23 s
+35     51,341          CI at 5fed2dc, all steps  not read     not read  not read   not read            not read     none
+                       passed in 13 min 58 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 32. The placed design checks were shown to fail on

@@ -23,8 +23,8 @@ to no violation, the ECO stage, a GDS and a whole sign-off run in all three mode
 simulation, LVS and 20 other checks pass. The ECO stage's own database is spoiled, though. It was
 written after an extraction that drops the router's min-area patches and most of the trunk's wider
 rule from the wires, so routing fails on 9,822 min-area violations, and its hold repair padded the
-reset bypass path, so recovery fails. Both faults are fixed in the flow (commits 775e997 and 5fed2dc),
-and neither fix has run yet. Every miss is listed in `signoff/pending`.
+reset bypass path, so recovery fails. Both faults are fixed in the flow (commits 775e997, 5fed2dc and
+8ba658d), and the fixes have not run through a whole ECO stage yet. Every miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit fadcda0, with 51,341 cells at synthesis (run 32). At 53% utilization that
 gives a core of 2,597.28 x 1,440.18 um and a die of 2,612.64 x 1,455.30 um (3.802 mm2). From here on,
@@ -183,8 +183,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone of commit 26ea7a4 with an empty
-`HOME` passed it in 21 min 23 s on 15 cores at low priority beside a flow run (run 34). Other targets:
+the placed database and `scripts/check_floorplan.py`. A clean clone of commit 5fed2dc with an empty
+`HOME` passed it in 13 min 58 s on 15 cores (run 35). Other targets:
 
 | Target | What it does |
 |---|---|
