@@ -24,7 +24,8 @@ simulation, LVS and 20 other checks pass. The ECO stage's own database is spoile
 written after an extraction that drops the router's min-area patches and most of the trunk's wider
 rule from the wires, so routing fails on 9,822 min-area violations, and its hold repair padded the
 reset bypass path, so recovery fails. Both faults are fixed in the flow (commits 775e997, 5fed2dc and
-8ba658d), and the fixes have not run through a whole ECO stage yet. Every miss is listed in `signoff/pending`.
+8ba658d), and the fixes have not run through a whole ECO stage yet. Every miss is listed in
+`signoff/pending`.
 
 The RTL is frozen at commit fadcda0, with 51,341 cells at synthesis (run 32). At 53% utilization that
 gives a core of 2,597.28 x 1,440.18 um and a die of 2,612.64 x 1,455.30 um (3.802 mm2). From here on,
