@@ -94,3 +94,16 @@ max = 18
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 11
+
+# outline at 53% utilization, from the frozen RTL's 51,341 cells and the 11 macros:
+# die 2,612.64 x 1,455.30 um = 3.802 mm2; a larger die would lower the utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3810000
+
+# a rectangle about 1.8 times as wide as tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.75
+max = 1.85
