@@ -20,7 +20,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check && mkdir -p build/cases-check
 	$(PYTHON) tests/gen_cases.py --out build/cases-check
-	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' build/cases-check tests/cases
+	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' build/cases-check tests/cases
 
 # Sign-off checks on the sources
 bench:

@@ -212,6 +212,7 @@ module tsa #(
         .config_valid(config_valid),
         .config_data(config_data),
         .config_first(config_first),
+        .config_next_data(s_axis_tdata),
         .loop_enable(loop_enable),
         .tau_init(tau_init),
         .energy_seed(energy_seed),

@@ -49,8 +49,7 @@ module tsa_capture (
     logic [9:0]     issue_word;
     logic           issue_half;
     logic [11:0]    issue_remaining;
-    logic [9:0]     load_word;
-    logic           load_half;
+    logic [7:0]     load_pick;
     logic [11:0]    load_remaining;
     logic [1:0]     ahead;
     logic [1:0]     landed;
@@ -58,7 +57,6 @@ module tsa_capture (
     logic           issue;
     logic           load;
     logic [2:0]     issue_bank;
-    logic [2:0]     load_bank;
     logic           issue_north;
     logic           issue_south;
     logic [63:0]    selected_dout;
@@ -166,7 +164,6 @@ module tsa_capture (
     // three reads run ahead and each waits on its own bank's pin register.
     assign issue = readback_running && issue_remaining != '0 && (ahead != 2'd3 || load) && !bist_hold;
     assign load = (landed != 2'd0 || read_stage[2]) && (!readback_valid || readback_take);
-    assign load_bank = {load_word[1:0], load_half};
 
     // Track reads in flight
     always_ff @(posedge clk or negedge rst_n) begin
@@ -186,14 +183,15 @@ module tsa_capture (
     end
 
     // Read-back pointers
+    // The bank of the next beat to land is held one-hot and rotates on each load. Each bank then
+    // has its own select flop beside its data, where a decoded bank number crossed the macro rows.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             readback_running <= 1'b0;
             issue_word <= '0;
             issue_half <= 1'b0;
             issue_remaining <= '0;
-            load_word <= '0;
-            load_half <= 1'b0;
+            load_pick <= 8'd1;
             load_remaining <= '0;
             readback_valid <= 1'b0;
             readback_last <= 1'b0;
@@ -208,8 +206,7 @@ module tsa_capture (
             issue_word <= readback_first;
             issue_half <= 1'b0;
             issue_remaining <= {readback_count, 1'b0};
-            load_word <= readback_first;
-            load_half <= 1'b0;
+            load_pick <= 8'd1 << {readback_first[1:0], 1'b0};
             load_remaining <= {readback_count, 1'b0};
         end else begin
             if (issue) begin
@@ -221,11 +218,8 @@ module tsa_capture (
             end
 
             if (load) begin
-                load_half <= ~load_half;
+                load_pick <= {load_pick[6:0], load_pick[7]};
                 load_remaining <= load_remaining - 12'd1;
-                if (load_half) begin
-                    load_word <= load_word + 10'd1;
-                end
                 readback_valid <= 1'b1;
                 readback_last <= load_remaining == 12'd1;
             end else if (readback_take) begin
@@ -243,9 +237,7 @@ module tsa_capture (
     always_comb begin
         selected_dout = '0;
         for (int b = 0; b < 8; b++) begin
-            if (load_bank == 3'(b)) begin
-                selected_dout = bank_dout[64 * b +: 64];
-            end
+            selected_dout = selected_dout | (bank_dout[64 * b +: 64] & {64{load_pick[b]}});
         end
     end
 

@@ -9,6 +9,7 @@ module tsa_config #(
     input  logic         config_valid,
     input  logic [127:0] config_data,
     input  logic         config_first,
+    input  logic [127:0] config_next_data,
 
     output logic         loop_enable,
     output logic [15:0]  tau_init,
@@ -87,6 +88,8 @@ module tsa_config #(
     logic [7:0]  register_address;
     logic [15:0] address;
     logic [63:0] data;
+    logic [7:0]  next_opcode;
+    logic [7:0]  next_register;
 
     logic        aligned;
     logic        command;
@@ -106,6 +109,15 @@ module tsa_config #(
     logic        accept_disarm;
     logic        accepted;
     logic        refused;
+    logic        register_write;
+
+    logic        coef_word;
+    logic        seq_word;
+    logic        readback_word;
+    logic [REG_CEV_SHIFT:0] setting_target;
+    logic [LANES-1:0] lane_target;
+    logic [7:0]  segment_target;
+    logic [7:0]  repeat_target;
 
     logic        config_error;
     logic        coef_valid;
@@ -120,6 +132,37 @@ module tsa_config #(
     assign address = config_data[111:96];
     assign data = config_data[63:0];
     assign register_address = address[7:0];
+    assign next_opcode = config_next_data[127:120];
+    assign next_register = config_next_data[103:96];
+
+    // Decode the next word on the edge that loads config_data. That register loads on every edge,
+    // so these flags always match config_data, and each clock gate enable below is one gate from
+    // a flop instead of behind the opcode and address compares.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_word <= 1'b0;
+            seq_word <= 1'b0;
+            readback_word <= 1'b0;
+            setting_target <= '0;
+            lane_target <= '0;
+            segment_target <= '0;
+            repeat_target <= '0;
+        end else begin
+            coef_word <= next_opcode == OP_WRITE_COEF;
+            seq_word <= next_opcode == OP_WRITE_SEQ;
+            readback_word <= next_opcode == OP_READBACK && config_next_data[10:0] != '0;
+            for (int k = 0; k <= REG_CEV_SHIFT; k++) begin
+                setting_target[k] <= next_opcode == OP_WRITE_REG && next_register == 8'(k);
+            end
+            for (int k = 0; k < LANES; k++) begin
+                lane_target[k] <= next_opcode == OP_WRITE_REG && next_register == REG_LANE + 8'(k);
+            end
+            for (int i = 0; i < 8; i++) begin
+                segment_target[i] <= next_opcode == OP_WRITE_REG && next_register == REG_SEGMENT + 8'(i);
+                repeat_target[i] <= next_opcode == OP_WRITE_REG && next_register == REG_SEGMENT_REPEAT + 8'(i);
+            end
+        end
+    end
 
     // Discard words after reset and BIST until a packet's first word
     always_ff @(posedge clk or negedge rst_n) begin
@@ -174,18 +217,21 @@ module tsa_config #(
     // Accept or refuse the command
     assign accept_nop = command && opcode == OP_NOP;
     assign accept_register = command && opcode == OP_WRITE_REG && listed && !locked;
-    assign accept_coef = command && opcode == OP_WRITE_COEF && !locked;
-    assign accept_seq = command && opcode == OP_WRITE_SEQ && !locked;
+    assign accept_coef = command && coef_word && !locked;
+    assign accept_seq = command && seq_word && !locked;
     assign accept_arm = command && opcode == OP_ARM && !locked && arm_allowed && coef_valid && seq_valid;
     assign accept_capture_arm = command && opcode == OP_CAPTURE_ARM && !readback_running && !readback_start;
-    assign accept_readback = command && opcode == OP_READBACK && capture_frozen && !capture_arm
-                             && !readback_running && !readback_start && data[10:0] != '0;
+    assign accept_readback = command && readback_word && capture_frozen && !capture_arm
+                             && !readback_running && !readback_start;
     assign accept_status = command && opcode == OP_STATUS && status_ready;
     assign accept_disarm = command && opcode == OP_DISARM && !packet_active;
 
     assign accepted = accept_nop | accept_register | accept_coef | accept_seq | accept_arm
                       | accept_capture_arm | accept_readback | accept_status | accept_disarm;
     assign refused = command & ~accepted;
+
+    // Share the write enable of the listed registers
+    assign register_write = command & ~locked;
 
     // Command pulses
     always_ff @(posedge clk or negedge rst_n) begin
@@ -280,7 +326,7 @@ module tsa_config #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(accept_register && register_address == REG_CONTROL),
+        .write(register_write && setting_target[int'(REG_CONTROL)]),
         .data(data[0]),
         .value(loop_enable)
     );
@@ -289,7 +335,7 @@ module tsa_config #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(accept_register && register_address == REG_TAU_INIT),
+        .write(register_write && setting_target[int'(REG_TAU_INIT)]),
         .data(data[15:0]),
         .value(tau_init)
     );
@@ -298,7 +344,7 @@ module tsa_config #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(accept_register && register_address == REG_ENERGY_SEED),
+        .write(register_write && setting_target[int'(REG_ENERGY_SEED)]),
         .data(data[23:0]),
         .value(energy_seed)
     );
@@ -307,7 +353,7 @@ module tsa_config #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(accept_register && register_address == REG_LOOP_GAIN),
+        .write(register_write && setting_target[int'(REG_LOOP_GAIN)]),
         .data(data[7:0]),
         .value({loop_ki, loop_kp})
     );
@@ -316,7 +362,7 @@ module tsa_config #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(accept_register && register_address == REG_CAPTURE_POST),
+        .write(register_write && setting_target[int'(REG_CAPTURE_POST)]),
         .data(data[9:0]),
         .value(capture_post)
     );
@@ -325,7 +371,7 @@ module tsa_config #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(accept_register && register_address == REG_FIT_SCALE),
+        .write(register_write && setting_target[int'(REG_FIT_SCALE)]),
         .data(data[11:0]),
         .value(fit_scale)
     );
@@ -334,7 +380,7 @@ module tsa_config #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .write(accept_register && register_address == REG_CEV_SHIFT),
+        .write(register_write && setting_target[int'(REG_CEV_SHIFT)]),
         .data(data[4:0]),
         .value(cev_shift)
     );
@@ -346,7 +392,7 @@ module tsa_config #(
                 .clk(clk),
                 .rst_n(rst_n),
                 .scan_en(scan_en),
-                .write(accept_register && register_address == REG_LANE + 8'(k)),
+                .write(register_write && lane_target[k]),
                 .data({data[27:24], data[19:0]}),
                 .value({mask_low[4*k +: 4], mask_high[4*k +: 4], lane_deriv[8*k +: 8], lane_ref[8*k +: 8]})
             );
@@ -364,7 +410,7 @@ module tsa_config #(
             .clk(clk),
             .rst_n(rst_n),
             .scan_en(scan_en),
-            .write(accept_register && register_address == REG_SEGMENT + 8'(i)),
+            .write(register_write && segment_target[i]),
             .data({data[29:16], data[13:0]}),
             .value({segment_length[14*i +: 14], segment_first[14*i +: 14]})
         );
@@ -373,7 +419,7 @@ module tsa_config #(
             .clk(clk),
             .rst_n(rst_n),
             .scan_en(scan_en),
-            .write(accept_register && register_address == REG_SEGMENT_REPEAT + 8'(i)),
+            .write(register_write && repeat_target[i]),
             .data(data[9:0]),
             .value(segment_repeat[10*i +: 10])
         );
