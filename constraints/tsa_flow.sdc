@@ -16,7 +16,8 @@ source [file join $constraints_dir tsa_interfaces.tcl]
 # scan_en and test_mode are left free here so that placement and repair also see the shift and
 # reset bypass paths. Both are held static through a shift or a capture, so their input delay is zero.
 set_input_delay {*}$outside 0.0 [get_ports {scan_en test_mode}]
-# Hold repair must not pad them. Every sign-off mode fixes both by case analysis, so no signed-off
-# path starts at either, and they only change between a shift and a capture. In run 32 the ECO's hold
-# repair put 1.6 ns of delay cells between test_mode and the reset tree, and recovery failed by 0.98 ns.
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# Hold repair must not pad test_mode. Every sign-off mode fixes it by case analysis, so no signed-off
+# path starts there, and it changes only outside a test. In run 32 the ECO's hold repair put 1.6 ns of
+# delay cells between test_mode and the reset tree, and recovery failed by 0.98 ns. scan_en keeps its
+# hold relation, since the shift mode times it as a tester input.
+set_false_path -hold -from [get_ports test_mode]
