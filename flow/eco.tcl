@@ -57,6 +57,11 @@ proc eco_signatures {} {
     return $signatures
 }
 
+# Estimate every net from its placement ahead of the extraction
+# The extraction then times the routed nets, and the resizer estimates only the nets that it adds
+# or changes. Without an estimate it times them with wire load models (EST-0027), and in run 32
+# repair_design drove 257 fF of the reset tree from a sg13g2_buf_1, with 1.6 ns of slew.
+estimate_parasitics -placement
 eco_extract 5_eco_before
 eco_report "before"
 
@@ -88,7 +93,11 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 if {$electrical > 0} {
     # Buffer the wires that the extraction shows too long for their drivers
+    # The weakest buffer is left out here, since run 32's repair chained sg13g2_buf_1 cells across
+    # the die on the reset tree and the capture read-back select.
+    set_dont_use sg13g2_buf_1
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+    unset_dont_use sg13g2_buf_1
 }
 if {$worst_setup < 0} {
     # Sizing and pin swaps only: no new nets on setup paths
