@@ -6,7 +6,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tsa.toml
 JOBS ?= 8
 
-.PHONY: all ci ci-bench ci-flow model-test cases cases-check bench mutants coverage early check-floorplan signoff clean
+.PHONY: all ci ci-bench ci-flow model-test cases cases-check bench mutants coverage early check-floorplan signoff clean \
+	equiv-scheduler equiv-scheduler-selftest
 
 all: place
 
@@ -20,7 +21,25 @@ cases:
 cases-check:
 	rm -rf build/cases-check && mkdir -p build/cases-check
 	$(PYTHON) tests/gen_cases.py --out build/cases-check
-	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' build/cases-check tests/cases
+	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' -x 'handoff_*' build/cases-check tests/cases
+
+# Scheduler equivalence with the RTL before commit 6198936, and its bad case, which the proof must fail on
+EQUIV_WORK ?= $(CURDIR)/build
+
+equiv-scheduler:
+	WORK=$(EQUIV_WORK)/equiv_scheduler scripts/equiv_scheduler.sh
+
+equiv-scheduler-selftest:
+	@mkdir -p $(EQUIV_WORK)
+	@log=$(EQUIV_WORK)/equiv_scheduler_bad.log; \
+	if WORK=$(EQUIV_WORK)/equiv_scheduler_bad scripts/equiv_scheduler.sh tests/cases/equiv_scheduler_bad > $$log 2>&1; then \
+		echo "equiv-scheduler-selftest: equiv_scheduler_bad passed the proof, which must fail on it"; exit 1; \
+	fi; \
+	if ! grep -q -F -f tests/cases/equiv_scheduler_bad/expect $$log; then \
+		echo "equiv-scheduler-selftest: equiv_scheduler_bad failed without the expected message, see $$log"; exit 1; \
+	fi; \
+	grep "FAIL" $$log | head -3; \
+	echo "equiv-scheduler-selftest: the bad case was caught"
 
 # Sign-off checks on the sources
 bench:

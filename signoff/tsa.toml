@@ -13,11 +13,14 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# The project's own SRAM model, which the bench can plant faults in for the BIST
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/tsa_sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/tsa_sram_models.sv"
 
 # Modes
 [[mode]]

@@ -2,6 +2,22 @@
 
 `timescale 1ns / 1ps
 
+// Coupling faults planted in the SRAM models of tb/tsa_sram_models.sv
+package tsa_tb_faults;
+  localparam int COUNT = 2;
+  int models = 0;
+  bit armed = 1'b0;
+  string macro [COUNT];
+  int aggressor_address [COUNT];
+  int aggressor_bit [COUNT];
+  int victim_address [COUNT];
+  int victim_bit [COUNT];
+  int sites [COUNT];
+  int disturbed [COUNT];
+  int victim_reads [COUNT];
+  logic [7:0] wrong_reads [COUNT];
+endpackage
+
 module tsa_tb;
 
   localparam int STIM_DEPTH = 1 << 17;
@@ -42,6 +58,7 @@ module tsa_tb;
   localparam int REG_TAU_INIT = 'h01;
   localparam int REG_LOOP_GAIN = 'h03;
   localparam int REG_CAPTURE_POST = 'h04;
+  localparam int REG_LANE = 'h10;
   localparam int REG_SEGMENT = 'h20;
   localparam int REG_SEGMENT_REPEAT = 'h28;
 
@@ -242,6 +259,19 @@ module tsa_tb;
     measured_packet reference;
     int relation;
 
+    // Inputs of the phase check: the words from four before the start word on, and the settings at the start
+    bit phase_checked;
+    logic [127:0] sample_words [$];
+    logic [31:0] coefficients [256];
+    bit coefficient_known [256];
+    logic signed [7:0] reference_weights [LANES];
+    longint unwrapped_q;
+    int phase_wraps_up;
+    int phase_wraps_down;
+    int phase_changes;
+    int phase_teeth;
+    int base_teeth;
+
     // Walk the segments to the next slot with a pulse
     function bit extend();
       int entry;
@@ -300,6 +330,10 @@ module tsa_tb;
   bit track_sequence_known [SEQUENCE_WORDS];
   logic [127:0] track_capture [CAPTURE_WORDS];
   bit track_capture_known [CAPTURE_WORDS];
+  logic [31:0] track_coefficients [256];
+  bit track_coefficient_known [256];
+  logic [127:0] track_history [4] = '{default: '0};
+  bit phase_checks = 1'b0;
   bit track_discarding = 1'b1;
   bit track_coef_valid = 1'b0;
   bit track_seq_valid = 1'b0;
@@ -386,6 +420,8 @@ module tsa_tb;
     for (int a = 0; a < 64; a++) track_registers[a] = '0;
     for (int w = 0; w < SEQUENCE_WORDS; w++) track_sequence_known[w] = 1'b0;
     for (int w = 0; w < CAPTURE_WORDS; w++) track_capture_known[w] = 1'b0;
+    for (int e = 0; e < 256; e++) track_coefficient_known[e] = 1'b0;
+    for (int w = 0; w < 4; w++) track_history[w] = '0;
     if (track_packet != null) packets_cut_by_reset++;
     track_packet = null;
     open_packets.delete();
@@ -435,6 +471,10 @@ module tsa_tb;
     for (int w = 0; w < CAPTURE_WORDS; w++) begin
       track_capture[w] = '0;
       track_capture_known[w] = 1'b1;
+    end
+    for (int e = 0; e < 256; e++) begin
+      track_coefficients[e] = '0;
+      track_coefficient_known[e] = 1'b1;
     end
     track_armed = 1'b0;
     track_coef_valid = 1'b0;
@@ -509,6 +549,16 @@ module tsa_tb;
       p.sequence_words[w] = track_sequence[w];
       p.sequence_known[w] = track_sequence_known[w];
     end
+    p.phase_checked = phase_checks;
+    if (phase_checks) begin
+      for (int w = 0; w < 4; w++) p.sample_words.push_back(track_history[w]);
+      for (int e = 0; e < 256; e++) begin
+        p.coefficients[e] = track_coefficients[e];
+        p.coefficient_known[e] = track_coefficient_known[e];
+      end
+      for (int k = 0; k < LANES; k++) p.reference_weights[k] = track_registers[REG_LANE + k][7:0];
+      p.unwrapped_q = longint'(track_arm_tau) + HALF_SAMPLE;
+    end
     p.relation = replay_relation;
     if (replay_relation != RELATION_NONE) begin
       p.reference = replay_reference;
@@ -548,6 +598,7 @@ module tsa_tb;
     if (packet_open()) extends_packet = track_packet.tlast_edge < 0;
     if (extends_packet) begin
       track_packet.word_edges.push_back(edge_number);
+      if (track_packet.phase_checked) track_packet.sample_words.push_back(data);
       if (last) track_packet.tlast_edge = edge_number;
       if (start) begin
         track_config_error = 1'b1;
@@ -560,6 +611,7 @@ module tsa_tb;
       if (track_armed && edge_number >= track_arm_edge + ARM_TO_START) begin
         if (edge_number - track_arm_edge < start_gap_honoured) start_gap_honoured = edge_number - track_arm_edge;
         start_packet(edge_number, int'(user[4:2]), last);
+        if (track_packet.phase_checked) track_packet.sample_words.push_back(data);
       end else begin
         track_config_error = 1'b1;
         if (track_armed) begin
@@ -570,6 +622,10 @@ module tsa_tb;
         end
       end
     end
+
+    // Keep the last four sample words for the history of the next packet
+    for (int w = 0; w < 3; w++) track_history[w] = track_history[w + 1];
+    track_history[3] = data;
   endfunction
 
   function automatic void track_command(int edge_number, logic [127:0] data, bit first);
@@ -619,6 +675,8 @@ module tsa_tb;
           accepted = 1'b0;
           locked_writes[2]++;
         end else begin
+          track_coefficients[address[7:0]] = value[31:0];
+          track_coefficient_known[address[7:0]] = 1'b1;
           track_coef_valid = 1'b1;
         end
       end
@@ -782,6 +840,97 @@ module tsa_tb;
     endcase
   endfunction
 
+  // Samples of a checked packet by position, with the four words before the start word in front
+  function automatic int sample_part(measured_packet p, int position, bit quadrature);
+    int index;
+    logic [127:0] word;
+    index = position + p.start_index + 32;
+    if (index < 0 || index / 8 >= p.sample_words.size()) begin
+      fail($sformatf("phase check of packet %0d reads sample position %0d, which it does not hold", p.number, position));
+      return 0;
+    end
+    word = p.sample_words[index / 8];
+    return int'(signed'(word[16 * (index % 8) + 8 * quadrature +: 8]));
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    return (value < low) ? low : ((value > high) ? high : value);
+  endfunction
+
+  // Amplitude and carrier of the window at base with the taps of one phase, formed as the plan's datapath
+  // arithmetic forms them: interpolation, C0, A and eight vectoring steps
+  function automatic logic [19:0] window_fields(measured_packet p, int base, int phase, bit negative);
+    int angles [8] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81};
+    int taps [4];
+    int parts [2];
+    int accumulator, point, correlation, x, y, z, x_shift, y_shift;
+    for (int j = 0; j < 4; j++) taps[j] = int'(signed'(p.coefficients[phase][8 * j +: 8]));
+    for (int part = 0; part < 2; part++) begin
+      correlation = 0;
+      for (int k = 0; k < LANES; k++) begin
+        accumulator = 0;
+        for (int j = 0; j < 4; j++) accumulator += taps[j] * sample_part(p, base + k - 1 + j, part[0]);
+        point = clamp((accumulator + 32) >>> 6, -512, 511);
+        correlation += int'(p.reference_weights[k]) * point;
+      end
+      parts[part] = clamp((negative ? -correlation : correlation) >>> 6, -2048, 2047);
+    end
+    x = parts[0];
+    y = parts[1];
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 32768;
+    end
+    for (int i = 0; i < 8; i++) begin
+      x_shift = x >>> i;
+      y_shift = y >>> i;
+      if (y >= 0) begin
+        x += y_shift;
+        y -= x_shift;
+        z += angles[i];
+      end else begin
+        x -= y_shift;
+        y += x_shift;
+        z -= angles[i];
+      end
+    end
+    return {10'(clamp(x >>> 3, 0, 1023)), 10'((z & 'hFFFF) >>> 6)};
+  endfunction
+
+  // Recompute a record's amplitude and carrier from the coefficients of the phase it reports and the window
+  // base of the same tau. tau moves by less than half a sample between records, so the phase steps unwrap
+  // into tau. Count the records at which the previous record's phase, or a base one sample off, would have
+  // given other fields.
+  function automatic void judge_phase(measured_packet p, logic [63:0] data, int full_slot, int take);
+    int phase, previous_phase, delta, base;
+    longint previous_q;
+    logic [19:0] fields;
+    phase = int'(data[49:42]);
+    previous_q = p.unwrapped_q;
+    previous_phase = int'(previous_q & 255);
+    delta = (phase - previous_phase) & 255;
+    if (delta >= 128) delta -= 256;
+    p.unwrapped_q = previous_q + delta;
+    base = 8 * full_slot + int'(p.unwrapped_q >>> 8) - LANES / 2;
+    if (!p.coefficient_known[phase]) begin
+      fail($sformatf("record of slot %0d uses coef_mem entry %0d, which was never written", full_slot, phase));
+      return;
+    end
+    fields = window_fields(p, base, phase, data[1]);
+    check(fields == data[41:22], $sformatf("record of slot %0d at phase %0d: amplitude %0d carrier %0d, want %0d and %0d from its window at %0d",
+          full_slot, phase, data[41:32], signed'(data[31:22]), fields[19:10], signed'(fields[9:0]), base));
+    if (p.records > 0 && take == p.take_edges[p.records - 1] + 1 && delta != 0) begin
+      p.phase_changes++;
+      if ((p.unwrapped_q >>> 8) > (previous_q >>> 8)) p.phase_wraps_up++;
+      if ((p.unwrapped_q >>> 8) < (previous_q >>> 8)) p.phase_wraps_down++;
+      if (window_fields(p, base, previous_phase, data[1]) != fields) p.phase_teeth++;
+    end
+    if (window_fields(p, base - 1, phase, data[1]) != fields && window_fields(p, base + 1, phase, data[1]) != fields)
+      p.base_teeth++;
+  endfunction
+
   function automatic void observe_record(logic [63:0] data, int launch, int accept);
     measured_packet p;
     int slot, phase, take, index, full_slot, newer, magnitude, previous_take;
@@ -877,6 +1026,7 @@ module tsa_tb;
     if (p.records == 0 && late && p.passed_over > 0) late_after_skip++;
 
     if (p.relation != RELATION_NONE) judge_related(p, data, launch - p.start_edge);
+    if (p.phase_checked && full_slot >= 0) judge_phase(p, data, full_slot, take);
     p.record_words.push_back(data);
     p.record_offsets.push_back(launch - p.start_edge);
 
@@ -2002,6 +2152,54 @@ module tsa_tb;
     bist_fields = {fail_flags, 1'b1, 1'b0};
   endtask
 
+  function automatic void plant_fault(int index, string macro, int aggressor_address, int aggressor_bit,
+                                      int victim_address, int victim_bit);
+    tsa_tb_faults::macro[index] = macro;
+    tsa_tb_faults::aggressor_address[index] = aggressor_address;
+    tsa_tb_faults::aggressor_bit[index] = aggressor_bit;
+    tsa_tb_faults::victim_address[index] = victim_address;
+    tsa_tb_faults::victim_bit[index] = victim_bit;
+    tsa_tb_faults::sites[index] = 0;
+    tsa_tb_faults::disturbed[index] = 0;
+    tsa_tb_faults::victim_reads[index] = 0;
+    tsa_tb_faults::wrong_reads[index] = '0;
+  endfunction
+
+  // Run March C- on two planted coupling faults. An aggressor below its victim rises in element 1 before the
+  // victim's read there, and one above it rises in element 3, each time after the victim's read in the other
+  // direction and before a write that repairs the victim. So the first is seen by element 1's read of the
+  // victim alone, the second by element 3's alone, and each sets its macro's fail flag.
+  task automatic bist_run_coupling();
+    string names [tsa_tb_faults::COUNT] = '{"capture_bank5", "coef_mem"};
+    int seen_in [tsa_tb_faults::COUNT] = '{1, 3};
+    logic [10:0] fail_flags;
+    $display("BIST run with coupling faults in capture_bank5 (seen in element 1) and coef_mem (element 3)");
+    if (tsa_tb_faults::models != 11) begin
+      fail($sformatf("%0d of 11 SRAM models can take a planted fault; the [[macro]] models must be tb/tsa_sram_models.sv",
+           tsa_tb_faults::models));
+      return;
+    end
+    plant_fault(0, names[0], 'h3A, 17, 'hC5, 40);
+    plant_fault(1, names[1], 'hB7, 9, 'h21, 30);
+    fail_flags = (11'b1 << 5) | (11'b1 << 8);
+    tsa_tb_faults::armed = 1'b1;
+    bist_run(0, fail_flags);
+    tsa_tb_faults::armed = 1'b0;
+    for (int f = 0; f < tsa_tb_faults::COUNT; f++) begin
+      $display("coupling fault in %s: %0d site, victim disturbed %0d times and read %0d times, wrong reads %08b",
+               names[f], tsa_tb_faults::sites[f], tsa_tb_faults::disturbed[f], tsa_tb_faults::victim_reads[f],
+               tsa_tb_faults::wrong_reads[f]);
+      check(tsa_tb_faults::sites[f] == 1, $sformatf("%s matches %0d SRAM models, want 1", names[f],
+            tsa_tb_faults::sites[f]));
+      check(tsa_tb_faults::victim_reads[f] == 5, $sformatf("victim in %s read %0d times, want once in each of elements 1 to 5",
+            names[f], tsa_tb_faults::victim_reads[f]));
+      check(tsa_tb_faults::wrong_reads[f] == 8'(1 << seen_in[f]),
+            $sformatf("victim in %s read wrong at reads %08b, want only in element %0d", names[f],
+            tsa_tb_faults::wrong_reads[f], seen_in[f]));
+    end
+    status_probe(status_beat(1'b0, 1'b0, 1'b0, '0, fail_flags, 1'b1, 1'b0, '0), "status after the coupling faults");
+  endtask
+
   // ------------------------------------------------------------------
   // Figures
 
@@ -2199,6 +2397,31 @@ module tsa_tb;
           skips_total - skips_before));
   endtask
 
+  // Play the phase step case in the tracking run. It starts with its own reset, and in its one packet the loop
+  // moves tau between pulses taken on consecutive edges, so that each window meets coefficients of another
+  // phase in the pipeline, and frac(tau) wraps both ways. Every record must carry the amplitude and carrier of
+  // its own phase's coefficients and of the window base of the same tau.
+  task automatic run_phase_steps();
+    int summaries_before;
+    measured_packet p;
+    summaries_before = summarized.size();
+    phase_checks = 1'b1;
+    run_vectors("phase_steps");
+    phase_checks = 1'b0;
+    check(summarized.size() == summaries_before + 1, $sformatf("phase_steps summed %0d packets, want 1",
+          summarized.size() - summaries_before));
+    if (summarized.size() != summaries_before + 1) return;
+    p = summarized[summaries_before];
+    $display("phase_steps: %0d records, %0d phase changes between consecutive edges, frac(tau) wrapping %0d times up and %0d down",
+             p.records, p.phase_changes, p.phase_wraps_up, p.phase_wraps_down);
+    $display("phase_steps: the previous record's coefficients would change %0d records, a base one sample off %0d",
+             p.phase_teeth, p.base_teeth);
+    check(p.records >= 500 && p.phase_changes > p.records / 2 && p.phase_wraps_up > 0 && p.phase_wraps_down > 0,
+          "phase_steps lacks phase changes between consecutive pulses or wraps of frac(tau) both ways");
+    check(p.phase_teeth > p.phase_changes / 2 && p.base_teeth > p.records / 2,
+          "phase_steps records would mostly not show coefficients of another phase or a base one sample off");
+  endtask
+
   task automatic run_mbist();
     logic [63:0] captured;
     logic [15:0] status;
@@ -2253,8 +2476,10 @@ module tsa_tb;
     tap_read_status(status);
     check(status == 16'h0000, $sformatf("MBIST_STATUS %04h before any run", status));
 
-    // A clean run during a read-back, injected faults in both macro types and at both ends, and a clean run last
+    // A clean run during a read-back, injected faults in both macro types and at both ends, planted coupling
+    // faults, and a clean run last
     foreach (bist_selects[i]) begin
+      if (i == $size(bist_selects) - 1) bist_run_coupling();
       fail_flags = (bist_selects[i] == 0) ? 11'b0 : 11'b1 << (bist_selects[i] - 1);
       if (i == 0) start_full_readback();
       bist_run(bist_selects[i], fail_flags);
@@ -2438,7 +2663,11 @@ module tsa_tb;
         run_vectors("latency");
         print_latency_figures();
       end
-      "tracking", "offsets", "reset_clk": run_vectors(test_name);
+      "tracking": begin
+        run_vectors("tracking");
+        run_phase_steps();
+      end
+      "offsets", "reset_clk": run_vectors(test_name);
       "limits": begin
         run_vectors("limits");
         check(packets_started == 2 && start_unarmed == 2 && skips_total > 0,
