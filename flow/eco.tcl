@@ -16,13 +16,9 @@ set block [ord::get_db_block]
 set setup_margin $::env(TSA_ECO_SETUP_MARGIN)
 set hold_margin $::env(TSA_ECO_HOLD_MARGIN)
 
-# Extract with the platform's rules, as the final report does, and time on that
-proc eco_extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
-}
+# Extract as the sign-off does, with the kit's rules, the tech LEF's cut resistances and each
+# corner's capacitance scale
+source [file join [file dirname [info script]] eco_timing.tcl]
 
 proc eco_report {label} {
     puts "eco: $label"
@@ -57,11 +53,15 @@ proc eco_signatures {} {
     return $signatures
 }
 
-# Estimate every net from its placement ahead of the extraction
-# The extraction then times the routed nets, and the resizer estimates only the nets that it adds
-# or changes. Without an estimate it times them with wire load models (EST-0027), and in run 32
-# repair_design drove 257 fF of the reset tree from a sg13g2_buf_1, with 1.6 ns of slew.
-estimate_parasitics -placement
+# Buffer clock sinks far from their driver, and give the nets that now feed only buffers the trunk rule
+# In run 37, 26 register clock pins of the capture unit's din registers saw up to 635 ps of clock
+# slew at the typical corner (limit 150), at the end of leaf wires over 400 um long. This comes
+# ahead of the extraction, since insert_buffer stops on read parasitics (EST-0104), so the new leaf
+# nets are timed without wires until the reroute.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set far_buffers [tsa_buffer_far_sinks 400]
+tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
+
 eco_extract 5_eco_before
 eco_report "before"
 
@@ -69,18 +69,18 @@ set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $
 set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $corner min}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $electrical slew and capacitance violations"
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers == 0} {
     puts "eco: no setup, hold, slew or capacitance miss, the routed database stands as it is"
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
     exit
 }
 
-# Free the fill sites and lock every placed cell
+# Free the fill sites and lock every placed cell but the new clock buffers
 # Only new and resized cells may then move, so the wires of every other net stay as routed.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkfar_buf* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -91,6 +91,7 @@ set before [eco_signatures]
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
 if {$electrical > 0} {
     # Buffer the wires that the extraction shows too long for their drivers
     # The weakest buffer is left out here, since run 32's repair chained sg13g2_buf_1 cells across

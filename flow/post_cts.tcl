@@ -1,5 +1,7 @@
 # Timing repair after the clock tree
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # Read the constraints again so that port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(TSA_FLOW_SDC)
@@ -126,6 +128,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 puts "post_cts: split $split_nets clock nets over a fanout of 8"
+
+# Buffer clock sinks far from their driver
+# In run 32 the tree builder's level-5 buffers of the capture unit's gated din clocks were legalized
+# off the SRAM rows, up to 875 um from their four registers, which then saw 635 ps of clock slew at
+# the typical corner (limit 150). A gate at the end of a 790 um wire started chip_seq_bank0's dout
+# branch 0.68 ns late, and that bank's last scan flop missed the port skew bound by 31 ps.
+tsa_buffer_far_sinks 200
 
 # Delay the early branches of the clk tree
 # The builder balances gated branches against free ones coarsely: run 24 had 0.963 ns of skew at
@@ -263,43 +272,8 @@ report_worst_slack -min -digits 3
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 
-# Walk each tree from its port through buffers, inverters and clock gates
-# A net whose loads are all buffers, inverters or clock gates lies above the leaf buffers, so it is
-# trunk; a net that reaches a register or a macro pin is a leaf net.
-set queue {}
-foreach port {clk tck} {
-    lappend queue [[[ord::get_db_block] findBTerm $port] getNet]
-}
-set clock_nets 0
-set trunk_nets 0
-while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    $net setSigType CLOCK
-    incr clock_nets
-    set trunk 1
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        incr loads
-        set cell [[[$iterm getInst] getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $cell]} {
-            set trunk 0
-        } else {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    if {$trunk && $loads > 0} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
+# Mark the clock nets and give the trunk its rule
+lassign [tsa_mark_clock_nets $trunk_rule] clock_nets trunk_nets
 if {$trunk_nets == 0} {
     error "post_cts: no clock net above the leaf buffers was found for the clock_trunk rule"
 }

@@ -61,6 +61,12 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# The tester drives scan_en in a shift with the scan inputs' budget.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
 # The scan ports get half the clk period outside a shift, as they do in it.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -76,6 +82,14 @@ stage = "layout"
 reason = "scan flops are swapped and stitched into eight chains after global placement"
 
 # Crossings
+# test_mode bypasses both reset synchronizers, so in a scan test the resets come straight from the
+# pins. The tester holds rst_n and trst_n high through every shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift"]
+reason = "scan test with the reset synchronizers bypassed by test_mode; the tester holds both resets inactive through shift and capture"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -1,0 +1,147 @@
+# Clock sinks far from their driver
+
+proc tsa_tree_master {name} {
+    return [regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $name]
+}
+
+# Clock nets from the ports through buffers, inverters and clock gates
+proc tsa_clock_db_nets {} {
+    set nets {}
+    set queue {}
+    foreach port {clk tck} {
+        set term [[ord::get_db_block] findBTerm $port]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            lappend queue [$term getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![tsa_tree_master [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc tsa_pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Halve a list of {iterm x y} along its wider side until each part spans at most span
+proc tsa_span_groups {points span} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= 1 || ($width + $height <= $span && [llength $points] <= 8)} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tsa_span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [tsa_span_groups [lrange $sorted $half end] $span]]
+}
+
+# Buffer each group of clock sinks that lies farther than span from its driver
+# Register, macro and clock gate pins at the far end of a long leaf wire see its whole slew, and a
+# clock gate there also starts its branch late. Each far group gets a buffer at its centroid.
+proc tsa_buffer_far_sinks {span} {
+    set added 0
+    foreach net [tsa_clock_db_nets] {
+        set driver "NULL"
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} \
+                    [[[$iterm getInst] getMaster] getName]]} {
+                lappend points [list $iterm {*}[tsa_pin_point $iterm]]
+            }
+        }
+        if {[llength $points] == 0} {
+            continue
+        }
+        if {$driver eq "NULL"} {
+            set term [lindex [$net getBTerms] 0]
+            lassign [$term getFirstPinLocation] found x y
+            set origin [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        } else {
+            set origin [tsa_pin_point $driver]
+        }
+        foreach group [tsa_span_groups $points $span] {
+            set count [llength $group]
+            set x 0.0
+            set y 0.0
+            foreach point $group {
+                set x [expr {$x + [lindex $point 1] / $count}]
+                set y [expr {$y + [lindex $point 2] / $count}]
+            }
+            set far 0.0
+            foreach point $group {
+                set far [expr {max($far, abs([lindex $point 1] - [lindex $origin 0]) + \
+                    abs([lindex $point 2] - [lindex $origin 1]))}]
+            }
+            if {$far <= $span} {
+                continue
+            }
+            set pins [lmap point $group {
+                set iterm [lindex $point 0]
+                get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }]
+            insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+                -location [list $x $y] -buffer_name clkfar_buf -net_name clkfar_net
+            incr added
+        }
+    }
+    puts "clock_leaves: $added buffers ahead of clock sinks over $span um from their driver"
+    return $added
+}
+
+# Mark every clock net, and give the nets above the leaf buffers the trunk rule
+# A net whose loads are all buffers, inverters or clock gates lies above the leaf buffers, so it is
+# trunk; a net that reaches a register or a macro pin is a leaf net.
+proc tsa_mark_clock_nets {rule} {
+    set clock_nets 0
+    set trunk_nets 0
+    foreach net [tsa_clock_db_nets] {
+        $net setSigType CLOCK
+        incr clock_nets
+        set trunk 1
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            if {![tsa_tree_master [[[$iterm getInst] getMaster] getName]]} {
+                set trunk 0
+            }
+        }
+        if {$trunk && $loads > 0} {
+            $net setNonDefaultRule $rule
+            incr trunk_nets
+        }
+    }
+    return [list $clock_nets $trunk_nets]
+}

@@ -1,0 +1,37 @@
+# ECO extraction as the sign-off does it
+
+# Put back the tech LEF's cut resistances
+# The platform's setRC.tcl writes a tenth of them into the database (Via1 to Via4 at 2 ohm, TopVia1
+# at 0.4 ohm), and OpenRCX takes every via's resistance from there. The sign-off sets these values
+# before it extracts.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Scale the capacitance of each corner as the sign-off's SPEF header does
+set eco_cap_scales {slow 1.12 fast 0.88 typ 1.0}
+
+# Extract once, then read a SPEF for each corner with its capacitance unit scaled
+proc eco_extract {name} {
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    set raw $::env(RESULTS_DIR)/$name.spef
+    write_spef $raw
+
+    set in [open $raw]
+    set text [read $in]
+    close $in
+    foreach corner $::env(CORNERS) {
+        set scale [dict get $::eco_cap_scales $corner]
+        set scaled $text
+        if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+            error "eco_extract: no *C_UNIT 1 PF line in $raw"
+        }
+        set file $::env(RESULTS_DIR)/${name}_$corner.spef
+        set out [open $file w]
+        puts -nonewline $out $scaled
+        close $out
+        read_spef -corner $corner $file
+    }
+}
