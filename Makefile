@@ -54,6 +54,7 @@ coverage:
 include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include flow/handoff.mk
 
 # Early sign-off on the placed database
 early: place
@@ -75,6 +76,8 @@ ci-flow:
 # Whole build and sign-off from a clean start, outside CI
 # Every check runs even after a failure, and the target fails if any did.
 # The checks run side by side once the flow has finished, so most cores are free by then.
+# The hand-off views need the sign-off's extraction, so it runs once ahead of the views and again in
+# the whole run, where the rebuilt check compares them with the committed ones.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline
 
@@ -91,6 +94,10 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@status=0; \
 	test ! -f $(FLOW_WORK)/eco_failed || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) --only parasitics -j 4 --out build/signoff/parasitics \
+		|| status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(CURDIR)/build/signoff/parasitics/parasitics \
+		HANDOFF_JOBS=6 || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \

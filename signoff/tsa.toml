@@ -136,3 +136,16 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# Hand-off views, rebuilt by make handoff from the routed database and the sign-off's extraction
+[[rebuilt]]
+committed = "views/tsa.lef"
+built = "build/handoff/tsa.lef"
+
+[[rebuilt]]
+committed = "views/tsa_*.lib"
+built = "build/handoff/tsa_*.lib"
+
+[[rebuilt]]
+committed = "views/tsa_integration.sdc"
+built = "build/handoff/tsa_integration.sdc"

@@ -1,0 +1,365 @@
+Sunyani-TSA integration notes
+=============================
+
+``tsa`` is one flat hard block of 2,612.64 x 1,455.30 um (3.802 mm2) in IHP SG13G2, routed on Metal1
+to TopMetal1. Its west edge takes the sample stream from the digitizer receive logic, its east edge
+sends results to the result DMA, and the clock, resets, TAP and scan pins are on the north edge. The
+supply enters at five TopMetal1 taps per rail on each of the north and south edges, and TopMetal2 over
+the block is yours. What the block does at its ports is in the interface document, and how it is built
+is in the plan.
+
+Every figure here is from run 32 (RTL of commit fadcda0, ECO stage and GDS at commit ad6f12c), the
+latest whole build, which is not signed off (see Known limitations). The figures will be refreshed from
+the signed-off run. Pin and tap positions follow from the outline, which is fixed with the RTL freeze,
+and they agree with the pin orders and taps that the floorplan step writes (``tsa_pins_west.csv``,
+``tsa_pins_east.csv`` and ``tsa_supply_taps.csv`` in the build's floorplan folder). The tables of
+pins, taps and scan chains are generated from a final database and its sign-off output::
+
+    openroad -python -exit scripts/integration_tables.py \
+        --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run N \
+        --signoff build/signoff/full --out doc/integration_pins.rst
+
+Pins
+----
+
+.. include:: integration_pins.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+The tables assume that the block is placed without rotation or mirroring (R0), so that its west edge
+faces the digitizer receive logic and its east edge the result DMA. Signal pins leave the block on
+Metal3 (west and east) and Metal2 (north). Drive every input with at least the strength of an
+``sg13g2_buf_4`` and load every output with no more than 10 fF, which is what the sign-off assumed.
+
+West edge
+~~~~~~~~~
+
+The 136 stream pins stand on a 9.24 um pitch from y = 150.78 um to 1,398.18 um, above ``coef_mem`` in
+the south-west corner. ``s_axis_tdata[63:0]`` (samples 0 to 3) is south of the controls and
+``s_axis_tdata[127:64]`` (samples 4 to 7) north of them.
+
+.. include:: integration_pins.rst
+   :start-after: .. begin west-picture
+   :end-before: .. end west-picture
+
+.. include:: integration_pins.rst
+   :start-after: .. begin west-pins
+   :end-before: .. end west-pins
+
+East edge
+~~~~~~~~~
+
+The 68 result pins stand on a 7.14 um pitch from y = 588.42 um to 1,066.80 um, within the centre band
+between the north and south SRAM rows, where the packer sits. The stream has no ``tready``, so the
+result DMA must be able to take a beat in every cycle (interface document, section Output stream).
+
+.. include:: integration_pins.rst
+   :start-after: .. begin east-picture
+   :end-before: .. end east-picture
+
+.. include:: integration_pins.rst
+   :start-after: .. begin east-pins
+   :end-before: .. end east-pins
+
+North edge
+~~~~~~~~~~
+
+``clk`` is at x = 873.60 um, above the gap between the west column and the SRAM rows where the clock
+tree starts, and ``rst_n`` is 20 um west of it. The TAP and scan pins stand on a 12 um pitch from
+x = 33.60 um to 309.60 um.
+
+.. include:: integration_pins.rst
+   :start-after: .. begin north-pins
+   :end-before: .. end north-pins
+
+Timing
+------
+
+Clocks
+~~~~~~
+
+=========  ====================  ======================  ===============  ==========================
+Clock      Period                Modes                   Uncertainty      Note
+=========  ====================  ======================  ===============  ==========================
+``clk``    7.518 ns (133 MHz)    ``func``, ``mbist``     0.225 ns setup,  slow corner, 1.08 V, 125 C
+                                                         0.050 ns hold
+``clk``    40 ns (25 MHz)        ``shift``               as above         scan shift on the same pin
+``tck``    50 ns (20 MHz)        all                     as above         asynchronous to ``clk``
+=========  ====================  ======================  ===============  ==========================
+
+The sign-off times three modes at the slow, typical and fast corners, with 5% on-chip variation on
+cells and nets. ``func`` covers scan capture as well, and ``mbist`` runs on the functional clock.
+
+Port budgets and slack
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is an input or output delay on ``clk`` (``tck`` for the TAP ports). The constraints count it
+from the mean clock arrival at the block's registers, not from the ``clk`` pin, so a budget is measured
+against the clock edge as it reaches the block's registers on average (see Clock insertion delay). Slack
+is that of the worst path of each group in run 32, timed with OpenSTA on the sign-off's netlist,
+extracted parasitics, Liberty files and mode constraints at all three corners. The figures agree with
+the sign-off's own reports wherever those list the group's worst path. The worst setup is at the slow
+corner and the worst hold at the fast corner, and ``mbist`` gives the same figures as ``func``. A
+positive slack is margin that you may spend on your side of the port.
+
+==========================  ====  ====================  ============  ============  ============  ============
+Ports                       Dir   Budget, max / min     ``func`` and  ``func`` and  ``shift``     ``shift``
+                                  (ns)                  ``mbist``     ``mbist``     setup (ns)    hold (ns)
+                                                        setup (ns)    hold (ns)
+==========================  ====  ====================  ============  ============  ============  ============
+``s_axis_*`` inputs         in    3.4 / 0               1.173         0.077         33.655        0.077
+``s_axis_tready``           out   3.4 / 0               3.240         0.183         35.722        0.183
+``m_axis_*``                out   3.0 / 0               3.393         0.114         35.875        0.114
+``tms``, ``tdi``            in    20 / 0 on ``tck``     28.402        0.138         28.402        0.138
+``tdo``, ``tdo_en``         out   20 / 0 on ``tck``     3.082         25.411        3.082         25.411
+``scan_in``                 in    3.759 / 0, and        1.706         0.162         17.947        0.162
+                                  20 / 0 in ``shift``
+``scan_out``                out   as ``scan_in``        1.167         0.310         17.408        0.310
+``rst_n``                   in    at most 7.518         4.683         none          -2.179        none
+``trst_n``                  in    at most 20            18.680        none          15.945        none
+``scan_en``, ``test_mode``  in    held constant         not timed     not timed     not timed     not timed
+==========================  ====  ====================  ============  ============  ============  ============
+
+The ``s_axis_*`` inputs are ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast`` and ``s_axis_tvalid``.
+The specification gives the stream and TAP budgets for the functional modes and the scan budgets for
+``shift``. Elsewhere the sign-off configuration keeps the functional budgets in ``shift`` and gives the
+scan ports half the ``clk`` period (3.759 ns) in ``func`` and ``mbist``. ``tdo`` and ``tdo_en``
+change on the falling edge of ``tck``, so their budget ends at the next rising edge. ``rst_n`` and
+``trst_n`` carry a maximum delay only, since their release is synchronized again inside. In
+``shift``, ``rst_n`` reaches every register directly and misses its bound (see Known limitations).
+Every sign-off mode of run 32 held ``scan_en`` and ``test_mode`` constant, so no path from them was
+timed.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Declare the block's ``clk`` insertion delay at the top level as the mean arrival below, because the
+port budgets count from there. Your tree should then bring the clock to the ``clk`` pin that much ahead
+of the registers on your side of the ports. For ``tck`` the same holds with its own figures.
+
+=========  ===========  ================  ======================  ================
+Clock      Corner       Earliest sink     Mean, budget reference  Latest sink
+=========  ===========  ================  ======================  ================
+``clk``    slow         1.976 ns          2.247 ns                3.148 ns
+``clk``    typical      not measured      1.443 ns                not measured
+``clk``    fast         0.883 ns          0.992 ns                1.565 ns
+``tck``    slow         not measured      0.862 ns                not measured
+``tck``    typical      not measured      0.564 ns                not measured
+``tck``    fast         not measured      0.395 ns                not measured
+=========  ===========  ================  ======================  ================
+
+The mean is the sign-off's own figure, taken midway between the early and late arrival at every
+register and averaged. The constraints refer the budgets to the register nearest the mean, which is
+``u_interp/history[371]`` for ``clk`` and ``u_tap/u_done_sync/q`` for ``tck``. The earliest and latest sinks are from ``scripts/check_clock.py``
+on the same extraction without the derates, over 6,153 sinks, 22 of them SRAM clock pins (2.051 to
+2.510 ns at the slow corner). The specification allows at most 3.0 ns of insertion and 0.6 ns of skew.
+Run 32 has 3.148 ns and 1.172 ns (see Known limitations). The 221 registers on port paths lie within
+0.530 ns of the mean at the slow corner, against the sign-off's limit of 0.5 ns, and the farthest is
+``chip_seq_bank0/dout[13]``, the last flop of chain 7.
+
+Asynchronous inputs
+~~~~~~~~~~~~~~~~~~~
+
+==========================  =========================================================  ======================
+Input                       Synchronized by                                            Constraint
+==========================  =========================================================  ======================
+``rst_n``                   asserted at once and released through two flops on         at most 7.518 ns to
+                            ``clk`` (``u_reset_sync``), which ``test_mode``            the synchronizer,
+                            bypasses so that the pin resets every register directly    no hold
+``trst_n``                  asserted at once and released through two flops on         at most 20 ns,
+                            ``tck`` (``u_tap/u_reset_sync``), bypassed the same way    no hold
+``tck`` crossings           BIST request into ``clk`` through                          at most 7.518 ns each
+                            ``u_mbist/u_request_sync``, acknowledge and done into      way, no hold
+                            ``tck`` through ``u_tap/u_acknowledge_sync`` and
+                            ``u_tap/u_done_sync``, with the fault injection select
+                            and the status word held stable across the handshake
+                            and read as qualified data
+``scan_en``, ``test_mode``  not synchronized, set before a test and held through it    constant in every
+                                                                                       sign-off mode
+==========================  =========================================================  ======================
+
+Since ``rst_n`` and ``trst_n`` reset their domains the moment they fall, drive each from a register or a
+reset controller, never from logic that can glitch.
+
+Power
+-----
+
+Each rail enters at ten taps, the two ends of five TopMetal1 straps 30 um wide that cross the die from
+the south edge to the north edge. These tap straps form the middle pair of each group of five among
+the grid's 25 strap pairs, with ``VDD`` to the west and ``VSS`` 10 um east of it (plan, section Power
+grid). A tap's pin is the 30 x 1.64 um end of its strap at the die edge.
+
+.. include:: integration_pins.rst
+   :start-after: .. begin taps
+   :end-before: .. end taps
+
+The current of each tap is taken from the sign-off's IR analysis. It loads the grid with every
+instance's power at the workload's peak, computed at the typical corner (1.20 V, 25 C) with the activity
+of the bench's sustained workload between 2,881 and 25,427 ns, and feeds each rail at its ten tap pins
+as ideal sources. A tap's current is what leaves its source node in that solution, summed over the
+resistors that meet the node, and the ten taps of a rail add up to its 73.06 mA. The solution is linear,
+so 1.25 times peak power scales every current by 1.25. The south taps of the west pair and both taps of
+the middle pair carry the most.
+
+Your TopMetal2 grid must do the following:
+
+- Feed all 20 tap ends, each with its current from the table. A tap left open moves its current onto
+  the others, and the block's IR and current density results assume all ten per rail.
+- Keep its own drop within your share of the 2% limit. The drop adds to the block's, which in run 32 is
+  4.62 mV (0.38%) on ``VDD`` and 4.93 mV (0.41%) on ``VSS`` at peak, so 0.51% at 1.25 times peak power.
+  Against that figure, your grid may drop up to 1.49% (17.9 mV) to any tap at 1.25 times peak power.
+- Carry the worst tap's 13.83 mA (1.25 times peak) within 60% of the DC limits of the technology LEF.
+  That takes at least 1.44 um of TopMetal2 (9.6 mA per um) and three TopVia2 cuts (6 mA a cut, reading
+  the kit's figure per cut as ``scripts/check_current.py`` does).
+- Land the TopVia2 cuts on the tap strap inside the die edge. The pin is only 1.64 um deep, and a
+  TopVia2 needs 1.9 um of TopMetal1 around it. The strap is one 30 um shape of the rail from edge to
+  edge, but the block's IR analysis fed only its ends.
+- Meet the TopMetal2 density rule over the block (at least 25% in the technology LEF) with your grid
+  and fill, since the block leaves TopMetal2 empty.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Every ``clk`` register is a scan flop (6,130 in run 32) on one of eight chains, stitched by location
+after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 69 registers on ``tck``
+(the TAP) are not on the chains.
+
+.. include:: integration_pins.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+The flow writes no scan order file. ``scripts/integration_tables.py`` writes one when you add
+``--scan-order FILE``, with one line per flop (chain, position counted from ``scan_in``, instance),
+traced from the final database. ``scripts/scan_flush.py`` traced the same lengths from the final netlist
+of run 32 and shifted 64 bits through every chain without a mismatch or an unknown.
+
+To run scan test:
+
+1. Hold ``trst_n`` low and stop ``tck``. The TAP's registers are not on the chains, so they stay in
+   reset.
+2. Raise ``test_mode`` and keep it high for the whole test. The reset synchronizers are then bypassed,
+   and ``rst_n`` resets every ``clk`` register directly.
+3. Keep ``rst_n`` high through every shift. Asserting it resets every register at once and so clears
+   all eight chains.
+4. Raise ``scan_en`` at least one shift period before the first shift edge. It is the test enable of
+   every clock gate, and the gate's latch takes it while ``clk`` is low.
+5. Shift on ``clk`` at 25 MHz, 767 cycles for the longest chain. ``scan_in`` and ``scan_en`` must
+   settle within 20 ns after a rising edge of ``clk``, and ``scan_out`` is valid from 20 ns after a
+   rising edge until the next one.
+6. Capture with ``scan_en`` low. The ``func`` mode times the capture paths at 133 MHz, so a capture
+   pulse may run at the functional rate.
+7. Leave with ``scan_en`` low, then ``test_mode`` low, then a reset of ``rst_n``. The state after a
+   test is arbitrary.
+
+TAP and memory BIST
+~~~~~~~~~~~~~~~~~~~
+
+The TAP has a 4-bit instruction register and four instructions: ``IDCODE`` (0001, 0x15A7054B, selected
+after reset), ``MBIST_START`` (1000), ``MBIST_STATUS`` (1001) and ``BYPASS`` (1111 and every other code).
+Registers and timing are in the interface document, sections TAP and Memory BIST. A run goes as
+follows:
+
+====  ===========================================  ================================================
+Step  TAP action                                   What follows
+====  ===========================================  ================================================
+1     release ``trst_n`` with ``tms`` high and     the TAP leaves reset at the second ``tck`` edge,
+      ``tck`` running, then read ``IDCODE``        and ``IDCODE`` reads 0x15A7054B
+2     IR = ``MBIST_START``, DR = 5 bits with       the request rises at Update-DR, ``s_axis_tready``
+      [0] = 1 and [4:1] = fault injection select   falls within a few ``clk`` cycles, and a packet
+                                                   in progress closes as interrupted
+3     wait at least 20 us (about 400 ``tck``       March C- runs on all 11 macros in parallel
+      cycles at 20 MHz)
+4     IR = ``MBIST_STATUS``, read 16 bits until    [0] acknowledge, [1] done, [2] pass, [3] aborted,
+      [1] is set                                   [14:4] fail flags of ``capture_bank0`` to ``7``,
+                                                   ``coef_mem``, ``chip_seq_bank0`` and ``1``
+5     IR = ``MBIST_START``, DR = 0                 the request falls and then the acknowledge, and a
+                                                   new run starts only once the request was seen low
+6     rewrite ``coef_mem`` and the chip sequence   BIST clears ``coef_valid`` and ``seq_valid``, and
+      over the stream, then ``ARM`` again          ``ARM`` is refused until both are set
+====  ===========================================  ================================================
+
+A run takes 2,632 ``clk`` cycles from the edge that sees the synchronized request to done, of which
+2,560 are March operations (six elements over 256 addresses, read and write counted apart) and the rest
+are closing, draining and the handover. That is 19.8 us at 133 MHz. ``s_axis_tready`` is low for 2,631
+of those cycles (run 32, every BIST run of the bench and gate-level simulation), so the digitizer side
+must hold or drop its words for that long. Done reaches the TAP two ``tck`` edges later. With a fault
+injection select n from 1 to 11, macro n - 1 in the order of the fail flags fails its first read, so
+pass reads 0 and that macro's flag 1, which shows that the compare path works.
+
+Reset sequencing
+----------------
+
+At power-up:
+
+1. Hold ``rst_n`` and ``trst_n`` low while the supply comes up. Assertion needs no clock.
+2. Start ``clk`` and release ``rst_n``. ``s_axis_tready`` rises at the third rising edge of ``clk``
+   after ``rst_n`` rises, and the first word can be accepted at the fourth.
+3. Release ``trst_n`` whenever the TAP is needed, with ``tck`` running and ``tms`` high. Each domain
+   resets alone, so the order of the two releases is free.
+4. Send the configuration (next section), four or more sample words before the first start mark, and
+   ``ARM`` 16 or more cycles before it (interface document, section Arming and start).
+
+A reset of either domain in operation does what the interface document describes in its sections on
+the reset of ``rst_n`` alone and of ``trst_n`` alone. Note that ``rst_n`` during a BIST run stops the
+run, and a request still high is then answered as aborted, so clear the request (step 5 above, or
+``trst_n``) before you ask for a new run.
+
+Configuration stream
+--------------------
+
+Configuration packets share ``s_axis`` with the samples, so the digitizer receive logic must merge them
+into the stream. A configuration word has ``s_axis_tuser[0]`` high and carries one command (opcode in
+bits 127 to 120, address in 111 to 96, data in 63 to 0). The first word of a packet also has
+``s_axis_tuser[1]`` high, and the last has ``s_axis_tlast`` high. ``s_axis_tuser[4:2]`` and the other
+bits are ignored. The commands, registers and refusal rules are in the interface document, sections
+Configuration words and Registers.
+
+=============  =====================  =====================  ==============
+Word           ``s_axis_tuser[0]``    ``s_axis_tuser[1]``    ``s_axis_tlast``
+=============  =====================  =====================  ==============
+sample         0                      packet start mark      end of packet
+first command  1                      1                      1 if it is also the last
+next commands  1                      0                      1 on the last
+=============  =====================  =====================  ==============
+
+The decoder aligns on ``s_axis_tuser[1]`` alone and does not use ``s_axis_tlast`` of a configuration
+word. After a reset of ``rst_n`` and after BIST it discards configuration words until the first word
+of a packet, and sets ``config_error`` if it discarded any, so always start a packet with its first
+word. Configuration words may stand between sample words, though during a measured packet only a few
+commands are accepted (interface document, section Configuration against traffic). Each word takes one
+transfer and no sample position. Eight samples a word at 998.4 MS/s fill 124.8 million of the 133
+million transfers a second, which leaves about 8.2 million for configuration and gaps.
+``s_axis_tready`` is low only during a reset of ``rst_n`` and during BIST.
+
+Known limitations
+-----------------
+
+- The block is not signed off. Run 32's ECO stage wrote its database after an extraction that drops
+  the router's min-area patches and most of the trunk's wider rule, so routing fails on 9,822 min-area
+  violations. Its hold repair put delay cells after ``test_mode`` and behind the reset bypass, so
+  recovery misses by 0.824 ns in ``func`` and ``mbist``. Setup misses by 0.821 ns inside the block, on
+  the capture read-back data. Both faults are fixed in the flow, and the fixes have not run through a
+  whole ECO stage yet. The pins and taps follow from the frozen outline and should not move, but slack,
+  insertion delay and tap currents will.
+- Clock insertion is 3.148 ns and skew 1.172 ns at the slow corner, against 3.0 and 0.6 ns, because the
+  trunk lost its double width in the same extraction (2,967 segments at the minimum width). Declare the
+  figures of the signed-off run, not these.
+- In ``shift``, ``rst_n`` reaches every register directly, and the 7.518 ns bound from the pin fails by
+  2.179 ns, again behind the ECO's delay cells. In scan test, change ``rst_n`` only between shifts and
+  at least one shift period (40 ns) before the next ``clk`` edge.
+- ``scan_en`` was held at 1 by case analysis in run 32's ``shift`` mode, so its tree to the scan flops
+  and clock gates has no timed figure yet. Drive it within the scan inputs' 20 ns.
+- The 69 TAP registers are on ``tck``, which the chains do not use, so scan test does not reach them.
+  ``IDCODE``, ``BYPASS`` and a BIST run exercise them through the TAP instead.
+- The TAP has no boundary-scan register and no ``EXTEST`` or ``SAMPLE/PRELOAD``, because it serves only
+  to start and read memory BIST (plan, section Clocking, test and resets). Link it behind your own TAP
+  or give it test pins of its own.
+- The flow writes no scan order file and builds no LEF abstract or Liberty timing model yet, so take the
+  pins, taps and chains from the generated tables and the budgets from this document until it does.
+- The sign-off holds the block alone to the whole 2% IR drop (1.6% at peak power), so the split of the
+  limit between your grid and the block is still to be agreed.
+- Peak power is the sign-off's figure at the typical corner (87.7 mW), the only corner its power check
+  uses. No power figure exists at the slow or fast corner.
