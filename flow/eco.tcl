@@ -80,7 +80,7 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers ==
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkfar_buf* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *clkfar_buf* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
