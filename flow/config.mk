@@ -33,6 +33,10 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 # The clock is specified at the slow corner, so synthesis maps against it; repair sees both corners.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+# Wire parasitics are fitted to the sign-off's extraction, with each corner's capacitance scale. In
+# run 36 the platform's values read the worst setup 0.56 ns better than the sign-off at global
+# routing, and these 0.09 ns worse.
+export LAYER_PARASITICS_FILE = $(TSA_FLOW)/layer_rc.tcl
 
 # Synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 7518
@@ -118,6 +122,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-macro_clustering_max_diameter $(CTS_MACRO_CLUSTER_DIAMETER) -apply_ndr none
 # Hold is repaired with 50 ps to spare, since 30 ps left nothing at sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired with 0.25 ns to spare, which with the fitted parasitics covered nine in ten of the
+# 1,000 worst endpoints' estimate errors at global routing in run 36.
+export SETUP_SLACK_MARGIN = 0.25
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TSA_FLOW)/pre_grt.tcl

@@ -1,13 +1,5 @@
 # ECO extraction as the sign-off does it
 
-# Put back the tech LEF's cut resistances
-# The platform's setRC.tcl writes a tenth of them into the database (Via1 to Via4 at 2 ohm, TopVia1
-# at 0.4 ohm), and OpenRCX takes every via's resistance from there. The sign-off sets these values
-# before it extracts.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
 # Scale the capacitance of each corner as the sign-off's SPEF header does
 set eco_cap_scales {slow 1.12 fast 0.88 typ 1.0}
 
