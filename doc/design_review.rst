@@ -12,8 +12,8 @@ R1   critical   tau written at E10 reached the lanes only at     ``coef_mem`` re
                 E13 through the next coefficient read, against   one-tree discriminator at E6; tau's next       (``loop_latency_cycles``)
                 a limit of 11                                    value addresses the macro at E8; lanes at E10
 R2   major      coefficients of pulses in flight overwritten     continuous read, window base from the same     bench run ``tracking`` (phase wrap with
-                by the next pulse's phase; a whole sample off    tau delayed by the two read cycles             consecutive pulses)
-                when frac(tau) wraps
+                by the next pulse's phase; a whole sample off    tau delayed by the two read cycles             consecutive pulses), and its
+                when frac(tau) wraps                                                                            ``phase_steps`` case's record check
 R3   major      chips 0 to 7 of every packet lost, since their   first sequence entries prefetched at ``ARM``,  bench run ``offsets`` (pulse at slot 0)
                 windows complete on the start word               16 cycles before the start word
 R4   major      chip 0's position within the start word          ``s_axis_tuser[4:2]`` carries it               bench run ``offsets`` (all eight
