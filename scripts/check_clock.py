@@ -13,6 +13,8 @@ MAX_INSERTION = 3.0
 MAX_SKEW = 0.6
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv|lgcp|slgcp)_")
 INVERTER = re.compile(r"^sg13g2_inv_")
+# Antenna diodes on a clock net take no clock
+ANTENNA = re.compile(r"^sg13g2_antenna")
 SHOWN = 5
 
 
@@ -50,6 +52,8 @@ def tree_sinks(block, port):
                 continue
             inst = iterm.getInst()
             master = inst.getMaster().getName()
+            if ANTENNA.match(master):
+                continue
             if TREE_CELL.match(master):
                 flip = 1 if INVERTER.match(master) else 0
                 for output in inst.getITerms():
