@@ -162,7 +162,9 @@ while {[check_antennas] && $rounds < 2} {
     incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+    # Keep the rerouted block for a look, beside the routed database that stays as it was
+    orfs_write_db $::env(RESULTS_DIR)/5_route_eco_unrouted.odb
     error "eco: the design has unrouted nets after the ECO"
 }
 
