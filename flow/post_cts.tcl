@@ -133,8 +133,10 @@ puts "post_cts: split $split_nets clock nets over a fanout of 8"
 # In run 32 the tree builder's level-5 buffers of the capture unit's gated din clocks were legalized
 # off the SRAM rows, up to 875 um from their four registers, which then saw 635 ps of clock slew at
 # the typical corner (limit 150). A gate at the end of a 790 um wire started chip_seq_bank0's dout
-# branch 0.68 ns late, and that bank's last scan flop missed the port skew bound by 31 ps.
-tsa_buffer_far_sinks 200
+# branch 0.68 ns late, and that bank's last scan flop missed the port skew bound by 31 ps. At 200 um
+# run 41 took 167 buffers, 79 more trunk nets with the double rule and 36 minutes of global routing
+# against 7, so only sinks over 400 um away get one, as in the ECO.
+tsa_buffer_far_sinks 400
 
 # Delay the early branches of the clk tree
 # The builder balances gated branches against free ones coarsely: run 24 had 0.963 ns of skew at
