@@ -5,7 +5,7 @@ Each row is one run of the flow. Setup figures are at the slow corner and hold a
 with ideal clocks and estimated wire parasitics, in the ``func`` mode unless the row says otherwise. From
 run 13 on, figures after the clock tree are with propagated clocks, and those at global routing with its
 parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. Runs
-24, 28 and 32 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
+24, 28, 32, 37 and 38 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
 fill over the core. Runs that decided something have a record.
 
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
@@ -59,7 +59,7 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        route to 0 violations,    route)                 route)
                        antenna rounds stopped
 20     49,027          CI at 5fd55e3, all steps  -0.410 ns    -2.7      not read   not read            50.5%        none (same placed figures as run
-                       passed in 18 min 0 s                                                                         19)
+                       passed in 18 min 0 s                                                                           19)
                        beside run 19
 21     49,418          detailed placement,       -0.269 ns    -1.4      not taken  not read            not taken    ``12_first_full_run.rst``
                        scheduler decision path
@@ -70,8 +70,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        at 441 violations after   (global                (global
                        14 iterations             route)                 route)
 24     49,418          run 23 routed 5           -2.533 ns    -59.3     -0.192 ns  0 (router)          not taken    ``13_first_signoff.rst``
-                       iterations, GDS, whole    (sign-off)             (sign-off)
-                       sign-off run
+                       iterations, GDS, whole    (sign-off)             (sign-
+                       sign-off run                                     off)
 25     49,418          run 23's tree routed      -0.999 ns    -59.9     not read   0 (router)          not taken    ``13_first_signoff.rst``
                        again, Metal4 kept off    (global
                        the SRAMs                 route)
@@ -80,8 +80,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 27     51,200          CI at 1a10d6c, all steps  -0.241 ns    -2.8      not read   not read            not read     none (same placed figures as run
                        passed in 18 min 27 s                                                                        26)
 28     51,200          detailed route with no    -2.959 ns    -60.7     -0.070 ns  0 (router)          not taken    ``14_routed_signoff.rst``
-                       violation, GDS, whole     (sign-off)             (sign-off)
-                       sign-off run; ECO
+                       violation, GDS, whole     (sign-off)             (sign-
+                       sign-off run; ECO                                off)
                        stopped
 29     51,200          CI at 09d99b7, all steps  not read     not read  not read   not read            not read     none
                        passed in 23 min 41 s
@@ -89,10 +89,11 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        passed in 20 min 38 s
 31     51,200          run 28's routed database  -0.387 ns    not read  -0.061 ns  0 (router)          not taken    ``15_eco_and_freeze.rst``
                        through the new ECO       (ECO                   (ECO
-                       stage                     extraction)            extraction)
+                       stage                     extraction)            extrac-
+                                                                        tion)
 32     51,341          make signoff from a       -0.821 ns    -15.5     no miss    0 (router)          not taken    ``15_eco_and_freeze.rst``
-                       clean clone with the      (sign-off)             (sign-off)
-                       ECO, GDS, whole sign-off
+                       clean clone with the      (sign-off)             (sign-
+                       ECO, GDS, whole sign-off                         off)
                        run
 33     51,341          CI at 925dcb5, failed on  not read     not read  not read   not read            not read     ``15_eco_and_freeze.rst``
                        a scan chain end check
@@ -100,6 +101,30 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        passed in 21 min 23 s
 35     51,341          CI at 5fed2dc, all steps  not read     not read  not read   not read            not read     none
                        passed in 13 min 58 s
+36     51,341          timing of run 32's final  -0.912 ns    not read  +0.024 ns  n/a                 n/a          ``16_correlation.rst``
+                       database under each       (global                (sign-
+                       estimate and the          route,                 off)
+                       sign-off extraction       fitted RC)
+37     51,341          run 32's routed database  -0.699 ns    -19.6     -0.051 ns  0 (router)          53.63%       ``17_eco_rerun.rst``
+                       through the fixed ECO,    (sign-off)             (shift,
+                       GDS, whole sign-off run                          sign-
+                                                                        off)
+38     51,381          make signoff with the     -1.094 ns    -122.1    -0.320 ns  0 (router)          53.51%       ``19_rtl_fix_run.rst``
+                       RTL of e26bf2e; ECO       (sign-off)             (slow,
+                       stopped, GDS and whole                           sign-
+                       sign-off run of the                              off)
+                       routed database
+39     51,341          BIST and a functional     n/a          n/a       n/a        n/a                 n/a          ``18_sdf_bist.rst``
+                       case on run 37's netlist
+                       with extracted delays
+40     51,381          run 38's routed database  -1.094 ns    not read  -0.392 ns  0 (router)          not taken    ``19_rtl_fix_run.rst``
+                       through the ECO; stopped  (before the            (before)
+                       on unrouted nets after    ECO)
+                       the reroute
+41     51,381          run 38's placement,       -0.672 ns    not read  +0.050 ns  none                not taken    ``19_rtl_fix_run.rst``
+                       clock tree and global
+                       routing with the fitted
+                       RC
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 32. The placed design checks were shown to fail on
