@@ -7,63 +7,68 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 32" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 38" width="480">
 
-The picture is run 32, with the frozen RTL, after its ECO stage: the macro rows on the
-east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1 straps
-with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or in the
-row gaps, since Metal4 is blocked over every SRAM.
+The picture is run 38, routed with the RTL of commit e26bf2e, without an ECO stage: the macro rows on
+the east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1
+straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or
+in the row gaps, since Metal4 is blocked over every SRAM.
 
 ## Status
 
-The design is not signed off. Run 32 took the RTL of commit fadcda0 (51,341 cells) through `make
-signoff` in a clean clone: placement, the clock tree, global routing with no overflow, detailed routing
-to no violation, the ECO stage, a GDS and a whole sign-off run in all three modes at every corner
-(`runs/15_eco_and_freeze.rst`). Hold has no miss at any corner, NW.b1 is clean, and gate-level
-simulation, LVS and 20 other checks pass. The ECO stage's own database is spoiled, though. It was
-written after an extraction that drops the router's min-area patches and most of the trunk's wider
-rule from the wires, so routing fails on 9,822 min-area violations, and its hold repair padded the
-reset bypass path, so recovery fails. Both faults are fixed in the flow (commits 775e997, 5fed2dc and
-8ba658d), and the fixes have not run through a whole ECO stage yet. Every miss is listed in
-`signoff/pending`.
+The design is not signed off. Run 38 took the RTL of commit e26bf2e (51,381 cells) through `make
+signoff` in a clean clone: placement, the clock tree, global routing with no overflow and detailed
+routing to no violation. Its ECO stage stopped on a placement check, so the GDS and the whole sign-off
+run in all three modes are of the routed database without the ECO (`runs/19_rtl_fix_run.rst`). Routing,
+antenna, DRC, LVS, recovery, port skew, gate-level simulation and 16 other checks pass there. Setup
+misses by 1.094 ns in the scheduler, hold at the SRAM data inputs by up to 0.320 ns, and the rtl check
+cannot pair the new one-hot read-back select with the RTL. Run 40, the ECO stage on that database,
+rerouted it clean but stopped on unrouted nets that it did not name. Run 37 showed on run 32's database
+that the ECO stage now keeps the router's patches and the trunk's rule (`runs/17_eco_rerun.rst`). Every
+miss of run 38 is listed in `signoff/pending`.
 
-The RTL is frozen at commit fadcda0, with 51,341 cells at synthesis (run 32). At 53% utilization that
-gives a core of 2,597.28 x 1,440.18 um and a die of 2,612.64 x 1,455.30 um (3.802 mm2). From here on,
-an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit fadcda0 and changed once since, with its reason from run 32's sign-off
+report: commit e26bf2e holds the read-back bank one-hot, one flop per bank, and decodes the
+configuration targets a word early. It is proved equal at the ports by induction and by a side-by-side
+simulation of all 12 runs. At 53% utilization the core is 2,597.28 x 1,440.18 um and the die
+2,612.64 x 1,455.30 um (3.802 mm2, aspect 1.795).
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 32 | 7b59086 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 32 | 7b59086 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 32 | 7b59086 |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 34, CI | 26ea7a4 |
-| Gate-level runs | all pass | 24 of 24 items | run 32 | 7b59086 |
-| Mutants, all modules | at least 85% of 30 | 28 of 30 (93.3%), one set aside | run 34, CI | 26ea7a4 |
-| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 34, CI | 26ea7a4 |
-| Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.20% of branches | run 34, CI | 26ea7a4 |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,341 at `LANES` = 4 | run 32 | 7b59086 |
-| Outline | 53% utilization, 1.8:1 | core 2,597.28 x 1,440.18 um (1.803:1) | run 32 | 7b59086 |
-| Global routing overflow | none | none | run 32 | 7b59086 |
-| Setup at global routing | no negative slack | -0.455 ns (TNS -23.5 ns) on `u_error/e7_integral[8]` | run 32 | 7b59086 |
-| Detailed routing | no violation | none after 7 iterations, 47 min; none after two antenna rounds | run 32 | 7b59086 |
-| GDS | written | written | run 32 | ad6f12c |
-| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL; every miss is in `signoff/pending` | run 32 | ad6f12c |
-| Setup, sign-off extraction | no negative slack | -0.821 ns (TNS -15.48 ns, 72 endpoints), capture read-back data | run 32 | ad6f12c |
-| Recovery, sign-off extraction | no negative slack | -0.824 ns (`func`, `mbist`), -2.179 ns (`shift`, from `rst_n`) | run 32 | ad6f12c |
-| Hold, sign-off extraction | no negative slack | no miss at any corner | run 32 | ad6f12c |
-| Routing (sign-off check) | no violation | 9,822 min-area and 5 spacing violations, from the ECO's extraction | run 32 | ad6f12c |
-| DRC | no marker | 3 M2.b markers; NW.b1 clean | run 32 | ad6f12c |
-| Clock pin slew, typical corner | at most 150 ps | 644.4 ps on 26 pins | run 32 | ad6f12c |
-| IR drop, workload power, taps only | at most 1.6% | passes | run 32 | ad6f12c |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 3.148 ns and 1.172 ns (`check_clock.py`), trunk at minimum width | run 32 | ad6f12c |
-| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 95.6%, and 2,967 segments at minimum width (`check_trunk.py`) | run 32 | ad6f12c |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 32 | ad6f12c |
-| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,130 flops; 7 outputs known (`scan_flush.py`, `reset_sim.py`) | run 32 | ad6f12c |
-| Outline, final | 53%, 1.8:1 | 53.62%, 1.795:1, die 3.802 mm2 (`check_outline.py`) | run 32 | ad6f12c |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 38 | 92bb6f0 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 38 | 92bb6f0 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 38 | 92bb6f0 |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 38 | 92bb6f0 |
+| Gate-level runs | all pass | 24 of 24 items | run 38 | 92bb6f0 |
+| Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%), one set aside | run 38 | 8c87128 |
+| Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 38 | 8c87128 |
+| Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.20% of branches | run 38 | 8c87128 |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,381 at `LANES` = 4 | run 38 | 92bb6f0 |
+| Global routing overflow | none | none | run 38 | 92bb6f0 |
+| Setup at global routing | no negative slack | -0.588 ns on `u_error/e8_x[11]` (platform RC); -0.672 ns with the fitted RC (run 41) | runs 38, 41 | 92bb6f0, b3f0fad |
+| Detailed routing | no violation | none, with its antenna rounds, in 1 h 12 min | run 38 | 92bb6f0 |
+| ECO stage | runs to the end | stopped on unrouted nets after a clean reroute | run 40 | eb1bc45 |
+| GDS | written | written, of the routed database without the ECO | run 38 | 8c87128 |
+| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL; every miss is in `signoff/pending` | run 38 | 8c87128 |
+| Setup, sign-off extraction | no negative slack | -1.094 ns (195 endpoints), `u_interp/u_scheduler` | run 38 | 8c87128 |
+| Hold, sign-off extraction | no negative slack | -0.320 ns slow, -0.270 ns typical, -0.251 ns fast, SRAM data inputs | run 38 | 8c87128 |
+| Recovery and removal | no negative slack | no miss | run 38 | 8c87128 |
+| Slew and load | within the Liberty limits | slew over on 29 pins (3.319 ns), load on 10 (396.9 fF) | run 38 | 8c87128 |
+| Routing, antenna, DRC, LVS | clean | clean | run 38 | 8c87128 |
+| Register pairing with the RTL (`rtl`) | every register | 452 of 6,190 unpaired, behind `u_capture/load_pick[0]` | run 38 | 8c87128 |
+| Clock pin slew, typical corner | at most 150 ps | 606.6 ps on 62 pins | run 38 | 8c87128 |
+| Port skew | at most 0.5 ns | within it | run 38 | 8c87128 |
+| IR drop, workload power, taps only | at most 1.6% | 0.41% (`VSS`), 0.40% (`VDD`) at 87.71 mW | run 38 | 8c87128 |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 2.963 ns and 1.053 ns (`check_clock.py`) | run 38 | 7486f63 |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 39 nets run 551 um off them; no narrow segment (`check_trunk.py`) | run 38 | 8c87128 |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 38 | 8c87128 |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 38 | 8c87128 |
+| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.51%, 1.796, 3.804 mm2 (`check_outline.py`) | run 38 | 8c87128 |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 32 ran
-at commit 7b59086 through detailed routing and its ECO stage at commit ad6f12c, which changed only the
-ECO's hold margin. Its RTL is that of commit fadcda0.
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 38 ran
+in a clean clone of commit 92bb6f0 through detailed routing and took commit 8c87128 (ECO, sign-off
+configuration) before its ECO stage; its RTL is that of commit e26bf2e. `check_clock.py` was run again
+on its database at commit 7486f63, which leaves antenna diodes out of the sinks.
 
 ### Closed
 
@@ -115,31 +120,66 @@ ECO's hold margin. Its RTL is that of commit fadcda0.
 - Slew and load are repaired 20% under the Liberty limits, and run 32's misses fell from 105 to 10 pins
   for slew and from 80 to 17 for load.
 
+- The ECO stage's database keeps the router's work. It is written before the final extraction, and on
+  run 32's database it kept 112,090 min-area patches and 8,620 rule marks (run 37, against none after
+  run 32's ECO), and routing, antenna and DRC were clean. No delay cell sits after `test_mode`,
+  `scan_en` or `rst_n`, or in the reset tree.
+- The ECO's timer reads what the sign-off reads. Run 36 timed run 32's final database with the
+  sign-off's own settings to within 0.05 ps of every endpoint, and found the ECO's extraction equal to
+  the sign-off's but read without the corners' capacitance scale, and its SDC free on `test_mode`. The
+  ECO now scales each corner as the sign-off does (`flow/eco_timing.tcl`).
+- Wire parasitics fitted to the sign-off extraction (`flow/layer_rc.tcl`, run 36): the platform's
+  Metal2 to Metal5 resistance is 1.5 to 5.8 times the extraction's, and its Metal5 capacitance less
+  than half. Global routing with the fitted values read run 32's worst setup 0.09 ns pessimistic,
+  against 0.56 ns optimistic.
+- The capture read-back select and the configuration gate enables, the two worst path classes of run
+  32, are out of the worst paths (run 38).
+- Recovery and removal, and the port skew bound, are met in run 38.
+- `scan_en` is timed in `shift` as a tester input with the scan inputs' budget (20 ns), and the
+  resets of a scan test are listed as bypassed crossings there; crossings and sdc pass (run 38).
+- The mutant at `tsa_mbist.sv:131` is caught. The `mbist` run plants coupling faults in the project's
+  own SRAM model (`tb/tsa_sram_models.sv`, which the sign-off's simulations use in place of the kit's):
+  one in `capture_bank5` that only March element 1 reads, and one in `coef_mem` that only element 3
+  reads, and it checks both fail flags.
+- The `sched_edges` case plays all eight segments with repeat counts on segments 4 to 7, and catches
+  the mutant at `tsa_config.sv:422`.
+- R2 has a directed check. The `phase_steps` case, played in the `tracking` run, changes tau between
+  pulses on consecutive edges across 14 wraps of frac(tau), and the bench recomputes each record from
+  its own phase's coefficients.
+- `scripts/equiv_scheduler.sh` (`make equiv-scheduler`) proves the scheduler of commit 6198936 equal at
+  its ports to the one before it, by induction from reset for `LANES` 4 to 8.
+- Hand-off views: `make handoff` writes the abstract LEF, Liberty views of `func` and `shift` at three
+  corners, both netlists, the SPEFs, the GDS and an integration SDC; `make check-model` times every
+  port path through the views against the flat block within 20 ps and fails on an altered arc.
+  `doc/integration.rst` gives the chip team pins, budgets, clock insertion, power taps, test and reset.
+
 ### Open
 
-- The ECO stage's database in run 32. The stage wrote it after its final extraction, and OpenRCX
-  rewrites the stored wires without the router's min-area patches and most of the trunk's wider rule.
-  The sign-off's routing check counts 9,822 min-area and 5 spacing violations, DRC finds 3 M2.b
-  markers, and `check_trunk.py` finds 2,967 trunk segments at the minimum width, which also takes the
-  latest clock sink to 3.148 ns and the skew to 1.172 ns (`check_clock.py`). `flow/eco.tcl` now
-  writes the database before the extraction (commit 5fed2dc). This has not run yet.
-- Recovery. The ECO's hold repair put delay cells after `test_mode` and behind the reset bypass mux,
-  and recovery missed by 0.824 ns in `func` and `mbist` and by 2.179 ns from `rst_n` in `shift`. The
-  flow SDC now gives `scan_en` and `test_mode` no hold relation, since every sign-off mode holds both
-  by case analysis (commit 775e997). This has not run yet either.
-- Setup at sign-off: -0.821 ns (72 endpoints) from `u_capture/load_word[0]` to the capture read-back
-  data register. Before the ECO the worst path was a configuration segment clock gate's enable
-  (-0.786 ns), where the gate's clock arrives 0.72 ns early and a `sg13g2_nor2_1` drives the long wire.
-- One antenna violation after the ECO's two antenna rounds (`u_capture/_0133_`, ratio 309.82), slew on
-  10 pins (up to 3.006 ns) and load on 17 (up to 383.3 fF, the `capture_bank7` dout registers).
-- Clock pin slew of up to 644.4 ps at the typical corner on 26 pins, and a port skew of 0.530 ns at
-  `chip_seq_bank0/dout[13]` (limit 0.5 ns).
-- 58 trunk nets still run 1,763 um on Metal2 and Metal3 beyond pin access (`check_trunk.py`). Global
-  routing already places parts of them there, next to the SRAM rows.
-- `runs/signoff.csv` holds run 28's figures, so the record check fails on run 32's. It is written
-  again from the next whole run.
-- The ECO's reroute of the whole block takes about 100 minutes, and its `repair_design` mends fanout
-  with `sg13g2_buf_1` cells that then drive long wires (over 1 ns each on the reset tree in run 32).
+- Setup at sign-off, -1.094 ns over 195 endpoints in run 38, led by `u_interp/u_scheduler`, where a
+  `sg13g2_xnor2_1` drives 160 fF. Global routing reads 0.5 ns better than the sign-off with the platform's
+  parasitics. With the fitted ones it reads -0.672 ns (run 41), so the block is short at global routing
+  already and should not go to detailed routing from there. Nets across the SRAM rows are routed 1.5
+  times their global length (140 of 886 in run 36), around the rows where global routing planned
+  TopMetal1.
+- Hold at the SRAM data inputs, -0.320 ns at the slow corner in run 38. The SRAM clocks are the latest
+  sinks (2.963 ns) and the configuration registers among the earliest (1.910 ns).
+- Clock skew, 1.053 ns against 0.6 ns (`check_clock.py`, run 38). The macro tree's trunk detours around
+  the SRAM rows on Metal4 and Metal5: in run 37 one net of three loads within 792 um was routed with
+  3,932 um of wire and ended 0.75 ns behind its driver.
+- Clock pin slew of up to 606.6 ps at the typical corner on 62 pins (run 38), at the ends of leaf wires
+  of up to 875 um. The ECO and the tree stage now buffer sinks over 400 um from their driver; neither
+  has finished a run with it.
+- Slew on 29 pins (up to 3.319 ns) and load on 10 (up to 396.9 fF, `u_config/u_argument`) in run 38,
+  which had no ECO.
+- The rtl check (run 38): `u_capture/load_pick[0]` resets to 1 and is built from a reset-to-0 scan
+  flop with inverters, so 452 registers behind it stay unpaired with the RTL. equiv and the gate-level
+  runs pass.
+- The ECO stage of run 40 stopped on unrouted nets after a clean reroute. It now names them and keeps
+  the rerouted block.
+- 39 trunk nets run 551 um off Metal4 and Metal5 (run 38).
+- `runs/signoff.csv` holds run 28's figures and no `die_aspect`.
+- The hand-off views in `views/` are built from run 38's database and sign-off extraction, which is
+  not signed off; they are to be built again from the signed-off run.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
@@ -148,32 +188,19 @@ ECO's hold margin. Its RTL is that of commit fadcda0.
   as an enable.
 - The model's end of the configuration lock is exact for packets whose `past_end` walk ends in time.
   The vectors keep away from the others, and the bench judges the exact edge from the summary it sees.
-- Two mutants from earlier runs survive, and both are equivalent at the ports. `tsa_mbist.sv:131` drops the reads of
-  March elements 1 and 3. The kit's SRAM model has no faults, so those reads always match, and fault
-  injection still fails the first read of the run, which is then in element 2. `tsa_capture.sv:167`
-  issues one capture read in the cycle in which BIST takes the banks from a running read-back. Its data
-  is loaded neither into a read-back beat, since the read-back is cancelled on that edge, nor into a
-  BIST compare, which follows a read of its own. A side-by-side simulation of all 12 runs, with each
-  mutant switched on in a scratch copy of the RTL that is not kept, gave the same port trace as
-  without it.
-- A third mutant survives since the split tau sums (run 34): `tsa_add_pair.sv:12` inverts bit 10 of
-  -P in the plain upper half of T - P, which feeds only the two candidates used when the frequency
-  update saturates. It is taken as equivalent at the ports, but by argument, not by proof. Every
-  packet starts with F at zero and its gains fixed, so F reaches full scale only after a long run of
-  errors of one sign, and by then tau lies within about 1,000 of its own limit on that side. The
-  candidate T - P + 32767 (or T - P - 32768) then saturates with or without the mutant's offset of
-  1,024. A random search of the model's loop equations at every pair of gains (1,200 runs of 4,000
-  updates, in a scratch script that is not kept) found tau no lower than 32,704 before an upward
-  saturation and no higher than -32,768 before a downward one. No bench case reaches a saturating
-  frequency, since F needs at least 255 updates to get there.
+- Two mutants survive. `tsa_capture.sv:165` issues one capture read in the cycle in which BIST takes the
+  banks from a running read-back; its data is loaded neither into a read-back beat nor into a BIST
+  compare, and a side-by-side simulation of all 12 runs with it switched on gave the same port trace.
+  `tsa_add_pair.sv:12` inverts bit 10 of -P in the plain upper half of T - P, which feeds only the two
+  candidates used when the frequency update saturates. It is taken as equivalent at the ports by
+  argument, not by proof: F reaches full scale only after a long run of errors of one sign, and by then
+  tau lies within about 1,000 of its own limit on that side, so the candidate saturates with or without
+  the mutant's offset of 1,024. A random search of the model's loop equations found no counterexample,
+  and a bounding script showed it harmless for some gains but could not decide from `KI` = 3 upward.
 - The scheduler's `REARM_GAP` counter no longer decides anything, since the lock now outlasts it.
-- The equality of the old and new scheduler (commit 6198936) rests on scripts that ran from the build
-  folder and are not in the repository.
 - The block is larger than planned. The plan estimated 32,000 cells; every lane count from 4 to 8 gives
   more, so `LANES` is 4. The sign-off ceiling is met.
 - The testbench fixes `LANES` at 4, so other lane counts need its constant changed.
-- R2 (coefficients of pulses in flight) is covered only by the vector compare of the `tracking` run,
-  without a directed check of its own.
 
 ## Building and testing
 
@@ -189,7 +216,7 @@ the placed database and `scripts/check_floorplan.py`. A clean clone of commit 5f
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole build from a clean start through routing, the ECO stage and the GDS in `build/flow`, then `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when the ECO stage fails, the GDS is streamed from the routed database without it and the target fails at the end; 4 h 34 min on 15 cores (run 32, with eight threads), outside CI |
+| `make signoff` | the whole build from a clean start through routing, the ECO stage and the GDS in `build/flow`, then the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when the ECO stage fails, the GDS is streamed from the routed database without it and the target fails at the end; about 4.5 hours on 15 cores with eight threads (run 32), outside CI |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the flow a stage at a time; the last five start from the database already in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
@@ -198,6 +225,12 @@ the placed database and `scripts/check_floorplan.py`. A clean clone of commit 5f
 | `make flow-checks-selftest`, `make check-floorplan-selftest` | show each flow check failing on its bad input |
 | `make place-image`, `make route-image` | the layout pictures |
 | `make cases` | regenerate the test vectors |
+| `make handoff`, `make handoff-update` | the hand-off views in `build/handoff` from the routed database and the sign-off's extraction, and a copy of the small ones into `views/` for a commit |
+| `make check-model`, `make check-model-selftest` | each port path timed through the Liberty views against the flat block, and the check failing on an altered arc |
+| `make equiv-scheduler`, `make equiv-scheduler-selftest` | the scheduler's equality with the one before commit 6198936, and the proof failing on its bad case |
+| `scripts/compare_ports.sh`, `scripts/equiv_decode.sh` | the RTL against that of commit fadcda0, side by side in all 12 runs and by induction; each fails on its bad cases under `tests/cases` |
+| `scripts/correlate/run.sh` | the flow's estimates against the sign-off extraction on one routed database (run 36) |
+| `scripts/wire_marks.py`, `scripts/integration_tables.py` | the patches and rule marks of a routed database; the pin, tap and chain tables of `doc/integration_pins.rst` |
 
 Tools the project needs, none of them in this repository:
 
@@ -214,7 +247,7 @@ Tools the project needs, none of them in this repository:
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface and review table |
+| `doc/` | specification, interface, review table and integration notes |
 | `model/` | reference model |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, and the benches of the scan and reset checks |
@@ -224,5 +257,6 @@ Tools the project needs, none of them in this repository:
 | `scripts/` | the project's own checks: floorplan, scan flush, reset, clock, trunk, current density, outline |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of flow runs and their records |
+| `views/` | the hand-off views: abstract LEF, Liberty and integration SDC, written by `make handoff` |
 
-The figures in this file come from run 32 (RTL of commit fadcda0, flow of commits 7b59086 and ad6f12c) and run 34 (CI at commit 26ea7a4), as the table says. `runs/signoff.csv` holds run 28's main figures, written by `signoff run signoff/tsa.toml --record` on its database; the sign-off's record check compares later runs with it.
+The figures in this file come from run 38 (RTL of commit e26bf2e, flow of commit 92bb6f0, ECO and sign-off configuration of commit 8c87128), as the table says, and from runs 36, 37, 40 and 41 where the text names them. `runs/signoff.csv` holds run 28's main figures, written by `signoff run signoff/tsa.toml --record` on its database; the sign-off's record check compares later runs with it.
