@@ -125,6 +125,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        clock tree and global
                        routing with the fitted
                        RC
+42     51,381          CI at 7486f63, all steps  not read     not read  not read   not read            not read     none
+                       passed in 12 min 11 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 32. The placed design checks were shown to fail on

@@ -211,8 +211,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone of commit 5fed2dc with an empty
-`HOME` passed it in 13 min 58 s on 15 cores (run 35). Other targets:
+the placed database and `scripts/check_floorplan.py`. A clean clone of commit 7486f63 with an empty
+`HOME` passed it in 12 min 11 s on 15 cores (run 42). Other targets:
 
 | Target | What it does |
 |---|---|
