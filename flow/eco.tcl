@@ -87,11 +87,6 @@ foreach inst [$block getInsts] {
 }
 set before [eco_signatures]
 
-# Route with the same layers, adjustments and SRAM blockages as global routing
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-
 if {$electrical > 0} {
     # Buffer the wires that the extraction shows too long for their drivers
     # The weakest buffer is left out here, since run 32's repair chained sg13g2_buf_1 cells across
@@ -130,8 +125,6 @@ dict for {name signature} $after {
     }
     incr changed
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 # Take the wires off every signal net and route the whole block again from its guides
 # The detailed router cannot take up a routed block where it stopped. In run 28 it stopped on 65
 # SRAM and port nets whose wires it could not read back (DRT-1010), and with only the touched nets
@@ -148,6 +141,17 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $changed cells changed or added, wires taken off $destroyed nets"
+
+# Route the whole block globally again, with the same layers, adjustments and SRAM blockages as the
+# global routing stage
+# Run 40 routed incrementally from the guides of the routed database and stopped on unrouted nets
+# after the reroute, without naming them. The likely cause: the far-sink clock buffers are inserted
+# before the extraction, so their new nets came ahead of global_route -start_incremental and got no
+# guides, and the detailed router routes only nets that have guides. Every wire is taken off above in
+# any case, so a whole global route costs only its own minutes.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Route with the flow's own arguments
 # Give up after 20 iterations. Run 28's first route was clean after eight.

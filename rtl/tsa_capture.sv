@@ -50,6 +50,7 @@ module tsa_capture (
     logic           issue_half;
     logic [11:0]    issue_remaining;
     logic [7:0]     load_pick;
+    logic [7:0]     load_pick_q;
     logic [11:0]    load_remaining;
     logic [1:0]     ahead;
     logic [1:0]     landed;
@@ -185,13 +186,16 @@ module tsa_capture (
     // Read-back pointers
     // The bank of the next beat to land is held one-hot and rotates on each load. Each bank then
     // has its own select flop beside its data, where a decoded bank number crossed the macro rows.
+    // load_pick_q holds bank 0's select inverted, so that all eight select flops reset to 0 like
+    // every other register of the block: the scan flops have a reset to 0 only, and a register
+    // built from one behind inverters does not pair by name with its RTL register.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             readback_running <= 1'b0;
             issue_word <= '0;
             issue_half <= 1'b0;
             issue_remaining <= '0;
-            load_pick <= 8'd1;
+            load_pick_q <= '0;
             load_remaining <= '0;
             readback_valid <= 1'b0;
             readback_last <= 1'b0;
@@ -206,7 +210,7 @@ module tsa_capture (
             issue_word <= readback_first;
             issue_half <= 1'b0;
             issue_remaining <= {readback_count, 1'b0};
-            load_pick <= 8'd1 << {readback_first[1:0], 1'b0};
+            load_pick_q <= (8'd1 << {readback_first[1:0], 1'b0}) ^ 8'd1;
             load_remaining <= {readback_count, 1'b0};
         end else begin
             if (issue) begin
@@ -218,7 +222,7 @@ module tsa_capture (
             end
 
             if (load) begin
-                load_pick <= {load_pick[6:0], load_pick[7]};
+                load_pick_q <= {load_pick[6:0], load_pick[7]} ^ 8'd1;
                 load_remaining <= load_remaining - 12'd1;
                 readback_valid <= 1'b1;
                 readback_last <= load_remaining == 12'd1;
@@ -232,6 +236,8 @@ module tsa_capture (
             end
         end
     end
+
+    assign load_pick = load_pick_q ^ 8'd1;
 
     // Select the landed beat
     always_comb begin
