@@ -21,7 +21,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check && mkdir -p build/cases-check
 	$(PYTHON) tests/gen_cases.py --out build/cases-check
-	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' -x 'handoff_*' build/cases-check tests/cases
+	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' -x 'handoff_*' -x 'sdf_*' build/cases-check tests/cases
 
 # Scheduler equivalence with the RTL before commit 6198936, and its bad case, which the proof must fail on
 EQUIV_WORK ?= $(CURDIR)/build
