@@ -186,14 +186,15 @@ prove() {
 }
 
 # Give the old capture unit its bank pick as a wire of the new register's name, so that the
-# induction can match the one-hot register with the old bank number
+# induction can match the one-hot register with the old bank number. The new register holds bank 0's
+# select inverted, so that it resets to 0.
 git -C "$ROOT" show "$OLD_COMMIT:rtl/tsa_capture.sv" > capture/old.sv
 grep -q '^    assign load_bank = ' capture/old.sv || stop "no load_bank in tsa_capture at $OLD_COMMIT"
 python3 - capture/old.sv capture/gold.sv << 'EOF'
 import sys
 text = open(sys.argv[1]).read().replace('module tsa_capture ', 'module gold ', 1)
 head, tail = text.rsplit('endmodule', 1)
-witness = "    (* keep *) logic [7:0] load_pick;\n    assign load_pick = 8'd1 << load_bank;\n\n"
+witness = "    (* keep *) logic [7:0] load_pick_q;\n    assign load_pick_q = (8'd1 << load_bank) ^ 8'd1;\n\n"
 open(sys.argv[2], 'w').write(head + witness + 'endmodule' + tail)
 EOF
 sed 's/^module tsa_capture /module gate /' new/tsa_capture.sv > capture/gate.sv
