@@ -34,7 +34,7 @@ CI_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/ci_*))
 FLOORPLAN_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/floorplan_*))
 
 .PHONY: synth floorplan place flow-checks flow-checks-selftest flow-ci check-floorplan \
-	check-floorplan-selftest place-image route-image cts grt route eco gds
+	check-floorplan-selftest place-image route-image grt-image cts grt route eco gds
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -179,6 +179,14 @@ route-image:
 	TSA_IMAGE_DB=$(FLOW_RESULTS)/6_final.odb TSA_IMAGE=$(FLOW_ROOT)/runs/route_layout.png \
 		TSA_IMAGE_VIEW=route_image_view.tcl QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit $(FLOW_ROOT)/flow/layout_image.tcl
+
+# Draw the global-route congestion of the globally routed design
+grt-image:
+	@test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "flow: no globally routed database in $(FLOW_WORK)"; exit 1; }
+	@mkdir -p $(FLOW_ROOT)/runs
+	TSA_IMAGE_DB=$(FLOW_RESULTS)/5_1_grt.odb TSA_IMAGE=$(FLOW_ROOT)/runs/congestion.png \
+		TSA_IMAGE_THREADS=$(FLOW_THREADS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_ROOT)/flow/congestion_image.tcl
 
 # Draw the placed design
 place-image: $(PLACED_ODB)

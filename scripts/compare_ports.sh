@@ -12,7 +12,6 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OLD_COMMIT=${OLD_COMMIT:-fadcda0}
 WORK=${WORK:-$ROOT/build/compare_ports}
-SRAM_VERILOG=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 JOBS=${JOBS:-2}
 PERIOD_NS=7.518
@@ -30,8 +29,8 @@ fail() {
 for tool in verilator git python3 patch; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
-MODELS="$SRAM_VERILOG/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM_VERILOG/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-    $SRAM_VERILOG/RM_IHPSG13_1P_core_behavioral_bm_bist.v $CELL_VERILOG/sg13g2_udp.v $CELL_VERILOG/sg13g2_stdcell.v"
+# Use the SRAM models that the sign-off's bench uses, in which the mbist run plants its faults
+MODELS="$ROOT/tb/tsa_sram_models.sv $CELL_VERILOG/sg13g2_udp.v $CELL_VERILOG/sg13g2_stdcell.v"
 for model in $MODELS; do
     [ -f "$model" ] || fail "no model $model"
 done
@@ -72,6 +71,35 @@ for side in old new; do
     done
     sed -i -E $expression $side/*.sv
 done
+
+# Give the old side SRAM models of its own that count into a fault table of their own
+# Both sides take the same planted faults, since a model takes the entry whose macro name is part of
+# its instance path. The bench's fault checks then count the new side's models alone.
+sed -i -E 's/\bRM_IHPSG13_1P_/old_RM_IHPSG13_1P_/' old/*.sv
+python3 - "$ROOT/tb/tsa_sram_models.sv" old/sram_models.sv << 'EOF2' || fail "the SRAM models could not be copied for the old side"
+import re, sys
+text = open(sys.argv[1]).read()
+modules = re.findall(r"^module\s+(\w+)", text, re.M)
+if sorted(modules) != ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "tsa_sram_behaviour"]:
+    sys.exit(f"compare_ports: unexpected modules {modules} in the SRAM models")
+for name in modules:
+    text = re.sub(rf"\b{name}\b", f"old_{name}", text)
+counters = ["models", "sites", "disturbed", "victim_reads", "wrong_reads"]
+for counter in counters:
+    if f"tsa_tb_faults::{counter}" not in text:
+        sys.exit(f"compare_ports: no tsa_tb_faults::{counter} in the SRAM models")
+    text = text.replace(f"tsa_tb_faults::{counter}", f"tsa_old_faults::{counter}")
+package = """package tsa_old_faults;
+  int models = 0;
+  int sites [tsa_tb_faults::COUNT];
+  int disturbed [tsa_tb_faults::COUNT];
+  int victim_reads [tsa_tb_faults::COUNT];
+  logic [7:0] wrong_reads [tsa_tb_faults::COUNT];
+endpackage
+
+"""
+open(sys.argv[2], "w").write(package + text)
+EOF2
 
 # Check that the wrapper below lists every output of both tops
 for side in old new; do
@@ -164,6 +192,7 @@ module tsa #(
 
 endmodule
 SV
+
 
 # Build the testbench around the pair
 echo "compare_ports: building"
