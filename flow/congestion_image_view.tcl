@@ -5,8 +5,8 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap RUDY ShowLegend 1
 gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing rebuild
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Save it 800 pixels wide
