@@ -127,7 +127,15 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        RC
 42     51,381          CI at 7486f63, all steps  not read     not read  not read   not read            not read     none
                        passed in 12 min 11 s
+43     51,364          make signoff with the     -0.521 ns    -1.5      -0.039 ns  0 (router)          not read     ``20_run43_44.rst``
+                       select fix and the whole  (sign-off,             (fast,
+                       global route in the ECO;  before                 before
+                       -0.750 ns after the ECO;  ECO)                   ECO)
+                       reports not read
+44     51,364          run 43's placement with   -0.808 ns    -64.3     +0.045 ns  none                not taken    ``20_run43_44.rst``
+                       a 0.20 ns balance goal,   (global                (tree)
+                       to global routing         route)
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout picture ``place_layout.png`` is of run 19, and ``route_layout.png`` of run 32. The placed design checks were shown to fail on
+The layout pictures ``place_layout.png`` and ``congestion.png`` are of run 43, and ``route_layout.png`` of run 38. The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).
