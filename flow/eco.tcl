@@ -53,6 +53,27 @@ proc eco_signatures {} {
     return $signatures
 }
 
+# Start the global router's incremental mode ahead of every edit
+# Every net that an edit below creates, reconnects or moves is then routed again from new guides, and
+# every other net keeps the guides that the routed database was built from. Run 43 routed the whole
+# block globally again after its repair: every net got new wires, and setup came out at -0.750 ns
+# against -0.521 ns before the ECO and the repair's own estimate of -0.248 ns. Run 40 started the
+# incremental mode only after the far-sink clock buffers, whose nets then had no guides and stayed
+# unrouted.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set unguided 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+puts "eco: $unguided routable nets without guides in the routed database"
+if {$unguided > 0} {
+    error "eco: the routed database lacks guides on $unguided nets, so it cannot be rerouted from them"
+}
+global_route -start_incremental
+
 # Buffer clock sinks far from their driver, and give the nets that now feed only buffers the trunk rule
 # In run 37, 26 register clock pins of the capture unit's din registers saw up to 635 ps of clock
 # slew at the typical corner (limit 150), at the end of leaf wires over 400 um long. This comes
@@ -96,6 +117,13 @@ if {$electrical > 0} {
     unset_dont_use sg13g2_buf_1
 }
 if {$worst_setup < 0} {
+    # Useful skew first, with the sign-off's extraction (flow/useful_skew.tcl): steps of 0.1 ns,
+    # 0.1 ns left on the register's outputs, the hold margin on its inputs at every corner, and the
+    # latest clock pin not passed
+    if {[tsa_useful_skew clk 3 0.1 0.1 $hold_margin 0.1 100] > 0} {
+        tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
+        eco_report "after useful skew"
+    }
     # Sizing and pin swaps only: no new nets on setup paths
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
 }
@@ -142,16 +170,18 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed cells changed or added, wires taken off $destroyed nets"
 
-# Route the whole block globally again, with the same layers, adjustments and SRAM blockages as the
-# global routing stage
-# Run 40 routed incrementally from the guides of the routed database and stopped on unrouted nets
-# after the reroute, without naming them. The likely cause: the far-sink clock buffers are inserted
-# before the extraction, so their new nets came ahead of global_route -start_incremental and got no
-# guides, and the detailed router routes only nets that have guides. Every wire is taken off above in
-# any case, so a whole global route costs only its own minutes.
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# Route the changed nets globally; every other net keeps its guides
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unguided 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+        puts "eco: no guide on [$net getName]"
+    }
+}
+if {$unguided > 0} {
+    error "eco: $unguided routable nets have no guides after the incremental global route"
+}
 
 # Route with the flow's own arguments
 # Give up after 20 iterations. Run 28's first route was clean after eight.

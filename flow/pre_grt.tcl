@@ -61,3 +61,34 @@ foreach inst [$block getInsts] {
     }
 }
 puts "pre_grt: Metal4 blockage added over $added SRAMs"
+
+# Useful skew ahead of the stage's timing repair (flow/useful_skew.tcl)
+# The stage calls repair_timing_helper once, on the global routes' parasitics, which read run 32's
+# worst setup within 0.09 ns of the sign-off extraction (run 36). The clock buffers go in between
+# global_route -start_incremental and -end_incremental, so that their nets are routed before the
+# repair times them. The ECO sources this file too but calls no repair_timing_helper.
+source [file join [file dirname [info script]] useful_skew.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
+if {[info commands repair_timing_helper] ne "" && [info commands tsa_stock_repair_timing_helper] eq ""} {
+    rename repair_timing_helper tsa_stock_repair_timing_helper
+    proc repair_timing_helper {args} {
+        global_route -start_incremental
+        # A step is 0.1 ns: a sg13g2_buf_2 on the clock pins of u_error/e8_x[11] and its leaf net's
+        # other failing registers took 0.093 ns at the slow corner on run 45's tree. The outputs keep
+        # 0.2 ns for the global routes' estimate, the inputs 0.05 ns of hold (the stage's own hold
+        # margin, repaired next), and the latest clock pin stays 0.1 ns ahead of the latest sink. On
+        # run 45's tree with placement parasitics, eight buffers took the worst setup from -0.355 to
+        # -0.172 ns and TNS from -1.68 to -0.56 ns, held by hold slack into e8_x after two passes.
+        set added [tsa_useful_skew clk 4 0.1 0.2 0.05 0.1 300]
+        # A leaf net whose registers all moved behind buffers is trunk now, and gets the rule before
+        # it is routed again
+        lassign [tsa_mark_clock_nets [[ord::get_db_block] findNonDefaultRule clock_trunk]] clock_nets trunk_nets
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_useful_skew.rpt
+        puts "pre_grt: $added useful-skew buffers; $clock_nets clock nets, clock_trunk rule on $trunk_nets"
+        estimate_parasitics -global_routing
+        report_worst_slack -max -digits 3
+        report_tns -digits 3
+        report_worst_slack -min -digits 3
+        tsa_stock_repair_timing_helper {*}$args
+    }
+}

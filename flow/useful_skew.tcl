@@ -1,0 +1,185 @@
+# Useful skew ahead of timing repair at global routing
+#
+# The setup misses left after the tree are long paths in the error unit (three CORDIC iterations from
+# u_error/e7_x to e8_x, and the normalizer and reciprocal into e7_integral) whose capturing register
+# is clocked up to 0.58 ns ahead of the launching one, 0.22 ns of it from the constraints' 5% derate
+# on about 2.4 ns of insertion (run 43). The same registers launch paths with slack: on run 43's
+# routed database, at the sign-off's extraction, e7_integral missed by 0.521 ns going in and had
+# +0.394 ns coming out, e8_x +3.939 ns and e6_y +0.844 ns. Delaying such a register's clock pin by
+# a buffer moves the slack from its outputs to its inputs.
+#
+# A register gets a buffer on its clock pin only where every bound below holds for the buffer's
+# step, so that no other check pays for it:
+#   - its worst setup slack going in is negative;
+#   - its worst setup slack coming out (paths launched from it) stays above out_margin;
+#   - its worst hold or removal slack going in stays above hold_margin, where the path comes from
+#     another register and the pin has no setup room for a hold buffer (tsa_us_hold_room);
+#   - its clock stays at least skew_margin earlier than the latest register or macro clock pin of the
+#     clock, so that insertion and the spread of arrivals do not grow.
+# Registers on one leaf net share a buffer at their centroid. The passes repeat on the new timing.
+
+proc tsa_us_pin_value {pin property} {
+    set value [get_property $pin $property]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        return ""
+    }
+    return $value
+}
+
+# Worst of a property over pins, or an empty string where none has a value
+proc tsa_us_worst {pins property} {
+    set worst ""
+    foreach pin $pins {
+        set value [tsa_us_pin_value $pin $property]
+        if {$value eq ""} {
+            continue
+        }
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+proc tsa_us_centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    return [list [ord::dbu_to_microns [expr {round($x / $count)}]] \
+        [ord::dbu_to_microns [expr {round($y / $count)}]]]
+}
+
+# Worst hold slack going into a register that a later clock at its pin would cut, or "short" where a
+# step would leave an input pin under hold_margin with no setup room for a hold buffer
+# A path from the register to itself (an enable's feedback through a mux) moves with the clock and is
+# left out. A pin whose setup slack is at least 1 ns plus the step, such as a scan input, may fall
+# under the margin, since the hold repair that follows can delay its path.
+proc tsa_us_hold_room {inst inputs step hold_margin} {
+    set name [get_full_name $inst]
+    set worst ""
+    foreach pin $inputs {
+        set hold [tsa_us_pin_value $pin slack_min]
+        if {$hold eq "" || $hold - $step >= $hold_margin} {
+            if {$hold ne "" && ($worst eq "" || $hold < $worst)} {
+                set worst $hold
+            }
+            continue
+        }
+        # The worst hold path from another register
+        set hold ""
+        foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 50 \
+                -endpoint_path_count 50 -unique_paths_to_endpoint] {
+            set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+            if {$start eq "" || [get_full_name $start] ne $name} {
+                set hold [get_property $path slack]
+                break
+            }
+        }
+        if {$hold eq "" || $hold - $step >= $hold_margin} {
+            continue
+        }
+        set setup [tsa_us_pin_value $pin slack_max]
+        if {$setup eq "" || $setup < 1.0 + $step} {
+            return short
+        }
+        if {$worst eq "" || $hold < $worst} {
+            set worst $hold
+        }
+    }
+    return $worst
+}
+
+# One pass: returns the number of buffers inserted
+proc tsa_useful_skew_pass {clock step out_margin hold_margin skew_margin max_buffers} {
+    set clock_pins [all_registers -clock $clock -clock_pins]
+    set latest ""
+    foreach pin $clock_pins {
+        set arrival [tsa_us_pin_value $pin arrival_max_rise]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    if {$latest eq ""} {
+        error "useful_skew: no clock arrival at the registers of $clock"
+    }
+
+    # Registers that may take one step, by leaf net
+    set by_net [dict create]
+    set chosen 0
+    foreach clock_pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set inst [get_cells -of_objects $clock_pin]
+        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            continue
+        }
+        set inputs {}
+        set outputs {}
+        foreach pin [get_pins -of_objects $inst] {
+            if {$pin eq $clock_pin} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                lappend inputs $pin
+            } elseif {[get_property $pin direction] eq "output"} {
+                lappend outputs $pin
+            }
+        }
+        set setup_in [tsa_us_worst $inputs slack_max]
+        if {$setup_in eq "" || $setup_in >= 0} {
+            continue
+        }
+        set setup_out [tsa_us_worst $outputs slack_max]
+        set hold_in [tsa_us_hold_room $inst $inputs $step $hold_margin]
+        set arrival [tsa_us_pin_value $clock_pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$setup_out ne "" && $setup_out - $step < $out_margin} {
+            continue
+        }
+        if {$hold_in eq "short"} {
+            continue
+        }
+        if {$arrival + $step > $latest - $skew_margin} {
+            continue
+        }
+        set net [get_nets -of_objects $clock_pin]
+        dict lappend by_net [get_full_name $net] $clock_pin
+        incr chosen
+        puts [format "useful_skew: %s in %.3f out %s hold %s clock %.3f ns" [get_full_name $inst] $setup_in \
+            [expr {$setup_out eq "" ? "none" : [format %.3f $setup_out]}] \
+            [expr {$hold_in eq "" ? "none" : [format %.3f $hold_in]}] $arrival]
+    }
+
+    set added 0
+    dict for {net pins} $by_net {
+        if {$added >= $max_buffers} {
+            break
+        }
+        insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell sg13g2_buf_2 \
+            -location [tsa_us_centroid $pins] -buffer_name uskew_buf -net_name uskew_net
+        incr added
+    }
+    puts [format "useful_skew: latest clock pin %.3f ns, %d registers on %d leaf nets, %d buffers" \
+        $latest $chosen [dict size $by_net] $added]
+    return $added
+}
+
+proc tsa_useful_skew {clock passes step out_margin hold_margin skew_margin max_buffers} {
+    set total 0
+    for {set pass 0} {$pass < $passes && $total < $max_buffers} {incr pass} {
+        puts "useful_skew: pass $pass"
+        set added [tsa_useful_skew_pass $clock $step $out_margin $hold_margin $skew_margin \
+            [expr {$max_buffers - $total}]]
+        incr total $added
+        if {$added == 0} {
+            break
+        }
+    }
+    puts "useful_skew: $total buffers on clock pins of $clock"
+    return $total
+}
