@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tsa.toml
 JOBS ?= 8
 
-.PHONY: all ci ci-bench ci-flow model-test cases cases-check bench mutants coverage early check-floorplan signoff clean \
+.PHONY: all ci ci-bench ci-flow model-test cases cases-check bench mutants coverage early check-floorplan signoff signoff-checks clean \
 	equiv-scheduler equiv-scheduler-selftest
 
 all: place
@@ -92,6 +92,10 @@ signoff:
 	$(MAKE) --no-print-directory eco || { touch $(FLOW_WORK)/eco_failed; \
 		echo "signoff: the ECO stage failed, so the GDS is of the routed database without it"; }
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory signoff-checks
+
+# The checks of make signoff on the GDS and database already in build/flow
+signoff-checks:
 	@status=0; \
 	test ! -f $(FLOW_WORK)/eco_failed || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D results=$(FLOW_RESULTS) --only parasitics -j 4 --out build/signoff/parasitics \
