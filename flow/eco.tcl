@@ -62,13 +62,23 @@ proc eco_signatures {} {
 # unrouted.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-set unguided 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
-        incr unguided
+proc eco_unguided {} {
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+            incr unguided
+        }
     }
+    return $unguided
 }
+set unguided [eco_unguided]
 puts "eco: $unguided routable nets without guides in the routed database"
+if {$unguided > 0} {
+    # The global routing stage writes its guides to route.guide as well
+    read_guides $::env(RESULTS_DIR)/route.guide
+    set unguided [eco_unguided]
+    puts "eco: $unguided routable nets without guides after reading route.guide"
+}
 if {$unguided > 0} {
     error "eco: the routed database lacks guides on $unguided nets, so it cannot be rerouted from them"
 }
