@@ -89,6 +89,8 @@ global_route -start_incremental
 # slew at the typical corner (limit 150), at the end of leaf wires over 400 um long. This comes
 # ahead of the extraction, since insert_buffer stops on read parasitics (EST-0104), so the new leaf
 # nets are timed without wires until the reroute.
+# Every instance as loaded, to find the nets that the ECO touches
+set initial [eco_signatures]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set far_buffers [tsa_buffer_far_sinks 400]
 tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
@@ -154,22 +156,49 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count the cells that the repair changed, moved or added
+# Count the cells that the ECO changed, moved, added or removed since the load, and the nets on their
+# pins
 set after [eco_signatures]
 set changed 0
-dict for {name signature} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
-        continue
+set touched [dict create]
+foreach side {after before} {
+    if {$side eq "after"} {
+        set signatures $after
+        set other $initial
+    } else {
+        set signatures $initial
+        set other $after
     }
-    incr changed
+    dict for {name signature} $signatures {
+        if {[dict exists $other $name] && [dict get $other $name] eq $signature} {
+            continue
+        }
+        # Fill cells, removed and placed again, have no signal pins
+        if {[llength [lindex $signature 3]] == 0} {
+            continue
+        }
+        if {$side eq "after" || ![dict exists $after $name]} {
+            incr changed
+        }
+        foreach {pin net} [lindex $signature 3] {
+            dict set touched $net 1
+        }
+    }
 }
-# Take the wires off every signal net and route the whole block again from its guides
-# The detailed router cannot take up a routed block where it stopped. In run 28 it stopped on 65
-# SRAM and port nets whose wires it could not read back (DRT-1010), and with only the touched nets
-# unrouted its first pass still found 569,156 violations among the wires it had read.
+
+# Take the wires off the touched nets, or off every signal net
+# With TSA_ECO_REROUTE = all, the whole block is routed again from its guides. Run 45 did that in
+# three rounds: each lost 0.16 to 0.23 ns of setup against the repair's estimate (round 3 went from an
+# estimated +0.033 ns to -0.194 ns), since every net got new wires within its old guides. With
+# touched (the default) only the nets on changed cells lose their wires, and every other wire stays
+# as the sign-off extraction timed it. In run 28, with an older router, that left 569,156 violations
+# among the wires read back (DRT-1010); the stage stops on any violation that remains.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
+        continue
+    }
+    if {$::env(TSA_ECO_REROUTE) ne "all" && ![dict exists $touched [$net getName]]} {
         continue
     }
     set wire [$net getWire]
@@ -178,7 +207,7 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-puts "eco: $changed cells changed or added, wires taken off $destroyed nets"
+puts "eco: $changed cells changed, added or removed, [dict size $touched] nets on their pins, wires taken off $destroyed nets ($::env(TSA_ECO_REROUTE))"
 
 # Route the changed nets globally; every other net keeps its guides
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

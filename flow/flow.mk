@@ -92,12 +92,14 @@ ECO_HOLD_MARGIN ?= 0.10
 # The ECO adds the typical corner, where the SRAMs need their longest hold (0.54 ns). In run 28,
 # chip_seq_bank0 A_DIN missed hold by 17 ps there alone.
 ECO_CORNERS = slow fast typ
+# Wires taken off before the reroute: touched (the nets on changed cells) or all
+ECO_REROUTE ?= touched
 
 eco:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }
 	@echo "flow: ECO on the routed database"
 	set -o pipefail; $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TSA_ECO_REROUTE=$(ECO_REROUTE) \
 		CORNERS="$(ECO_CORNERS)" \
 		> $(FLOW_LOGS)/5_4_eco.out 2>&1
 	@grep "^eco:" $(FLOW_LOGS)/5_4_eco.out
