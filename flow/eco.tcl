@@ -186,6 +186,26 @@ foreach side {after before} {
     }
 }
 
+# The detailed router cannot read back the wires that it drew to the SRAM pins, which are off its
+# grid (DRT-1010, a non-orthogonal wire, on capture_bank and port nets in run 45's fourth round and in
+# run 28), so those nets count as touched too
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+    }
+}
+
 # Take the wires off the touched nets, or off every signal net
 # With TSA_ECO_REROUTE = all, the whole block is routed again from its guides. Run 45 did that in
 # three rounds: each lost 0.16 to 0.23 ns of setup against the repair's estimate (round 3 went from an
