@@ -210,9 +210,10 @@ foreach bterm [$block getBTerms] {
 # With TSA_ECO_REROUTE = all, the whole block is routed again from its guides. Run 45 did that in
 # three rounds: each lost 0.16 to 0.23 ns of setup against the repair's estimate (round 3 went from an
 # estimated +0.033 ns to -0.194 ns), since every net got new wires within its old guides. With
-# touched (the default) only the nets on changed cells lose their wires, and every other wire stays
-# as the sign-off extraction timed it. In run 28, with an older router, that left 569,156 violations
-# among the wires read back (DRT-1010); the stage stops on any violation that remains.
+# touched only the nets on changed cells lose their wires, and every other wire would stay as the
+# sign-off extraction timed it. That does not work with this router: in run 28 its first pass found
+# 569,156 violations among the wires it read back, and in run 45's fourth round 554,412 (549,853 after
+# the second pass, when the stage was stopped), so all is the flow's setting (flow/flow.mk).
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {

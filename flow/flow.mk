@@ -92,8 +92,11 @@ ECO_HOLD_MARGIN ?= 0.10
 # The ECO adds the typical corner, where the SRAMs need their longest hold (0.54 ns). In run 28,
 # chip_seq_bank0 A_DIN missed hold by 17 ps there alone.
 ECO_CORNERS = slow fast typ
-# Wires taken off before the reroute: touched (the nets on changed cells) or all
-ECO_REROUTE ?= touched
+# Wires taken off before the reroute: all, or touched (the nets on changed cells, SRAMs and ports)
+# touched failed in run 45's fourth round: the detailed router read back the routed block's wires with
+# 554,412 violations (shorts, min-area and spacing on Metal2 to Metal5) and still had 549,853 after
+# its second pass, so the stage was stopped.
+ECO_REROUTE ?= all
 
 eco:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }
