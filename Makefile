@@ -79,6 +79,10 @@ ci-flow:
 # The hand-off views need the sign-off's extraction, so it runs once ahead of the views and again in
 # the whole run, where the rebuilt check compares them with the committed ones.
 SIGNOFF_JOBS ?= 8
+# The ECO stage runs three times, each round on the database that the one before wrote. In run 45 the
+# slow corner's setup went -0.552 ns (routed), -0.248, -0.127 and -0.194 ns, and the third round
+# mended the one slew or load miss that the second had left.
+ECO_ROUNDS ?= 3
 OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline
 
 signoff:
@@ -89,8 +93,10 @@ signoff:
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
 	rm -f $(FLOW_WORK)/eco_failed
-	$(MAKE) --no-print-directory eco || { touch $(FLOW_WORK)/eco_failed; \
-		echo "signoff: the ECO stage failed, so the GDS is of the routed database without it"; }
+	for round in $$(seq $(ECO_ROUNDS)); do \
+		$(MAKE) --no-print-directory eco || { touch $(FLOW_WORK)/eco_failed; \
+			echo "signoff: ECO round $$round failed, so the GDS is of the routed database before it"; break; }; \
+	done
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory signoff-checks
 
