@@ -5,7 +5,7 @@ Each row is one run of the flow. Setup figures are at the slow corner and hold a
 with ideal clocks and estimated wire parasitics, in the ``func`` mode unless the row says otherwise. From
 run 13 on, figures after the clock tree are with propagated clocks, and those at global routing with its
 parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. Runs
-24, 28, 32, 37 and 38 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
+24, 28, 32, 37, 38, 43 and 45 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
 fill over the core. Runs that decided something have a record.
 
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
@@ -135,7 +135,16 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 44     51,364          run 43's placement with   -0.808 ns    -64.3     +0.045 ns  none                not taken    ``20_run43_44.rst``
                        a 0.20 ns balance goal,   (global                (tree)
                        to global routing         route)
+45     51,364          make signoff's flow with  -0.194 ns    -0.313    +0.049 ns  0 (router)          53.94%       ``21_run45.rst``
+                       useful skew and three     (sign-off)             (fast,
+                       ECO rounds; GDS and                              sign-
+                       whole sign-off run                               off)
+46     51,364          CI at 31f1e13, all steps  not read     not read  not read   not read            not read     ``21_run45.rst``
+                       passed in 9 min 13 s
+47     51,364          run 45's sign-off again   -0.194 ns    -0.313    +0.049 ns  0 (router)          53.94%       ``21_run45.rst``
+                       with its views and        (sign-off)             (fast)
+                       --record: SIGNOFF OPEN
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout pictures ``place_layout.png`` and ``congestion.png`` are of run 43, and ``route_layout.png`` of run 38. The placed design checks were shown to fail on
+The layout pictures ``place_layout.png``, ``congestion.png`` and ``route_layout.png`` are of run 45. The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

@@ -7,68 +7,84 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 38" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 45" width="480">
 
-The picture is run 38, routed with the RTL of commit e26bf2e, without an ECO stage: the macro rows on
-the east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1
-straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or
-in the row gaps, since Metal4 is blocked over every SRAM.
+The picture is run 45's final layout (RTL of commit bc7fcaa, three ECO rounds): the macro rows on the
+east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1 straps
+with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or in the
+row gaps, since Metal4 is blocked over every SRAM. `runs/congestion.png` is its global routing and
+`runs/place_layout.png` its placement.
 
 ## Status
 
-The design is not signed off. Run 38 took the RTL of commit e26bf2e (51,381 cells) through `make
-signoff` in a clean clone: placement, the clock tree, global routing with no overflow and detailed
-routing to no violation. Its ECO stage stopped on a placement check, so the GDS and the whole sign-off
-run in all three modes are of the routed database without the ECO (`runs/19_rtl_fix_run.rst`). Routing,
-antenna, DRC, LVS, recovery, port skew, gate-level simulation and 16 other checks pass there. Setup
-misses by 1.094 ns in the scheduler, hold at the SRAM data inputs by up to 0.320 ns, and the rtl check
-cannot pair the new one-hot read-back select with the RTL. Run 40, the ECO stage on that database,
-rerouted it clean but stopped on unrouted nets that it did not name. Run 37 showed on run 32's database
-that the ECO stage now keeps the router's patches and the trunk's rule (`runs/17_eco_rerun.rst`). Every
-miss of run 38 is listed in `signoff/pending`.
+The design is not signed off: the whole sign-off run of run 45 ends in SIGNOFF FAIL. Its only misses
+are setup at the slow corner, -0.194 ns on 5 of 13,911 endpoints (TNS -0.313 ns) in `u_error`, clock
+pin slew at the typical corner on 32 pins (256.4 ps against 150 ps), and two of the project's own
+checks, clock skew (0.796 ns against 0.6 ns, `check_clock.py`) and the trunk's layers (58 nets run
+2,125 um off Metal4 and Metal5, `check_trunk.py`). The other three failing checks of that run failed
+only on this file's bookkeeping: the rtl and electrical checks passed every item and flagged their
+pending rows as stale, and the rebuilt check found the committed views still of run 38. The rows are
+gone, the views in `views/` are rebuilt from run 45, and `runs/signoff.csv` is written with `--record`
+by run 47, the same sign-off on the same database with those files updated, which ends in SIGNOFF
+OPEN: 27 checks pass, and slack and clocks fail only on the rows of `signoff/pending`.
 
-The RTL was frozen at commit fadcda0 and changed once since, with its reason from run 32's sign-off
-report: commit e26bf2e holds the read-back bank one-hot, one flop per bank, and decodes the
-configuration targets a word early. It is proved equal at the ports by induction and by a side-by-side
-simulation of all 12 runs. At 53% utilization the core is 2,597.28 x 1,440.18 um and the die
-2,612.64 x 1,455.30 um (3.802 mm2, aspect 1.795).
+Run 45 ran the flow of `make signoff` with ten threads in a clean clone, a stage at a time
+(`runs/21_run45.rst`): the RTL of commit bc7fcaa (51,364 cells at synthesis), placement and the clock
+tree at commit 50776d3, global and detailed routing at 10a2f6e, three ECO rounds at fdbb912 and the GDS
+and sign-off at a7ccd18; `make signoff` from commit f018dd3 on runs the same flow. Against run 38 it
+gained:
+
+- Useful skew (`flow/useful_skew.tcl`): ahead of the repair at global routing, and again in each ECO
+  round with the sign-off's extraction, a `sg13g2_buf_2` goes on the clock pins of failing registers
+  whose outputs, hold and the latest clock pin leave room. Global routing ended at -0.773 ns (TNS
+  -15.5 ns) against -0.810 ns (TNS -72.0 ns) in run 43.
+- An ECO stage that runs to its end and keeps the routed database's guides for every net it does not
+  touch. Its three rounds took setup from -0.552 ns to -0.248, -0.127 and -0.194 ns, hold to +0.074 ns
+  or more at every corner, and the last slew or load miss away. Each round's whole reroute still loses
+  0.16 to 0.23 ns against its repair's estimate, so the rounds do not converge below about -0.13 ns.
+- Setup from -1.094 ns (195 endpoints) in run 38 to -0.194 ns (5); hold from -0.320 ns to met; slew
+  and load from 39 misses to none; clock pin slew from 606.6 ps on 62 pins to 256.4 ps on 32; skew
+  from 1.053 to 0.796 ns; the rtl check from 452 unpaired registers to a pass.
+
+At 53% utilization the core is 2,597.28 x 1,440.18 um and the die 2,612.64 x 1,455.30 um (3.804 mm2,
+aspect 1.796, 53.94% final utilization with the tree and repair cells).
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 38 | 92bb6f0 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 38 | 92bb6f0 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 38 | 92bb6f0 |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 38 | 92bb6f0 |
-| Gate-level runs | all pass | 24 of 24 items | run 38 | 92bb6f0 |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 45 | a7ccd18 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 45 | a7ccd18 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 45 | a7ccd18 |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 45 | a7ccd18 |
+| Gate-level runs | all pass | 24 of 24 items | run 45 | a7ccd18 |
 | Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%), one set aside | run 38 | 8c87128 |
 | Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 38 | 8c87128 |
+| Mutants and coverage checks | pass | pass | run 45 | a7ccd18 |
 | Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.20% of branches | run 38 | 8c87128 |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,381 at `LANES` = 4 | run 38 | 92bb6f0 |
-| Global routing overflow | none | none | run 38 | 92bb6f0 |
-| Setup at global routing | no negative slack | -0.588 ns on `u_error/e8_x[11]` (platform RC); -0.672 ns with the fitted RC (run 41) | runs 38, 41 | 92bb6f0, b3f0fad |
-| Detailed routing | no violation | none, with its antenna rounds, in 1 h 12 min | run 38 | 92bb6f0 |
-| ECO stage | runs to the end | stopped on unrouted nets after a clean reroute | run 40 | eb1bc45 |
-| GDS | written | written, of the routed database without the ECO | run 38 | 8c87128 |
-| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL; every miss is in `signoff/pending` | run 38 | 8c87128 |
-| Setup, sign-off extraction | no negative slack | -1.094 ns (195 endpoints), `u_interp/u_scheduler` | run 38 | 8c87128 |
-| Hold, sign-off extraction | no negative slack | -0.320 ns slow, -0.270 ns typical, -0.251 ns fast, SRAM data inputs | run 38 | 8c87128 |
-| Recovery and removal | no negative slack | no miss | run 38 | 8c87128 |
-| Slew and load | within the Liberty limits | slew over on 29 pins (3.319 ns), load on 10 (396.9 fF) | run 38 | 8c87128 |
-| Routing, antenna, DRC, LVS | clean | clean | run 38 | 8c87128 |
-| Register pairing with the RTL (`rtl`) | every register | 452 of 6,190 unpaired, behind `u_capture/load_pick[0]` | run 38 | 8c87128 |
-| Clock pin slew, typical corner | at most 150 ps | 606.6 ps on 62 pins | run 38 | 8c87128 |
-| Port skew | at most 0.5 ns | within it | run 38 | 8c87128 |
-| IR drop, workload power, taps only | at most 1.6% | 0.41% (`VSS`), 0.40% (`VDD`) at 87.71 mW | run 38 | 8c87128 |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 2.963 ns and 1.053 ns (`check_clock.py`) | run 38 | 7486f63 |
-| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 39 nets run 551 um off them; no narrow segment (`check_trunk.py`) | run 38 | 8c87128 |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 38 | 8c87128 |
-| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 38 | 8c87128 |
-| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.51%, 1.796, 3.804 mm2 (`check_outline.py`) | run 38 | 8c87128 |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 45 | 50776d3 |
+| Global routing overflow | none | none | run 45 | 10a2f6e |
+| Setup at global routing | no negative slack | -0.773 ns on `u_error/e7_integral[2]`, TNS -15.5 ns (fitted RC) | run 45 | 10a2f6e |
+| Detailed routing | no violation | none, with its antenna rounds, in 27 min | run 45 | 10a2f6e |
+| ECO stage | runs to the end | three rounds, each clean after its reroute | run 45 | fdbb912 |
+| GDS | written | written, of the third ECO round's database | run 45 | a7ccd18 |
+| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and clocks open in `signoff/pending` (run 45's own run: FAIL, on stale pending rows and run 38's views) | runs 45, 47 | a7ccd18 |
+| Setup, sign-off extraction | no negative slack | -0.194 ns (5 endpoints, TNS -0.313 ns), `u_error/normalizer_select[14]` to `e7_integral[2]`, func and mbist | run 45 | a7ccd18 |
+| Hold, sign-off extraction | no negative slack | met: +0.049 ns fast, +0.139 ns typical, +0.161 ns slow | run 45 | a7ccd18 |
+| Recovery and removal | no negative slack | met (+0.361 ns removal, fast) | run 45 | a7ccd18 |
+| Slew, load and fanout | within the Liberty limits | no miss in any mode or corner | run 45 | a7ccd18 |
+| Routing, antenna, DRC, LVS | clean | clean | run 45 | a7ccd18 |
+| Register pairing with the RTL (`rtl`) | every register | pass (6,028 of 6,107 next states proved, the rest by 64 random runs) | run 45 | a7ccd18 |
+| Clock pin slew, typical corner | at most 150 ps | 256.4 ps on 32 of 6,234 pins | run 45 | a7ccd18 |
+| Port skew | at most 0.5 ns | 0.226 ns (slow, func) | run 45 | a7ccd18 |
+| IR drop, workload power, taps only | at most 1.6% | 0.42% (`VSS`), 0.38% (`VDD`) at 87.9 mW | run 45 | a7ccd18 |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 2.754 ns and 0.796 ns (`check_clock.py`) | run 45 | a7ccd18 |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 58 of 800 nets run 2,125 um off them (95.6% on them); no narrow segment (`check_trunk.py`) | run 45 | a7ccd18 |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 45 | a7ccd18 |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 45 | a7ccd18 |
+| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.94%, 1.796, 3.804 mm2 (`check_outline.py`) | run 45 | a7ccd18 |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 38 ran
-in a clean clone of commit 92bb6f0 through detailed routing and took commit 8c87128 (ECO, sign-off
-configuration) before its ECO stage; its RTL is that of commit e26bf2e. `check_clock.py` was run again
-on its database at commit 7486f63, which leaves antenna diodes out of the sinks.
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. The sign-off
+figures of run 45 are from `signoff run` (`make signoff-checks`) on its final database at commit
+a7ccd18, whose RTL is that of commit bc7fcaa.
 
 ### Closed
 
@@ -153,33 +169,32 @@ on its database at commit 7486f63, which leaves antenna diodes out of the sinks.
   port path through the views against the flat block within 20 ps and fails on an altered arc.
   `doc/integration.rst` gives the chip team pins, budgets, clock insertion, power taps, test and reset.
 
+- The rtl check: every register pairs with the RTL again (run 45), since the read-back select's bank 0
+  flop now resets to 0 like the rest.
+- Slew, load and fanout in every mode and corner, and hold at every corner including the SRAM data
+  inputs (run 45), by the ECO rounds.
+- The ECO stage runs to its end and keeps the routed database's guides for every net that it does not
+  change (run 45, three rounds).
+
 ### Open
 
-- Setup at sign-off, -1.094 ns over 195 endpoints in run 38, led by `u_interp/u_scheduler`, where a
-  `sg13g2_xnor2_1` drives 160 fF. Global routing reads 0.5 ns better than the sign-off with the platform's
-  parasitics. With the fitted ones it reads -0.672 ns (run 41), so the block is short at global routing
-  already and should not go to detailed routing from there. Nets across the SRAM rows are routed 1.5
-  times their global length (140 of 886 in run 36), around the rows where global routing planned
-  TopMetal1.
-- Hold at the SRAM data inputs, -0.320 ns at the slow corner in run 38. The SRAM clocks are the latest
-  sinks (2.963 ns) and the configuration registers among the earliest (1.910 ns).
-- Clock skew, 1.053 ns against 0.6 ns (`check_clock.py`, run 38). The macro tree's trunk detours around
-  the SRAM rows on Metal4 and Metal5: in run 37 one net of three loads within 792 um was routed with
-  3,932 um of wire and ended 0.75 ns behind its driver.
-- Clock pin slew of up to 606.6 ps at the typical corner on 62 pins (run 38), at the ends of leaf wires
-  of up to 875 um. The ECO and the tree stage now buffer sinks over 400 um from their driver; neither
-  has finished a run with it.
-- Slew on 29 pins (up to 3.319 ns) and load on 10 (up to 396.9 fF, `u_config/u_argument`) in run 38,
-  which had no ECO.
-- The rtl check (run 38): `u_capture/load_pick[0]` resets to 1 and is built from a reset-to-0 scan
-  flop with inverters, so 452 registers behind it stay unpaired with the RTL. equiv and the gate-level
-  runs pass.
-- The ECO stage of run 40 stopped on unrouted nets after a clean reroute. It now names them and keeps
-  the rerouted block.
-- 39 trunk nets run 551 um off Metal4 and Metal5 (run 38).
-- `runs/signoff.csv` holds run 28's figures and no `die_aspect`.
-- The hand-off views in `views/` are built from run 38's database and sign-off extraction, which is
-  not signed off; they are to be built again from the signed-off run.
+- Setup at the slow corner, -0.194 ns on 5 endpoints in run 45, from `u_error/normalizer_select`
+  through `u_reciprocal` into `e7_integral`, 6.5 to 7 ns of logic with the capturing clock up to 0.58
+  ns ahead of the launching one. Useful skew on `e7_integral` is held by the hold slack of its own
+  inputs, and each ECO round's whole reroute loses 0.16 to 0.23 ns of what its repair estimated. A
+  reroute of the touched nets alone, which would keep the rest as timed, did not converge: the
+  detailed router read the routed block's wires back with 554,412 violations (run 45, round 4). The
+  record and loop latencies (15 of 18, 10 of 11 cycles) leave room for one more pipeline stage in the
+  error unit, which is an RTL change.
+- Clock skew, 0.796 ns against 0.6 ns at the slow corner (`check_clock.py`, run 45), from the
+  configuration lane registers (1.828 ns) to `u_config/u_argument/value[70]` (2.623 ns), whose leaf
+  buffer drives a 0.29 pF wire to a far-sink buffer. Insertion (2.754 ns with the late derate) is met.
+- Clock pin slew of up to 256.4 ps at the typical corner on 32 pins (run 45), led by
+  `u_config/gen_segment[4].u_segment`.
+- 58 trunk nets run 2,125 um off Metal4 and Metal5 (run 45); 95.6% of the trunk is on them.
+- The hand-off views in `views/` are built from run 45's database and sign-off extraction, which is
+  not signed off; they are to be built again from the signed-off run. The integration notes still
+  quote run 32's figures.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
@@ -188,7 +203,7 @@ on its database at commit 7486f63, which leaves antenna diodes out of the sinks.
   as an enable.
 - The model's end of the configuration lock is exact for packets whose `past_end` walk ends in time.
   The vectors keep away from the others, and the bench judges the exact edge from the summary it sees.
-- Two mutants survive. `tsa_capture.sv:165` issues one capture read in the cycle in which BIST takes the
+- Two mutants survive. `tsa_capture.sv:166` issues one capture read in the cycle in which BIST takes the
   banks from a running read-back; its data is loaded neither into a read-back beat nor into a BIST
   compare, and a side-by-side simulation of all 12 runs with it switched on gave the same port trace.
   `tsa_add_pair.sv:12` inverts bit 10 of -P in the plain upper half of T - P, which feeds only the two
@@ -211,12 +226,13 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone of commit 7486f63 with an empty
-`HOME` passed it in 12 min 11 s on 15 cores (run 42). Other targets:
+the placed database and `scripts/check_floorplan.py`. A clean clone of commit 31f1e13 with an empty
+`HOME` passed it in 9 min 13 s on 15 cores, beside run 45's detailed routing (run 46). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole build from a clean start through routing, the ECO stage and the GDS in `build/flow`, then the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when the ECO stage fails, the GDS is streamed from the routed database without it and the target fails at the end; about 4.5 hours on 15 cores with eight threads (run 32), outside CI |
+| `make signoff` | the whole build from a clean start through routing, three ECO rounds and the GDS in `build/flow`, then `make signoff-checks`: the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when an ECO round fails, the GDS is streamed from the database before it and the target fails at the end; about 3 hours on 15 cores with ten threads (run 45: placement and tree 7 min, global routing 14, detailed routing 27, ECO rounds 82, GDS and checks 29), outside CI |
+| `make signoff-checks` | the checks of `make signoff` on the database already in `build/flow` |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the flow a stage at a time; the last five start from the database already in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
@@ -259,4 +275,4 @@ Tools the project needs, none of them in this repository:
 | `runs/` | the table of flow runs and their records |
 | `views/` | the hand-off views: abstract LEF, Liberty and integration SDC, written by `make handoff` |
 
-The figures in this file come from run 38 (RTL of commit e26bf2e, flow of commit 92bb6f0, ECO and sign-off configuration of commit 8c87128), as the table says, and from runs 36, 37, 40 and 41 where the text names them. `runs/signoff.csv` holds run 28's main figures, written by `signoff run signoff/tsa.toml --record` on its database; the sign-off's record check compares later runs with it.
+The figures in this file come from run 45 (RTL of commit bc7fcaa, flow and sign-off of commit a7ccd18; `runs/21_run45.rst`), as the table says, and from runs 38 and 46 where the text names them. `runs/signoff.csv` holds run 47's main figures, written by `signoff run signoff/tsa.toml --record` on run 45's final database at commit a7ccd18 with this file's `signoff/pending` and views; the sign-off's record check compares later runs with it.
