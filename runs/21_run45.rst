@@ -134,3 +134,7 @@ Run 46 is CI (``.ci/run`` in a clean clone of commit 31f1e13 with an empty ``HOM
 
 The pictures ``route_layout.png``, ``congestion.png`` and ``place_layout.png`` are of run 45 (``make
 route-image``, ``grt-image`` and ``place-image``); the placement is the same as run 43's, byte for byte.
+
+``make check-model`` on run 45's views and extraction timed every port path through each of the six
+Liberty views within 20 ps of the flat block (102 s). Run 48 is CI in a clean clone of commit 7bdb0fc
+with an empty ``HOME``: every step passed in 7 min 46 s.

@@ -144,6 +144,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 47     51,364          run 45's sign-off again   -0.194 ns    -0.313    +0.049 ns  0 (router)          53.94%       ``21_run45.rst``
                        with its views and        (sign-off)             (fast)
                        --record: SIGNOFF OPEN
+48     51,364          CI at 7bdb0fc, all steps  not read     not read  not read   not read            not read     ``21_run45.rst``
+                       passed in 7 min 46 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout pictures ``place_layout.png``, ``congestion.png`` and ``route_layout.png`` are of run 45. The placed design checks were shown to fail on

@@ -192,7 +192,8 @@ a7ccd18, whose RTL is that of commit bc7fcaa.
 - Clock pin slew of up to 256.4 ps at the typical corner on 32 pins (run 45), led by
   `u_config/gen_segment[4].u_segment`.
 - 58 trunk nets run 2,125 um off Metal4 and Metal5 (run 45); 95.6% of the trunk is on them.
-- The hand-off views in `views/` are built from run 45's database and sign-off extraction, which is
+- The hand-off views in `views/` (`make check-model`: every port of the six Liberty views within 20 ps
+  of the flat block, on run 45) are built from run 45's database and sign-off extraction, which is
   not signed off; they are to be built again from the signed-off run. The integration notes still
   quote run 32's figures.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
@@ -226,8 +227,9 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone of commit 31f1e13 with an empty
-`HOME` passed it in 9 min 13 s on 15 cores, beside run 45's detailed routing (run 46). Other targets:
+the placed database and `scripts/check_floorplan.py`. A clean clone of commit 7bdb0fc with an empty
+`HOME` passed it in 7 min 46 s on 15 cores (run 48), and one of commit 31f1e13 in 9 min 13 s beside
+run 45's detailed routing (run 46). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -275,4 +277,4 @@ Tools the project needs, none of them in this repository:
 | `runs/` | the table of flow runs and their records |
 | `views/` | the hand-off views: abstract LEF, Liberty and integration SDC, written by `make handoff` |
 
-The figures in this file come from run 45 (RTL of commit bc7fcaa, flow and sign-off of commit a7ccd18; `runs/21_run45.rst`), as the table says, and from runs 38 and 46 where the text names them. `runs/signoff.csv` holds run 47's main figures, written by `signoff run signoff/tsa.toml --record` on run 45's final database at commit a7ccd18 with this file's `signoff/pending` and views; the sign-off's record check compares later runs with it.
+The figures in this file come from run 45 (RTL of commit bc7fcaa, flow and sign-off of commit a7ccd18; `runs/21_run45.rst`), as the table says, and from runs 38, 46 and 48 where the text names them. `runs/signoff.csv` holds run 47's main figures, written by `signoff run signoff/tsa.toml --record` on run 45's final database at commit a7ccd18 with this file's `signoff/pending` and views; the sign-off's record check compares later runs with it.
