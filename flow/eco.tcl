@@ -96,7 +96,9 @@ set far_buffers [tsa_buffer_far_sinks 400]
 incr far_buffers [tsa_buffer_macro_crossings 100]
 tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
 
-eco_extract 5_eco_before
+# The extraction of the routed database, from flow/eco_extract.tcl's session: an extraction here
+# would rewrite the wires that the reroute keeps (flow/eco_timing.tcl)
+eco_read 5_eco_before
 eco_report "before"
 
 set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $corner max}]]
@@ -122,14 +124,15 @@ foreach inst [$block getInsts] {
 }
 set before [eco_signatures]
 
-if {$electrical > 0} {
-    # Buffer the wires that the extraction shows too long for their drivers
-    # The weakest buffer is left out here, since run 32's repair chained sg13g2_buf_1 cells across
-    # the die on the reset tree and the capture read-back select.
-    set_dont_use sg13g2_buf_1
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    unset_dont_use sg13g2_buf_1
-}
+# Buffer the wires that the extraction shows too long for their drivers, or within 10% of it
+# This runs in every round, violations or not: run 52's round saw none, and its sign-off then found
+# capture_bank4/u_macro/A_DOUT[53] at 64.13 fF against 64 fF, a net that the round's own extraction
+# put at 64.0 fF (a 157 um wire to its read register). The weakest buffer is left out here, since
+# run 32's repair chained sg13g2_buf_1 cells across the die on the reset tree and the capture
+# read-back select.
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+unset_dont_use sg13g2_buf_1
 if {$worst_setup < 0} {
     # Early launch first, two buffers up the tree, keeping 1 ns on the moved registers' inputs
     # (flow/useful_skew.tcl)
@@ -225,10 +228,12 @@ foreach bterm [$block getBTerms] {
 # With TSA_ECO_REROUTE = all, the whole block is routed again from its guides. Run 45 did that in
 # three rounds: each lost 0.16 to 0.23 ns of setup against the repair's estimate (round 3 went from an
 # estimated +0.033 ns to -0.194 ns), since every net got new wires within its old guides. With
-# touched only the nets on changed cells lose their wires, and every other wire would stay as the
-# sign-off extraction timed it. That does not work with this router: in run 28 its first pass found
-# 569,156 violations among the wires it read back, and in run 45's fourth round 554,412 (549,853 after
-# the second pass, when the stage was stopped), so all is the flow's setting (flow/flow.mk).
+# touched, only the nets on changed cells, SRAMs and ports lose their wires, and every other wire stays
+# as the extraction timed it. Run 28 and run 45's fourth round tried that with the extraction in this
+# session, which had rewritten the kept wires and dropped their min-area patches, and the router read
+# them back with 569,156 and 554,412 violations. With the extraction in a session of its own
+# (flow/eco_extract.tcl), run 59 read them back clean, but the router's repair passes left opens on
+# nets that the ECO had not touched, so all stays the flow's setting (flow/flow.mk).
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -302,3 +307,4 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 eco_extract 5_eco_after
 eco_report "after"
+puts "eco: after, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"

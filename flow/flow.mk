@@ -94,13 +94,20 @@ ECO_HOLD_MARGIN ?= 0.10
 ECO_CORNERS = slow fast typ
 # Wires taken off before the reroute: all, or touched (the nets on changed cells, SRAMs and ports)
 # touched failed in run 45's fourth round: the detailed router read back the routed block's wires with
-# 554,412 violations (shorts, min-area and spacing on Metal2 to Metal5) and still had 549,853 after
-# its second pass, so the stage was stopped.
+# 554,412 violations (shorts, min-area and spacing on Metal2 to Metal5), since the ECO session's own
+# extraction had rewritten them. With the extraction in a session of its own (flow/eco_extract.tcl),
+# run 59 read them back clean (504 violations, none after six passes), but the router's repair passes
+# cut segments out of nets that the ECO had not touched: 1,250 nets came out with other wires, and
+# delaynet_57_clk lost a 84 um Metal4 and a 102 um Metal5 segment, an open (runs/23_touched_reroute.rst).
+# So all stays the flow's setting.
 ECO_REROUTE ?= all
 
 eco:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }
 	@echo "flow: ECO on the routed database"
+	set -o pipefail; $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		CORNERS="$(ECO_CORNERS)" > $(FLOW_LOGS)/5_4_eco_extract.out 2>&1
+	@grep "^eco_extract:" $(FLOW_LOGS)/5_4_eco_extract.out
 	set -o pipefail; $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TSA_ECO_REROUTE=$(ECO_REROUTE) \
 		CORNERS="$(ECO_CORNERS)" \
