@@ -268,12 +268,60 @@ if {$unguided > 0} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 20 -verbose 1 \
     -drc_report_iter_step 5]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-    repair_antennas
+proc eco_route {route_args} {
     detailed_route {*}$route_args
-    incr rounds
+    set rounds 0
+    while {[check_antennas] && $rounds < 2} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+}
+
+# Each wired net's wire as a signature: its data length and shape count
+proc eco_wire_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            dict set signatures [$net getName] "[$wire length] [$wire count]"
+        }
+    }
+    return $signatures
+}
+
+if {$::env(TSA_ECO_REROUTE) eq "all"} {
+    eco_route $route_args
+} else {
+    # With touched, the router's repair passes also cut into wires that it read back: in run 59,
+    # delaynet_57_clk, whose cells the ECO had not changed, lost an 84 um Metal4 and a 102 um Metal5
+    # segment, an open, and the clock of coef_mem/u_macro arrived 0.271 ns earlier. A net whose kept
+    # wire changed loses it and is routed again from its guides, until a pass changes no kept wire.
+    # In run 61's first start the passes changed 863, 51, 12 and 1 kept wires.
+    for {set pass 1} {1} {incr pass} {
+        set kept [eco_wire_signatures]
+        eco_route $route_args
+        set cut {}
+        dict for {name signature} $kept {
+            set wire [[$block findNet $name] getWire]
+            if {$wire eq "NULL" || "[$wire length] [$wire count]" ne $signature} {
+                lappend cut $name
+            }
+        }
+        puts "eco: reroute pass $pass changed the wires of [llength $cut] of [dict size $kept] nets that kept them"
+        if {[llength $cut] == 0} {
+            break
+        }
+        if {$pass >= 8} {
+            error "eco: the reroute still changes kept wires after $pass passes"
+        }
+        foreach name $cut {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed -verbose]} {

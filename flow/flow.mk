@@ -97,8 +97,8 @@ ECO_CORNERS = slow fast typ
 # 554,412 violations (shorts, min-area and spacing on Metal2 to Metal5), since the ECO session's own
 # extraction had rewritten them. With the extraction in a session of its own (flow/eco_extract.tcl),
 # run 59 read them back clean (504 violations, none after six passes), but the router's repair passes
-# cut segments out of nets that the ECO had not touched: 1,250 nets came out with other wires, and
-# delaynet_57_clk lost a 84 um Metal4 and a 102 um Metal5 segment, an open (runs/23_touched_reroute.rst).
+# cut segments out of nets that the ECO had not touched: delaynet_57_clk lost an 84 um Metal4 and a
+# 102 um Metal5 segment, an open (runs/23_touched_reroute.rst).
 # So all stays the flow's setting.
 ECO_REROUTE ?= all
 

@@ -221,8 +221,22 @@ proc tsa_early_launch {clock levels in_margin hold_margin buffer_delay} {
 
         # Climb once: run 53 moved nine registers a second time, two levels above their first
         # buffer, and the new buffers' input wires took 0.24 ns more than the estimate
-        set net_name [get_full_name [get_nets -of_objects $clock_pin]]
+        # The database's name, since the timer's drops the escapes of a gated leaf such as
+        # clknet_0_u_config\/u_status\/register_clk, which findNet then misses (run 58)
+        set db_inst [sta::sta_to_db_inst $inst]
+        set db_net [[$db_inst findITerm [get_property $clock_pin lib_pin_name]] getNet]
+        set net_name [$db_net getName]
         if {[string match early_net* $net_name]} {
+            continue
+        }
+        # insert_buffer ignores -net_name for a single load (RSZ-0069), so the driver counts too
+        set early 0
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match early_buf* [[$iterm getInst] getName]]} {
+                set early 1
+            }
+        }
+        if {$early} {
             continue
         }
 
@@ -329,7 +343,7 @@ proc tsa_early_launch {clock levels in_margin hold_margin buffer_delay} {
             [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
         set upper_net [get_nets [$upper getName]]
         foreach pin $pins {
-            disconnect_pin [get_nets $net_name] $pin
+            disconnect_pin [get_nets -of_objects $pin] $pin
             connect_pin $upper_net $pin
         }
         insert_buffer -net $upper_net -load_pins $pins -buffer_cell sg13g2_buf_8 \
