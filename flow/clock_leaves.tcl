@@ -4,6 +4,18 @@ proc tsa_tree_master {name} {
     return [regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $name]
 }
 
+# Whether a net is driven by a useful-skew or early-launch buffer, whose delay is the skew that
+# those steps set (flow/useful_skew.tcl); the steps below leave such nets as they are
+# insert_buffer ignores -net_name for a single load (RSZ-0069), so the driver's name decides.
+proc tsa_skew_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(uskew|early)_buf} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Clock nets from the ports through buffers, inverters and clock gates
 proc tsa_clock_db_nets {} {
     set nets {}
@@ -80,6 +92,12 @@ proc tsa_buffer_far_sinks {span} {
             }
         }
         if {[llength $points] == 0} {
+            continue
+        }
+        # An early-launch buffer stands beside its tree driver and drives its registers' wire itself
+        # (flow/useful_skew.tcl): a far-sink buffer there would add its delay back, and in run 58's
+        # second ECO round the registers then climbed the tree again
+        if {[tsa_skew_net $net]} {
             continue
         }
         if {$driver eq "NULL"} {
@@ -171,7 +189,7 @@ proc tsa_buffer_macro_crossings {span} {
                 lappend points [list $iterm {*}[tsa_pin_point $iterm]]
             }
         }
-        if {[llength $points] == 0 || $driver eq "NULL"} {
+        if {[llength $points] == 0 || $driver eq "NULL" || [tsa_skew_net $net]} {
             continue
         }
         lassign [tsa_pin_point $driver] origin_x origin_y
@@ -250,7 +268,7 @@ proc tsa_mark_clock_nets {rule} {
 proc tsa_buffer_slow_clock_pins {limit span} {
     set by_net [dict create]
     foreach net [tsa_clock_db_nets] {
-        if {[regexp {^(uskew|early)_net} [$net getName]]} {
+        if {[regexp {^(uskew|early)_net} [$net getName]] || [tsa_skew_net $net]} {
             continue
         }
         foreach iterm [$net getITerms] {

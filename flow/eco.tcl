@@ -309,6 +309,11 @@ if {$::env(TSA_ECO_REROUTE) eq "all"} {
             }
         }
         puts "eco: reroute pass $pass changed the wires of [llength $cut] of [dict size $kept] nets that kept them"
+        if {[llength $cut] <= 20} {
+            foreach name $cut {
+                puts "eco: pass $pass changed the kept wire of $name"
+            }
+        }
         if {[llength $cut] == 0} {
             break
         }
