@@ -94,9 +94,8 @@ proc tsa_buffer_far_sinks {span} {
         if {[llength $points] == 0} {
             continue
         }
-        # An early-launch buffer stands beside its tree driver and drives its registers' wire itself
-        # (flow/useful_skew.tcl): a far-sink buffer there would add its delay back, and in run 58's
-        # second ECO round the registers then climbed the tree again
+        # A far-sink buffer behind an early-launch buffer would add its delay back: in run 58's second
+        # ECO round the registers then climbed the tree again
         if {[tsa_skew_net $net]} {
             continue
         }

@@ -322,32 +322,17 @@ proc tsa_early_launch {clock levels in_margin hold_margin buffer_delay} {
             continue
         }
 
-        # Move the clock pins to the upper net, then give them a buffer of their own beside the upper
-        # net's driver
-        # Run 52 put each buffer at its registers' centroid, about 370 um from the level-3 tree buffer
-        # that drives the upper net (276 fF): the long branch then hung on the tree net, and the new
-        # buf_8 took 0.389 ns with its input wire against about 0.13 ns for the cell. Beside the
-        # driver, the buf_8 drives the long wire itself.
-        set upper_driver "NULL"
-        foreach iterm [$upper getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set upper_driver [$iterm getInst]
-            }
-        }
-        if {$upper_driver eq "NULL"} {
-            puts "early_launch: [$upper getName] has no driver"
-            continue
-        }
-        set box [$upper_driver getBBox]
-        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        # Move the clock pins to the upper net, then give them a buffer of their own at their centroid
+        # Run 58's first ECO round put the buffers beside the upper net's driver instead: the new
+        # leaf wire then carried 0.346 pF behind early_buf32372, its registers saw 0.535 ns of clock
+        # slew, and setup ended at -0.572 ns (runs/23_touched_reroute.rst).
         set upper_net [get_nets [$upper getName]]
         foreach pin $pins {
             disconnect_pin [get_nets -of_objects $pin] $pin
             connect_pin $upper_net $pin
         }
         insert_buffer -net $upper_net -load_pins $pins -buffer_cell sg13g2_buf_8 \
-            -location $location -buffer_name early_buf -net_name early_net
+            -location [tsa_us_centroid $pins] -buffer_name early_buf -net_name early_net
         incr added
         puts [format "early_launch: %d registers of %s onto %s, about %.3f ns earlier" \
             [llength $pins] $net_name [$upper getName] $gain]
