@@ -5,7 +5,7 @@ Each row is one run of the flow. Setup figures are at the slow corner and hold a
 with ideal clocks and estimated wire parasitics, in the ``func`` mode unless the row says otherwise. From
 run 13 on, figures after the clock tree are with propagated clocks, and those at global routing with its
 parasitics. Overflow is the global placer's final overflow, or the global router's where one was run. Runs
-24, 28, 32, 37, 38, 43, 45, 50 and 52 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
+24, 28, 32, 37, 38, 43, 45, 50, 52 and 58 have reached a GDS, and their DRC counts are in their records. Utilization is cells and macros without
 fill over the core. Runs that decided something have a record.
 
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
@@ -151,16 +151,17 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        synthesis to the clock
                        tree
 50     51,364          one ECO round on run 45   -0.183 ns    not read  +0.028 ns  0 (router)          not read     ``22_run49_50.rst``
-                       with clock-leaf crossings (sign-off)             (fast,
-                       and sizing only; GDS and                         ECO)
-                       sign-off: SIGNOFF OPEN
-51     51,364          run 45's placement, clock -0.355 ns    -1.68     +0.049 ns  none                not taken    ``22_run49_50.rst``
-                       tree with the crossing    (tree)                 (tree)
-                       step
+                       with clock-leaf           (sign-off)             (fast,
+                       crossings and sizing                             ECO)
+                       only; GDS and sign-off:
+                       SIGNOFF OPEN
+51     51,364          run 45's placement,       -0.355 ns    -1.68     +0.049 ns  none                not taken    ``22_run49_50.rst``
+                       clock tree with the       (tree)                 (tree)
+                       crossing step
 52     51,364          one ECO round on run 50   -0.072 ns    -0.072    +0.039 ns  0 (router)          53.99%       ``22_run49_50.rst``
                        with early launch; GDS    (sign-off)             (fast,
-                       and sign-off: slack open,                        ECO)
-                       clocks pass
+                       and sign-off: slack                              ECO)
+                       open, clocks pass
 53     51,364          a second early-launch     -0.236 ns    not read  -0.016 ns  0 (router)          not read     ``22_run49_50.rst``
                        round on run 52, stopped  (ECO)                  (fast,
                        before the GDS                                   ECO)
@@ -175,7 +176,25 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        load miss pending         (sign-off)             (fast)
 57     51,364          CI at 47d9165, all steps  not read     not read  not read   not read            not read     none
                        passed in 8 min 27 s
+58     51,364          make signoff's flow in a  -0.203 ns    -0.319    +0.057 ns  0 (router)          53.93%       ``23_touched_reroute.rst``
+                       clean clone (two ECO      (sign-off)             (fast)
+                       rounds at 0bf89c7), GDS,
+                       views and sign-off with
+                       --record: SIGNOFF OPEN
+59     51,364          one ECO round on run 50,  -0.085 ns    -0.085    -0.059 ns  0 (router)          not read     ``23_touched_reroute.rst``
+                       touched reroute with the  (ECO)                  (fast,
+                       extraction apart; opens                          ECO)
+                       on kept nets, no GDS
+60     51,364          the same on run 52,       -0.173 ns    not read  -0.003 ns  0 (router)          not read     ``23_touched_reroute.rst``
+                       stopped after its ECO     (ECO)                  (fast,
+                                                                        ECO)
+61     51,364          run 59 with kept wires    not timed    n/a       n/a        n/a                 not read     ``23_touched_reroute.rst``
+                       checked after each pass,
+                       stopped in pass 7 (one
+                       net changed per pass)
+62     51,364          CI at 74c846b, all steps  not read     not read  not read   not read            not read     none
+                       passed in 10 min 2 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout picture ``route_layout.png`` is of run 52, and ``place_layout.png`` and ``congestion.png`` are of run 45, whose placement and global routing runs 50 and 52 kept. The placed design checks were shown to fail on
+The layout picture ``route_layout.png`` is of run 58, and ``place_layout.png`` and ``congestion.png`` are of run 45, whose placement and global routing runs 50 and 52 kept; run 58's placement and global routing have no picture. The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

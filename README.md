@@ -7,90 +7,95 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 52" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 58" width="480">
 
-The picture is run 52's final layout (run 45's placement and routing with two more ECO rounds): the
-macro rows on the east with their 140 um gaps, the lanes and timing loop in the west column, and the
-TopMetal1 straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on
-TopMetal1 or in the row gaps, since Metal4 is blocked over every SRAM. `runs/congestion.png` is run
-45's global routing and `runs/place_layout.png` its placement, which runs 50 and 52 kept.
+The picture is run 58's final layout (`make route-image` on its final database): the macro rows on
+the east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1
+straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or
+in the row gaps, since Metal4 is blocked over every SRAM. `runs/congestion.png` is run 45's global
+routing and `runs/place_layout.png` its placement; run 58's placement and global routing have no
+picture.
 
 ## Status
 
-The design is not signed off. Its best database is run 52: run 45's (RTL of commit bc7fcaa, three ECO
-rounds) with one ECO round that buffers clock leaves across the SRAM rows and sizes without pin swaps
-(run 50), and one that launches the failing registers earlier from higher up the clock tree (run 52).
-`signoff run --record` on it ends in SIGNOFF OPEN (run 56, commit 0cd890d): 27 checks pass, and slack
-and electrical are open on the rows of `signoff/pending`. The misses are setup at the slow corner,
--0.072 ns on 1 of 13,911 endpoints (`u_error/normalizer_select[23]` through the reciprocal product into
-`u_error/e7_integral[2]`), a load of 64.13 fF on one SRAM output (`capture_bank4/u_macro/A_DOUT[53]`,
-limit 64 fF), which run 52's reroute left, and two of the project's own checks: clock skew (0.801 ns
-against 0.6 ns, `check_clock.py`) and the trunk's layers (66 nets run 2,306 um off Metal4 and Metal5,
-`check_trunk.py`). Every clock pin is within 150 ps of slew at the typical corner (run 45: 32 pins up
-to 256.4 ps), and hold, recovery, slew, routing, antenna, DRC, LVS, IR and power pass. Run 54, the same
-sign-off before the load miss had its row, ended in SIGNOFF FAIL on it; `runs/signoff.csv` is written by
-run 56. The views in `views/` and the integration notes are of run 45. They were not rebuilt from run
-52, so the rebuilt check of runs 54 and 56 compared run 45's views with run 45's rebuild.
+The design is not signed off. `make signoff`'s flow ran end to end in a clean clone as run 58 (stages
+through detailed routing at commit e21135a, whose files for them behave as those of commit 0bf89c7;
+two ECO rounds, GDS, views and sign-off at 0bf89c7). `signoff run --record` on it ends in SIGNOFF
+OPEN: 27 checks pass, and slack and electrical are open on the rows of `signoff/pending`. Setup misses
+by 0.203 ns at the slow corner on 6 of 13,911 endpoints (`u_error/tau[1]` into the `coef_mem`
+address, func and mbist); one SRAM output carries 65.81 fF against 64 fF
+(`capture_bank4/u_macro/A_DOUT[53]`); and two clock tree buffers drive 10 and 9 loads against a fanout
+limit of 8, left by early launch. Of the project's own checks, the scan flush, reset simulation,
+current density and outline pass; `check_trunk.py` fails (61 nets run 2,992 um off Metal4 and Metal5)
+and `check_clock.py` stops on a tree net left without loads. Hold (+0.057 ns at the fast corner),
+recovery, clock pin slew (121.15 ps, limit 150), port skew, routing, antenna, DRC, LVS, IR (0.42%)
+and power (87.92 mW) pass. `runs/signoff.csv` and the views in `views/` are run 58's.
 
-Runs 50 and 52 are ECO rounds (`make eco`) on the database before them, at commits 3a3a372 and 0569533,
-each followed by `make gds` and the sign-off (`runs/22_run49_50.rst`). `make signoff` at the current
-commit runs the whole flow with these steps in every ECO round; it has not been run end to end with
-them. Against run 45 they gained:
+The best database seen is still run 52's (SIGNOFF OPEN in run 56: -0.072 ns on one endpoint and one
+64.13 fF load miss, check_clock skew 0.801 ns), reached by five ECO rounds at older commits on run 45's
+database (`runs/22_run49_50.rst`); `make signoff` at the current
+commit runs run 58's flow, not the rounds that made run 52.
 
-- Clock-leaf crossings (`tsa_buffer_macro_crossings`, `flow/clock_leaves.tcl`): register clock pins
-  whose leaf driver stands across an SRAM row get a buffer of their own, since leaf wires went around
-  the row (0.21 pF on `u_config/gen_segment[4]`'s leaf). Clock pin slew misses went from 32 pins to
-  none; at the clock tree the step also took the skew after the balance from 0.499 to 0.440 ns (run 51).
-- Sizing without pin swaps in the ECO. Run 45's third round credited swaps with 0.16 ns that the
-  reroute did not keep, because the extraction that the repair reads no longer matched the swapped pins.
-- Early launch (`tsa_early_launch`, `flow/useful_skew.tcl`): every failing path started at one of 11
-  `u_error/normalizer_select` registers, whose inputs had 2.2 ns of setup; 14 registers now take their
-  clock from two tree levels higher, about 0.25 ns earlier. Setup went from -0.194 ns (5 endpoints) to
-  -0.072 ns (1). A second round (run 53) moved nine of them again and ended at -0.236 ns, since the new
-  buffers' input wires are not in the estimate, so a register now climbs once.
-- An RTL change that formed the E7 product ahead of its shifts (run 49) was no shorter after the tree
-  and was not adopted.
+Runs 58 to 61 (`runs/23_touched_reroute.rst`) changed the ECO stage:
+
+- The ECO's extraction runs in a session of its own (`flow/eco_extract.tcl`). In the ECO session it
+  rewrote every wire it read (run 52's database: 2,269,211 wire entries before, 440,258 after, the
+  router's min-area patches gone), which is why a reroute of only the touched nets had read its kept
+  wires back with 554,412 violations in run 45. Run 59 read them back clean, but the router's repair
+  passes then cut segments out of kept nets (an open on `delaynet_57_clk`), and a check that routes
+  such nets again (run 61) changed one kept wire in every pass from the fourth on. The flow keeps the
+  whole reroute (`ECO_REROUTE = all`); `touched` stays as an option.
+- `repair_design` runs in every round with 10% slew and load margins; it did not reach the load miss,
+  which the whole reroute that follows it makes.
+- Early launch finds leaf nets by their database names (run 58's first start stopped on a gated
+  leaf), counts a register as moved when an early buffer drives it, and the clock-leaf steps leave
+  nets behind early-launch and useful-skew buffers alone. Early buffers placed beside the tree driver
+  (run 58's second start) gave 0.535 ns of clock slew at their registers and -0.572 ns after the round,
+  so they stand at their registers' centroid again.
+- `make signoff` runs two ECO rounds instead of three (run 45's third round lost 0.067 ns).
 
 At 53% utilization the core is 2,598.24 x 1,440.18 um and the die 2,613.60 x 1,455.30 um (3.804 mm2,
-aspect 1.796, 53.99% final utilization with the tree and repair cells in run 52).
+aspect 1.796, 53.93% final utilization with the tree and repair cells in run 58).
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 54 | 45b69f5 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 54 | 45b69f5 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 54 | 45b69f5 |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 54 | 45b69f5 |
-| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 54 | 45b69f5 |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 58 | 0bf89c7 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 58 | 0bf89c7 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 58 | 0bf89c7 |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 58 | 0bf89c7 |
+| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 58 | 0bf89c7 |
 | Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%), one set aside | run 38 | 8c87128 |
 | Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 38 | 8c87128 |
-| Mutants and coverage checks | pass | pass (29 of 30, 19 of 20 control; 99.72% of lines, 99.20% of branches) | run 54 | 45b69f5 |
+| Mutants and coverage checks | pass | pass | run 58 | 0bf89c7 |
 | Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.20% of branches | run 38 | 8c87128 |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 45 | 50776d3 |
-| Global routing overflow | none | none | run 45 | 10a2f6e |
-| Setup at global routing | no negative slack | -0.773 ns on `u_error/e7_integral[2]`, TNS -15.5 ns (fitted RC) | run 45 | 10a2f6e |
-| Detailed routing | no violation | none, with its antenna rounds, in 27 min | run 45 | 10a2f6e |
-| ECO stage | runs to the end | five rounds (run 45's three, runs 50 and 52), each clean after its reroute | runs 45, 50, 52 | fdbb912, 3a3a372, 0569533 |
-| GDS | written | written, of run 52's database | run 52 | 0569533 |
-| Whole sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and electrical open in `signoff/pending` (run 54: FAIL, before the load miss had its row) | runs 54, 56 | 45b69f5, 0cd890d |
-| Setup, sign-off extraction | no negative slack | -0.072 ns (1 endpoint), `u_error/normalizer_select[23]` to `e7_integral[2]`, func and mbist | run 52 (sign-off run 54) | 45b69f5 |
-| Hold, sign-off extraction | no negative slack | met: +0.039 ns fast, +0.146 ns typical, +0.161 ns slow | run 52 (sign-off run 54) | 45b69f5 |
-| Recovery and removal | no negative slack | met (+0.359 ns removal, fast; +0.884 ns recovery from `rst_n` in shift) | run 52 (sign-off run 54) | 45b69f5 |
-| Slew, load and fanout | within the Liberty limits | one load miss: 64.13 fF on `capture_bank4/u_macro/A_DOUT[53]` (limit 64), every mode, slow | run 52 (sign-off run 54) | 45b69f5 |
-| Routing, antenna, DRC, LVS | clean | clean (590 KLayout rules) | run 52 (sign-off run 54) | 45b69f5 |
-| Register pairing with the RTL (`rtl`) | every register | pass (6,028 of 6,107 next states proved, the rest by 64 random runs) | run 52 (sign-off run 54) | 45b69f5 |
-| Clock pin slew, typical corner | at most 150 ps | 146.1 ps, no pin over (`u_interp/u_scheduler/entry[12]`) | run 52 (sign-off run 54) | 45b69f5 |
-| Port skew | at most 0.5 ns | 0.214 ns (slow, func) | run 52 (sign-off run 54) | 45b69f5 |
-| IR drop, workload power, taps only | at most 1.6% | 0.42% (`VSS`), 0.38% (`VDD`) at 88.0 mW | run 52 (sign-off run 54) | 45b69f5 |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | 2.761 ns and 0.801 ns (`check_clock.py`) | run 52 | 45b69f5 |
-| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 66 of 811 nets run 2,306 um off them (95.7% on them); no narrow segment (`check_trunk.py`) | run 52 | 45b69f5 |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 52 | 45b69f5 |
-| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 52 | 45b69f5 |
-| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.99%, 1.796, 3.804 mm2 (`check_outline.py`) | run 52 | 45b69f5 |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 58 | e21135a |
+| Global routing overflow | none | none | run 58 | e21135a |
+| Setup at global routing | no negative slack | -0.739 ns on `u_error/e7_integral[2]` (fitted RC) | run 58 | e21135a |
+| Detailed routing | no violation | none, with its antenna rounds, in 36 min | run 58 | e21135a |
+| ECO stage | runs to the end | two rounds, each clean after its reroute: -0.434, -0.350, -0.203 ns at the ECO's extraction | run 58 | 0bf89c7 |
+| GDS | written | written, of run 58's second ECO round | run 58 | 0bf89c7 |
+| Whole sign-off (`signoff run --record`) | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack and electrical open in `signoff/pending` | run 58 | 0bf89c7 |
+| Setup, sign-off extraction | no negative slack | -0.203 ns (6 endpoints, TNS -0.319 ns), `u_error/tau[1]` to `coef_mem/u_macro/A_ADDR[6]`, func and mbist (run 52: -0.072 ns, 1 endpoint) | run 58 | 0bf89c7 |
+| Hold, sign-off extraction | no negative slack | met: +0.057 ns fast | run 58 | 0bf89c7 |
+| Recovery and removal | no negative slack | met (+1.878 ns recovery, slow) | run 58 | 0bf89c7 |
+| Slew, load and fanout | within the Liberty limits | load 65.81 fF on `capture_bank4/u_macro/A_DOUT[53]` (limit 64, slow); fanout 10 on `clkbuf_3_0_1_clk_regs` and 9 on `clkbuf_0_u_error/e6_clk` (limit 8); no slew miss | run 58 | 0bf89c7 |
+| Routing, antenna, DRC, LVS | clean | clean | run 58 | 0bf89c7 |
+| Register pairing with the RTL (`rtl`) | every register | pass | run 58 | 0bf89c7 |
+| Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (views copied in from run 58) | run 58 | 0bf89c7 |
+| Clock pin slew, typical corner | at most 150 ps | 121.15 ps, no pin over | run 58 | 0bf89c7 |
+| Port skew | at most 0.5 ns | 0.200 ns (slow, func) | run 58 | 0bf89c7 |
+| IR drop, workload power, taps only | at most 1.6% | 0.42% (`VSS`), 0.39% (`VDD`) at 87.92 mW | run 58 | 0bf89c7 |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | not measured: `check_clock.py` stops on `clknet_leaf_43_clk_regs`, a tree net without parasitics (run 52: 2.761 ns and 0.801 ns) | run 58 | 0bf89c7 |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 61 of 742 nets run 2,992 um off them; no narrow segment (`check_trunk.py`) | run 58 | 0bf89c7 |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 58 | 0bf89c7 |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 58 | 0bf89c7 |
+| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.93%, 1.796, 3.804 mm2 (`check_outline.py`) | run 58 | 0bf89c7 |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record. The
-sign-off figures of run 52 are from `signoff run --record` (run 54) on its final database at commit
-45b69f5, whose RTL is that of commit bc7fcaa; the flow files of its last ECO round are those of commit
-0569533.
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 58's
+sign-off figures are from `signoff run --record` on its final database with the flow files of commit
+0bf89c7 and pending rows for the same four items as the current commit's, whose reasons were then
+rewritten with run 58's figures; its RTL is that of commit bc7fcaa. The mutant
+and coverage percentages are from run 38, since the sign-off reports them only as pass.
 
 ### Closed
 
@@ -178,36 +183,41 @@ sign-off figures of run 52 are from `signoff run --record` (run 54) on its final
 
 - The rtl check: every register pairs with the RTL again (run 45), since the read-back select's bank 0
   flop now resets to 0 like the rest.
-- Slew, load and fanout in every mode and corner (run 45), and hold at every corner including the SRAM
-  data inputs (runs 45 and 52), by the ECO rounds.
-- Clock pin slew: every register and macro clock pin within 150 ps at the typical corner (run 52).
+- Hold at every corner including the SRAM data inputs (runs 45, 52 and 58), by the ECO rounds. Slew,
+  load and fanout were met in every mode and corner in run 45, and are open again in run 58 (below).
+- Clock pin slew: every register and macro clock pin within 150 ps at the typical corner (runs 52
+  and 58).
 - The ECO stage runs to its end and keeps the routed database's guides for every net that it does not
-  change (run 45, three rounds).
+  change (run 45, three rounds; run 58, two). Its extraction runs in a session of its own, so that the
+  wires it reads stay as the router drew them (run 59).
+- `make signoff`'s flow runs end to end from a clean clone to a recorded sign-off (run 58).
 
 ### Open
 
-- Setup at the slow corner, -0.072 ns on 1 endpoint in run 52, from `u_error/normalizer_select[23]`
-  through `u_reciprocal` into `e7_integral[2]`. E7 holds a 24-way select, the reciprocal product and a
-  16-way shift (about 6.5 ns of logic) between E6 (+0.089 ns) and E8 (+0.181 ns), so useful skew has no
-  room. A register stage would take the loop to 12 cycles when tau steps down across a sample
-  boundary (limit 11). Forming the product ahead of the shifts was no shorter (run 49). Early launch
-  took -0.194 to -0.072 ns (run 52); a second round lost 0.24 ns to its unestimated wires (run 53), and
-  a third, with a register moved once at most, ended at -0.167 ns after its reroute (run 55).
-  What is left to try is an early launch timed with the new buffer's wire, or a placement that keeps
-  E7's select and product together.
-- Clock skew, 0.801 ns against 0.6 ns at the slow corner (`check_clock.py`, run 52), from the
-  configuration lane registers (1.828 ns) to `u_interp/u_scheduler/chunk_base[48]` (2.629 ns).
-  Insertion (2.761 ns with the late derate) is met. Run 45's tree spread its sinks over 0.499 ns before
-  routing, and the routed tree adds about 0.3 ns to that; the crossing step at the tree took the spread
-  to 0.440 ns (run 51, not routed).
-- One load miss in run 52, 64.13 fF on `capture_bank4/u_macro/A_DOUT[53]` against 64 fF at the slow
-  corner, from the ECO round's reroute. The ECO checks slew and load before its reroute and not after.
-- 66 trunk nets run 2,306 um off Metal4 and Metal5 (run 52); 95.7% of the trunk is on them.
-- The hand-off views in `views/` (`make check-model`: every port of the six Liberty views within 20 ps
-  of the flat block, on run 45) and the integration notes are of run 45, which is not signed off; they
-  are to be built again from the signed-off run. Release 1.0 waits for it.
-- `make signoff` at the current commit has not run end to end with the ECO steps of runs 50 and 52;
-  run 52's database was reached by one round of each on run 45's.
+- Setup at the slow corner: -0.203 ns on 6 endpoints in run 58, `u_error/tau[1]` into the `coef_mem`
+  address (E8, with the SRAM's 0.559 ns setup after `u_interp`'s address mux); -0.072 ns on one E7
+  endpoint in run 52. E7 holds a 24-way select, the reciprocal product and a 16-way shift between E6
+  and E8, so useful skew has little room, and a register stage would take the loop to 12 cycles (limit
+  11). Forming the product ahead of the shifts was no shorter (run 49). Early launch took run 45's E7
+  paths from -0.194 to -0.072 ns (run 52). Each ECO round routes the whole block again and moves the
+  worst path by 0.1 to 0.3 ns against its own estimate (run 58: -0.259 ns estimated, -0.350 ns after
+  round 1); a reroute of the touched nets alone would keep the estimate, but the router then cuts kept
+  wires (runs 59 and 61).
+- Electrical in run 58: the load on `capture_bank4/u_macro/A_DOUT[53]` (65.81 fF, limit 64), whose
+  read register stands 157 um from the pin, and two fanout misses (10 and 9, limit 8) on the tree nets
+  that early launch hangs its buffers on without a fanout bound. The ECO repairs slew and load before
+  its reroute, not after it.
+- Clock insertion and skew are not measured on run 58: early launch moved all eight registers of
+  `clknet_leaf_43_clk_regs`, whose tree buffer is left driving nothing and has no parasitics, so
+  `check_clock.py` stops. Run 52's skew was 0.801 ns against 0.6 ns, from the configuration lane
+  registers (1.828 ns) to `u_interp/u_scheduler/chunk_base[48]` (2.629 ns), with insertion met.
+- 61 trunk nets run 2,992 um off Metal4 and Metal5 (run 58; run 52: 66 nets, 2,306 um).
+- The hand-off views in `views/` are run 58's, which is not signed off. `make check-model` put every
+  port of its six Liberty views within 20 ps of the flat block, and `doc/integration_pins.rst` was
+  generated from it; the rest of `doc/integration.rst` gives run 45's figures unless it names another
+  run. Release 1.0 waits for sign-off.
+- Run 58 took three starts of its ECO (a crash in early launch, then early buffers placed beside the
+  tree driver), each recorded; the stages before the ECO ran once, at commit e21135a.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
