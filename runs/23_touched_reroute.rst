@@ -162,6 +162,13 @@ Metal3. ``make check-model`` on run 58's views put every port of the six Liberty
 of the flat block (37 s; the largest difference +16.1 ps, ``s_axis_tuser[1]`` setup at the slow
 corner), and ``doc/integration_pins.rst`` was generated again from run 58's database and sign-off.
 
+Run 58's worst path runs from ``u_error/tau[1]`` through the E8 address arithmetic into
+``u_error/_13450_``, a ``sg13g2_a22oi_1`` (no larger size in the library) that drives 94.1 fF towards
+``u_interp``: 0.887 ns with 0.924 ns of slew. ``u_interp/wire31290`` and the address mux
+``u_interp/_3594_`` (``sg13g2_mux2_2``, 139.7 fF, 0.567 ns) follow before ``coef_mem``'s ``A_ADDR[6]``,
+where the SRAM's setup is 0.559 ns. The ECO's setup repair only sizes cells (no new nets on setup
+paths), so it cannot split that wire.
+
 Run 58 is worse than run 52 (-0.072 ns on one endpoint, one load miss, no fanout miss), which was
 reached by five ECO rounds at older commits on run 45's database; ``make signoff`` at commit 0bf89c7
 reproduces run 58, not run 52. Left for the next runs: a fanout bound in early launch, taking out a

@@ -195,8 +195,9 @@ and coverage percentages are from run 38, since the sign-off reports them only a
 ### Open
 
 - Setup at the slow corner: -0.203 ns on 6 endpoints in run 58, `u_error/tau[1]` into the `coef_mem`
-  address (E8, with the SRAM's 0.559 ns setup after `u_interp`'s address mux); -0.072 ns on one E7
-  endpoint in run 52. E7 holds a 24-way select, the reciprocal product and a 16-way shift between E6
+  address, where a `sg13g2_a22oi_1` (`u_error/_13450_`, no larger size) drives 94.1 fF towards
+  `u_interp` in 0.887 ns and the ECO, which only sizes cells on setup paths, cannot split the wire;
+  -0.072 ns on one E7 endpoint in run 52. E7 holds a 24-way select, the reciprocal product and a 16-way shift between E6
   and E8, so useful skew has little room, and a register stage would take the loop to 12 cycles (limit
   11). Forming the product ahead of the shifts was no shorter (run 49). Early launch took run 45's E7
   paths from -0.194 to -0.072 ns (run 52). Each ECO round routes the whole block again and moves the
