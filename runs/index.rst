@@ -194,6 +194,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        net changed per pass)
 62     51,364          CI at 74c846b, all steps  not read     not read  not read   not read            not read     none
                        passed in 10 min 2 s
+63     51,364          CI at f37879f, all steps  not read     not read  not read   not read            not read     none
+                       passed in 8 min 56 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The layout picture ``route_layout.png`` is of run 58, and ``place_layout.png`` and ``congestion.png`` are of run 45, whose placement and global routing runs 50 and 52 kept; run 58's placement and global routing have no picture. The placed design checks were shown to fail on

@@ -250,8 +250,9 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone of commit 47d9165 with an empty
-`HOME` passed it in 8 min 27 s on 15 cores (run 57), and one of commit 7bdb0fc in 7 min 46 s (run 48).
+the placed database and `scripts/check_floorplan.py`. A clean clone of commit f37879f with an empty
+`HOME` passed it in 8 min 56 s on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a
+flow run (run 62).
 Other targets:
 
 | Target | What it does |
