@@ -84,8 +84,9 @@ SIGNOFF_JOBS ?= 8
 # or load miss and lost 0.067 ns to its reroute. Every round now repairs slew and load with 10%
 # margins (flow/eco.tcl). Run 64's two rounds, with buffers on weak drivers and at SRAM outputs, went
 # -0.434 (routed), -0.192 and -0.077 ns, the second with its load misses gone and its hold repair
-# skipped; a third round follows.
-ECO_ROUNDS ?= 3
+# skipped; a third round follows. Run 65's third round began and ended with two load misses, so a
+# fourth round follows, which leaves a database without a miss as it is.
+ECO_ROUNDS ?= 4
 OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline
 
 signoff:

@@ -9,7 +9,7 @@ proc tsa_tree_master {name} {
 # insert_buffer ignores -net_name for a single load (RSZ-0069), so the driver's name decides.
 proc tsa_skew_net {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^(uskew|early)_buf} [[$iterm getInst] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^(uskew|early|clkwindow)_buf} [[$iterm getInst] getName]]} {
             return 1
         }
     }
@@ -267,7 +267,7 @@ proc tsa_mark_clock_nets {rule} {
 proc tsa_buffer_slow_clock_pins {limit span} {
     set by_net [dict create]
     foreach net [tsa_clock_db_nets] {
-        if {[regexp {^(uskew|early)_net} [$net getName]] || [tsa_skew_net $net]} {
+        if {[regexp {^(uskew|early|clkwindow)_net} [$net getName]] || [tsa_skew_net $net]} {
             continue
         }
         foreach iterm [$net getITerms] {

@@ -93,6 +93,24 @@ if {$unguided > 0} {
 }
 global_route -start_incremental
 
+# Take out the antenna diodes, which the reroute's own antenna repair puts back where its wires need
+# them. Each round added diodes and none went: 215 in run 58's routed database, 253 and 278 after run
+# 64's two rounds, up to 16 on one net. The timer counts each as a load: the sign-off's timing report
+# of run 58 listed fanouts of 11, 10 and 9 on data nets (fanout32942, fanout32946, place28103), though
+# its fanout judgement named only the two tree buffers, and run 64's second round left 17 on
+# fanout32965, five loads and twelve diodes, which the next round's repair_design splits as if they
+# were loads. They go ahead of the far-sink buffers, which in run 65 buffered diodes on clock nets,
+# and ahead of the extraction: with the extraction read first, the timer read -22.754 ns of setup
+# after their removal until later edits updated it.
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr diodes
+    }
+}
+puts "eco: $diodes antenna diodes taken out ahead of the reroute"
+
 # Buffer clock sinks far from their driver, and give the nets that now feed only buffers the trunk rule
 # In run 37, 26 register clock pins of the capture unit's din registers saw up to 635 ps of clock
 # slew at the typical corner (limit 150), at the end of leaf wires over 400 um long. This comes
@@ -116,8 +134,20 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
     [eco_fanout_violations]}]
 puts "eco: before, $electrical slew, capacitance and fanout violations"
 incr far_buffers [tsa_buffer_slow_clock_pins 0.18 100]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers == 0} {
-    puts "eco: no setup, hold, slew, capacitance or fanout miss, the routed database stands as it is"
+
+# Measure the spread of clock arrivals against its window (flow/clock_window.tcl)
+# The clock check allows 0.6 ns between the earliest and the latest sink without derates. The timer
+# here applies the constraints' 5% late derate to about 2.5 ns of insertion, so a window of 0.58 ns
+# here is about 0.55 ns at the check, and leaves room for the reroute. A round whose only miss is a
+# spread within 0.02 ns of the window leaves the database as it is.
+source [file join [file dirname [info script]] clock_window.tcl]
+set clock_window 0.58
+set arrivals [lmap sink [tsa_window_sinks clk] {lindex $sink 1}]
+set clock_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "eco: before, clock arrivals spread over %.3f ns (window %.3f ns)" $clock_spread $clock_window]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers == 0 &&
+        $clock_spread <= $clock_window + 0.02} {
+    puts "eco: no setup, hold, slew, capacitance, fanout or clock window miss, the routed database stands as it is"
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
     exit
 }
@@ -128,21 +158,6 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers ==
 # database gives a removed instance's slot to the next new one (in run 64's first start, a handle of
 # clkbuf_leaf_43_clk_regs came back as early_buf32393).
 remove_fillers
-# Take out the antenna diodes, which the reroute's own antenna repair puts back where its wires need
-# them. Each round added diodes and none went: 215 in run 58's routed database, 253 and 278 after run
-# 64's two rounds, up to 16 on one net. The timer counts each as a load: the sign-off's timing report
-# of run 58 listed fanouts of 11, 10 and 9 on data nets (fanout32942, fanout32946, place28103), though
-# its fanout judgement named only the two tree buffers, and run 64's second round left 17 on
-# fanout32965, five loads and twelve diodes, which the next round's repair_design splits as if they
-# were loads.
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr diodes
-    }
-}
-puts "eco: $diodes antenna diodes taken out ahead of the reroute"
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {clk(far|cross|slew)_buf} [$inst getName]]} {
@@ -165,17 +180,29 @@ unset_dont_use sg13g2_buf_1
 # comes within 15% of the SRAM's 64 fF limit gets a buffer at its pin as well (flow/eco_buffers.tcl)
 source [file join [file dirname [info script]] eco_buffers.tcl]
 tsa_buffer_macro_outputs slow 0.064 0.85 sg13g2_buf_4
+tsa_size_overloaded_drivers
+
+# Bring the clock arrivals into the window below the tree's latest sink
+# Useful-skew buffers whose registers have 0.1 ns of setup to spare without them go, and the earliest
+# leaf registers get a sg13g2_buf_2 (about 0.12 ns) where their outputs keep 0.1 ns. Run 64 signed
+# off with 0.672 ns between u_config/arm (early launch) and u_interp/u_scheduler/chunk_base[10]
+# (two useful-skew buffers, 0.87 ns of setup slack going in).
+if {[tsa_clock_window clk $clock_window 0.1 0.1 0.12 sg13g2_buf_2 3] > 0} {
+    tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
+    eco_report "after the clock window"
+}
 if {$worst_setup < $setup_margin} {
-    # Early launch first, two buffers up the tree, keeping 1 ns on the moved registers' inputs and
-    # the library's fanout limit of 8 on the upper net (flow/useful_skew.tcl)
-    if {[tsa_early_launch clk 2 1.0 $hold_margin 0.13 8] > 0} {
+    # Early launch first, two buffers up the tree, keeping 1 ns on the moved registers' inputs, the
+    # library's fanout limit of 8 on the upper net, and the clock window 0.05 ns above its floor
+    # (flow/useful_skew.tcl)
+    if {[tsa_early_launch clk 2 1.0 $hold_margin 0.13 8 [expr {$::tsa_window_floor + 0.05}]] > 0} {
         tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
         eco_report "after early launch"
     }
     # Useful skew next, with the sign-off's extraction (flow/useful_skew.tcl): steps of 0.1 ns,
     # 0.1 ns left on the register's outputs, the hold margin on its inputs at every corner, and the
-    # latest clock pin not passed
-    if {[tsa_useful_skew clk 3 0.1 0.1 $hold_margin 0.1 100] > 0} {
+    # clock 0.1 ns below the window's top
+    if {[tsa_useful_skew clk 3 0.1 0.1 $hold_margin 0.1 100 $::tsa_window_top] > 0} {
         tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
         eco_report "after useful skew"
     }

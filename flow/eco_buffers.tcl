@@ -113,3 +113,48 @@ proc tsa_buffer_macro_outputs {corner limit fraction buffer_cell} {
     puts "eco_buffers: $added buffers at SRAM outputs"
     return $added
 }
+
+# Size up the buffers and inverters that the extraction shows over their load limit
+# repair_design sizes its buffering by the flow's wire estimate, so it leaves such a net as it is: in
+# run 65, place28043 and place28057 (sg13g2_buf_2, limit 600 fF) drove 640 fF at the start of the
+# third round and 656 and 620 fF at its end.
+proc tsa_size_overloaded_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 3
+    set text [sta::redirect_string_end]
+    set sized 0
+    set seen [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name pin load]} {
+            continue
+        }
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size]} {
+            puts "eco_buffers: $name ($master) drives [expr {1000 * $load}] fF over its limit and has no larger size"
+            continue
+        }
+        set larger ""
+        foreach candidate {2 4 8 16} {
+            if {$candidate > $size && [get_lib_cells -quiet $family$candidate] ne ""} {
+                set larger $family$candidate
+                break
+            }
+        }
+        if {$larger eq ""} {
+            continue
+        }
+        replace_cell $cell $larger
+        incr sized
+        puts [format "eco_buffers: %s from %s to %s, %.1f fF" $name $master $larger [expr {1000 * $load}]]
+    }
+    puts "eco_buffers: $sized drivers sized up for their load"
+    return $sized
+}

@@ -15,7 +15,8 @@
 #   - its worst hold or removal slack going in stays above hold_margin, where the path comes from
 #     another register and the pin has no setup room for a hold buffer (tsa_us_hold_room);
 #   - its clock stays at least skew_margin earlier than the latest register or macro clock pin of the
-#     clock, so that insertion and the spread of arrivals do not grow.
+#     clock, or than a given ceiling (the ECO's clock window), so that insertion and the spread of
+#     arrivals do not grow.
 # Registers on one leaf net share a buffer at their centroid. The passes repeat on the new timing.
 
 proc tsa_us_pin_value {pin property} {
@@ -95,7 +96,7 @@ proc tsa_us_hold_room {inst inputs step hold_margin} {
 }
 
 # One pass: returns the number of buffers inserted
-proc tsa_useful_skew_pass {clock step out_margin hold_margin skew_margin max_buffers} {
+proc tsa_useful_skew_pass {clock step out_margin hold_margin skew_margin max_buffers {ceiling ""}} {
     set clock_pins [all_registers -clock $clock -clock_pins]
     set latest ""
     foreach pin $clock_pins {
@@ -106,6 +107,9 @@ proc tsa_useful_skew_pass {clock step out_margin hold_margin skew_margin max_buf
     }
     if {$latest eq ""} {
         error "useful_skew: no clock arrival at the registers of $clock"
+    }
+    if {$ceiling ne ""} {
+        set latest $ceiling
     }
 
     # Registers that may take one step, by leaf net
@@ -169,12 +173,12 @@ proc tsa_useful_skew_pass {clock step out_margin hold_margin skew_margin max_buf
     return $added
 }
 
-proc tsa_useful_skew {clock passes step out_margin hold_margin skew_margin max_buffers} {
+proc tsa_useful_skew {clock passes step out_margin hold_margin skew_margin max_buffers {ceiling ""}} {
     set total 0
     for {set pass 0} {$pass < $passes && $total < $max_buffers} {incr pass} {
         puts "useful_skew: pass $pass"
         set added [tsa_useful_skew_pass $clock $step $out_margin $hold_margin $skew_margin \
-            [expr {$max_buffers - $total}]]
+            [expr {$max_buffers - $total}] $ceiling]
         incr total $added
         if {$added == 0} {
             break
@@ -280,7 +284,7 @@ proc tsa_remove_unloaded_buffers {} {
     return $removed
 }
 
-proc tsa_early_launch {clock levels in_margin hold_margin buffer_delay max_fanout} {
+proc tsa_early_launch {clock levels in_margin hold_margin buffer_delay max_fanout {floor ""}} {
     set by_net [dict create]
     foreach clock_pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         set inst [get_cells -of_objects $clock_pin]
@@ -412,6 +416,10 @@ proc tsa_early_launch {clock levels in_margin hold_margin buffer_delay max_fanou
         }
         if {$gain < 0.05 || [llength $pins] == 0} {
             puts [format "early_launch: %s gains %.3f ns, not taken" $net_name $gain]
+            continue
+        }
+        if {$floor ne "" && $leaf_arrival - $gain < $floor} {
+            puts [format "early_launch: %s gains %.3f ns, but would leave the clock window" $net_name $gain]
             continue
         }
         # The new buffer is one more load on the upper net, which stays within the library's fanout
