@@ -208,3 +208,16 @@ proc tsa_clock_window {port window in_margin out_margin delay buffer_cell passes
         $::tsa_window_top]
     return $changed
 }
+
+# Size the window buffers that an earlier round placed as the given cell
+proc tsa_window_size_buffers {cell} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkwindow_buf* [$inst getName]] && [[$inst getMaster] getName] ne $cell} {
+            replace_cell [get_cells [$inst getName]] $cell
+            incr sized
+        }
+    }
+    puts "clock_window: $sized window buffers sized to $cell"
+    return $sized
+}

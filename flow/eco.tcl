@@ -145,6 +145,11 @@ set clock_window 0.58
 set arrivals [lmap sink [tsa_window_sinks clk] {lindex $sink 1}]
 set clock_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "eco: before, clock arrivals spread over %.3f ns (window %.3f ns)" $clock_spread $clock_window]
+# Drive the window's leaves with a sg13g2_buf_4
+# Run 67's sg13g2_buf_2 gave three of its registers up to 155.35 ps of clock slew at the typical corner
+# (limit 150), u_config/gen_lane[3] value[15] among them.
+set window_cell sg13g2_buf_4
+incr far_buffers [tsa_window_size_buffers $window_cell]
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers == 0 &&
         $clock_spread <= $clock_window + 0.02} {
     puts "eco: no setup, hold, slew, capacitance, fanout or clock window miss, the routed database stands as it is"
@@ -160,7 +165,7 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers ==
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {clk(far|cross|slew)_buf} [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {clk(far|cross|slew|window)_buf} [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked [$inst getName]
     }
@@ -184,10 +189,10 @@ tsa_size_overloaded_drivers
 
 # Bring the clock arrivals into the window below the tree's latest sink
 # Useful-skew buffers whose registers have 0.1 ns of setup to spare without them go, and the earliest
-# leaf registers get a sg13g2_buf_2 (about 0.12 ns) where their outputs keep 0.1 ns. Run 64 signed
+# leaf registers get a window buffer (about 0.1 ns) where their outputs keep 0.1 ns. Run 64 signed
 # off with 0.672 ns between u_config/arm (early launch) and u_interp/u_scheduler/chunk_base[10]
 # (two useful-skew buffers, 0.87 ns of setup slack going in).
-if {[tsa_clock_window clk $clock_window 0.1 0.1 0.12 sg13g2_buf_2 3] > 0} {
+if {[tsa_clock_window clk $clock_window 0.1 0.1 0.1 $window_cell 3] > 0} {
     tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
     eco_report "after the clock window"
 }
