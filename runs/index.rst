@@ -209,7 +209,17 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        load misses
 66     51,364          CI at 33b6b53, all steps  not read     not read  not read   not read            not read     none
                        passed in 7 min 47 s
+67     51,364          make signoff in a clean   +0.044 ns    0         +0.074 ns  0 (router)          53.87%       ``25_clock_window.rst``
+                       clone (stages at          (sign-off)             (fast)
+                       2735cd8, ECO rounds and
+                       sign-off at a47e673):
+                       SIGNOFF FAIL on clock
+                       pin slew
+68     51,364          run 67's clock tree       -0.986 ns    -58.0     not taken  0 (router)          not read     ``25_clock_window.rst``
+                       routed with the trunk     (global
+                       layer patch, stopped      route)
+                       after detailed routing
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The layout picture ``route_layout.png`` is of run 64, and ``place_layout.png`` and ``congestion.png`` are of run 45, whose placement and global routing runs 50 and 52 kept; run 58's placement and global routing have no picture. The placed design checks were shown to fail on
+The pictures ``route_layout.png``, ``place_layout.png`` and ``congestion.png`` are of run 67's final, placed and globally routed databases (its placement picture came out byte for byte equal to run 45's). The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

@@ -7,94 +7,96 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 64" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 67" width="480">
 
-The picture is run 64's final layout (`make route-image` on its final database): the macro rows on
+The picture is run 67's final layout (`make route-image` on its final database): the macro rows on
 the east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1
 straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or
-in the row gaps, since Metal4 is blocked over every SRAM. `runs/congestion.png` is run 45's global
-routing and `runs/place_layout.png` its placement; run 58's placement and global routing, which run
-64 kept, have no picture.
+in the row gaps, since Metal4 is blocked over every SRAM. `runs/place_layout.png` and
+`runs/congestion.png` are run 67's placement and global routing (`make place-image`, `make
+grt-image`).
 
 ## Status
 
-Run 64 is signed off: `signoff run --record` on it ends in **SIGNOFF PASS** (29 checks pass; lock,
-frozen, levels, faults and record have nothing to judge). Setup is met by 1 ps at the slow corner
-(+0.001062 ns, `u_error/normalizer_select[12]` to `u_error/e7_integral[8]`), hold by 0.066 ns at the
-fast corner, with no slew, load or fanout miss, and antenna, routing, DRC, LVS and IR (0.42%) pass.
-Two of the project's own checks stay open in `signoff/pending`: clock skew (0.672 ns against 0.6 ns)
-and the trunk's layers (66 nets run 2,744 um off Metal4 and Metal5). Release 1.0 waits for them.
+Run 67 is `make signoff` at one commit. Its stages ran in a clean clone and wrote a routed database
+byte for byte equal to run 58's. Its ECO rounds, GDS, views and `signoff run --record` ran at commit
+a47e673, and the commits between the two changed only files that the stages do not read. It ends in
+**SIGNOFF FAIL**: 28 checks pass, and clocks fails on three register clock pins at up to 155.35 ps of
+slew at the typical corner (limit 150). Those registers sit behind the ECO's new clock window buffers,
+which were `sg13g2_buf_2`. Setup is met by 0.044 ns at the slow corner, hold by 0.074 ns at the fast
+corner, and slew, load, fanout, antenna, routing, DRC, LVS and IR (0.42%) pass. The project's clock
+check now passes (skew 0.548 ns, insertion 2.403 ns), and the trunk check still fails (67 nets run
+3,123 um off Metal4 and Metal5). Commit ba6b10f makes the window buffers `sg13g2_buf_4`, and no run
+has tested it yet (`runs/25_clock_window.rst`).
 
-Run 64 is run 58's stages through detailed routing (commit e21135a) with three ECO rounds, rounds 1
-and 2 at commit cc885d7 and round 3 at ea361df, then the GDS, views and sign-off at ea361df
-(`runs/24_eco_buffers.rst`). It is therefore not what `make signoff` at one commit repeats: `make
-signoff` at the current commit runs three rounds of ea361df's ECO, which no run has done as such. The
-nearest is run 65, three rounds at db49120 (whose ECO lacks only the further antenna repairs): setup
-+0.018 ns and hold +0.074 ns, with two loads over 600 fF (`place28043/X` 655.9 fF, `place28057/X`
-620.3 fF) that its last reroute made; it was not recorded. A 1 ps margin means that any change in the
-flow can take setup under again.
+Run 64 is the last run that the sign-off passed (SIGNOFF PASS, 29 checks, setup +0.001 ns), on run
+58's stages with ECO rounds at two commits (`runs/24_eco_buffers.rst`). Its clock skew was 0.672 ns
+against 0.6 ns.
 
-`runs/signoff.csv`, the views in `views/` and `doc/integration_pins.rst` are run 64's, and `make
-check-model` put every port of its six Liberty views within 20 ps of the flat block.
+`runs/signoff.csv`, the views in `views/`, the pin tables in `doc/integration_pins.rst` and the
+pictures are run 67's. `make check-model` put every port of its six Liberty views within 20 ps of the
+flat block.
 
-Runs 64 and 65 changed the ECO stage (`flow/eco.tcl`, `flow/eco_buffers.tcl`, `flow/useful_skew.tcl`):
+Run 67 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `flow/eco_buffers.tcl`):
 
-- A `sg13g2_buf_4` beside each weak driver (below drive 4, 0.4 ns of slew or more) on every setup
-  path within 0.2 ns of failing, since sizing alone could not split run 58's worst wire (a
-  `sg13g2_a22oi_1` with 1.226 ns of slew), and one at each SRAM output whose extracted net is over
-  85% of the 64 fF limit, which `repair_design` sizes by its own estimate and left at 65.81 fF.
-- Early launch keeps the upper net within a fanout of 8 and takes out a tree buffer left without
-  loads (run 58 had fanouts of 10 and 9 and a tree net without parasitics).
-- Hold is repaired under the 0.1 ns margin, not only under zero, and setup moves run under the setup
-  margin.
-- The antenna diodes come out ahead of each reroute (they had grown from 215 to 278), and the repair
-  after the reroute runs up to four times and stops the round on a violation left: run 64's first
-  round 3 left one net at a ratio of 223.92, the only failing check of its first record. A repair in
-  a session of its own after the ECO (`make eco-antenna`, taken back) left 91 nets open.
-- `make signoff` runs three ECO rounds.
+- Every clock sink is brought into a window 0.58 ns (derated) below the latest sink that no useful-skew
+  buffer delays. Useful-skew buffers whose registers no longer need them come out, and leaf registers
+  more than the window early get a buffer. Early launch and useful skew stay inside the window. In run
+  64 both ends of the 0.672 ns came from such moves, made where they were no longer needed.
+- The antenna diodes come out before the far-sink clock buffers and before the extraction is read.
+- Buffers and inverters that the extraction shows over their load limit are sized up, since
+  `repair_design` sizes by its own estimate and left run 65's two 640 fF loads.
+- `make signoff` runs four ECO rounds, and a round with nothing to do leaves the database as it is.
+  Run 67 closed in two rounds (setup -0.015 then +0.044 ns at the ECO's extraction).
+
+The trunk's layers have a cause now. The global router moves a trunk edge that finds no free Metal4
+or Metal5 track onto Metal3 and then widens the net's range. Run 68, with Metal4 and Metal5 fully
+available and the tree cells held in place during global routing (`runs/25_trunk_layers.patch`), cut
+the trunk's off-layer wire from 3,004 to 1,149 um, with the longest piece 83 um. Its setup estimate at
+global routing was 0.25 ns worse, so the patch is not in the flow.
 
 At 53% utilization the core is 2,598.24 x 1,440.18 um and the die 2,613.60 x 1,455.30 um (3.804 mm2,
-aspect 1.796, 53.93% final utilization with the tree and repair cells in run 64).
+aspect 1.796, 53.87% final utilization with the tree and repair cells in run 67).
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 64 | ea361df |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 64 | ea361df |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 64 | ea361df |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 64 | ea361df |
-| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 64 | ea361df |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 67 | a47e673 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 67 | a47e673 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 67 | a47e673 |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 67 | a47e673 |
+| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 67 | a47e673 |
 | Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%), one set aside | run 38 | 8c87128 |
 | Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 38 | 8c87128 |
-| Mutants and coverage checks | pass | pass | run 64 | ea361df |
+| Mutants and coverage checks | pass | pass | run 67 | a47e673 |
 | Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.20% of branches | run 38 | 8c87128 |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 58 | e21135a |
-| Global routing overflow | none | none | run 58 | e21135a |
-| Setup at global routing | no negative slack | -0.739 ns on `u_error/e7_integral[2]` (fitted RC) | run 58 | e21135a |
-| Detailed routing | no violation | none, with its antenna rounds, in 36 min | run 58 | e21135a |
-| ECO stage | runs to the end | three rounds, each clean after its reroute: -0.434 (routed), -0.192, -0.077, +0.001 ns at the ECO's extraction | run 64 | cc885d7, ea361df |
-| GDS | written | written, of run 64's third ECO round | run 64 | ea361df |
-| Whole sign-off (`signoff run --record`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | run 64 | ea361df |
-| Setup, sign-off extraction | no negative slack | met: +0.001 ns (slow), `u_error/normalizer_select[12]` to `u_error/e7_integral[8]` (run 65: +0.018 ns) | run 64 | ea361df |
-| Hold, sign-off extraction | no negative slack | met: +0.066 ns fast | run 64 | ea361df |
-| Recovery and removal | no negative slack | met (slack check passes in every mode and corner) | run 64 | ea361df |
-| Slew, load and fanout | within the Liberty limits | met in every mode and corner; worst load 61.12 fF on `chip_seq_bank0/u_macro/A_DOUT[9]` (limit 64) | run 64 | ea361df |
-| Routing, antenna, DRC, LVS | clean | clean | run 64 | ea361df |
-| Register pairing with the RTL (`rtl`) | every register | pass | run 64 | ea361df |
-| Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (views copied in from run 64) | run 64 | ea361df |
-| Clock pin slew, typical corner | at most 150 ps | 140.59 ps, no pin over | run 64 | ea361df |
-| Port skew | at most 0.5 ns | 0.457 ns | run 64 | ea361df |
-| IR drop, workload power, taps only | at most 1.6% | 0.42% (`VSS`), 0.38% (`VDD`) at 87.73 mW | run 64 | ea361df |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.478 ns; skew 0.672 ns, open (`check_clock.py`) | run 64 | ea361df |
-| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 66 nets run 2,744 um off them, open; no narrow segment (`check_trunk.py`) | run 64 | ea361df |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 64 | ea361df |
-| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 64 | ea361df |
-| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.93%, 1.796, 3.804 mm2 (`check_outline.py`) | run 64 | ea361df |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 67 | 2735cd8 |
+| Global routing overflow | none | none | run 67 | 2735cd8 |
+| Setup at global routing | no negative slack | -0.739 ns on `u_error/e7_integral[2]` (fitted RC) | run 67 | 2735cd8 |
+| Detailed routing | no violation | none, with its antenna rounds, in 33 min | run 67 | 2735cd8 |
+| ECO stage | runs to the end | two rounds, each clean after its reroute, then two with nothing to do: -0.434 (routed), -0.015, +0.044 ns at the ECO's extraction | run 67 | a47e673 |
+| GDS | written | written, of run 67's second ECO round | run 67 | a47e673 |
+| Whole sign-off (`signoff run --record`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, clocks fails on clock pin slew (run 64: SIGNOFF PASS) | run 67 | a47e673 |
+| Setup, sign-off extraction | no negative slack | met: +0.044 ns (slow), `u_error/normalizer_select[23]` to `u_error/e7_proportional[7]` | run 67 | a47e673 |
+| Hold, sign-off extraction | no negative slack | met: +0.074 ns fast | run 67 | a47e673 |
+| Recovery and removal | no negative slack | met (slack check passes in every mode and corner) | run 67 | a47e673 |
+| Slew, load and fanout | within the Liberty limits | met in every mode and corner; worst load 58.14 fF on `capture_bank4/u_macro/A_DOUT[16]` (limit 64) | run 67 | a47e673 |
+| Routing, antenna, DRC, LVS | clean | clean | run 67 | a47e673 |
+| Register pairing with the RTL (`rtl`) | every register | pass | run 67 | a47e673 |
+| Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (views copied in from run 67) | run 67 | a47e673 |
+| Clock pin slew, typical corner | at most 150 ps | 155.35 ps, three pins over, open (run 64: 140.59 ps) | run 67 | a47e673 |
+| Port skew | at most 0.5 ns | 0.374 ns | run 67 | a47e673 |
+| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.57 mW | run 67 | a47e673 |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.403 ns, skew 0.548 ns (`check_clock.py`; run 64: 0.672 ns) | run 67 | a47e673 |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 67 nets run 3,123 um off them, open; no narrow segment (`check_trunk.py`) | run 67 | a47e673 |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 67 | a47e673 |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 67 | a47e673 |
+| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.87%, 1.796, 3.804 mm2 (`check_outline.py`) | run 67 | a47e673 |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 64's
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 67's
 sign-off figures are from `signoff run --record` on its final database with the flow files of commit
-ea361df and `signoff/pending` as it stands at the commit that records it (no slack or electrical row);
-its RTL is that of commit bc7fcaa. The mutant and coverage percentages are from run 38, since the
-sign-off reports them only as pass.
+a47e673 and `signoff/pending` as it stood there; its stages ran at 2735cd8, and its RTL is that of
+commit bc7fcaa. The mutant and coverage percentages are from run 38, since the sign-off reports them
+only as pass.
 
 ### Closed
 
@@ -184,8 +186,9 @@ sign-off reports them only as pass.
   flop now resets to 0 like the rest.
 - The sign-off: SIGNOFF PASS on run 64 (`runs/24_eco_buffers.rst`), with setup, hold, recovery,
   slew, load and fanout met in every mode and corner.
-- Clock pin slew: every register and macro clock pin within 150 ps at the typical corner (runs 52
-  and 58).
+- Clock skew and insertion: `check_clock.py` passes on run 67 (skew 0.548 ns, insertion 2.403 ns at
+  the slow corner), since the ECO keeps every clock sink inside a window (`flow/clock_window.tcl`).
+- `make signoff`'s stages repeat exactly: run 67's routed database is byte for byte run 58's.
 - The ECO stage runs to its end and keeps the routed database's guides for every net that it does not
   change (run 45, three rounds; run 58, two). Its extraction runs in a session of its own, so that the
   wires it reads stay as the router drew them (run 59).
@@ -193,26 +196,23 @@ sign-off reports them only as pass.
 
 ### Open
 
-- Setup is met by 1 ps in run 64, and `make signoff` at the current commit has not been run as such:
-  run 64's first two ECO rounds ran the ECO of cc885d7. Run 65 (three rounds at db49120) met setup
-  (+0.018 ns) and hold but left two loads over 600 fF from its last reroute. Each round routes the
-  whole block again and moves the worst path by up to 0.2 ns against its own estimate.
-- Clock skew: 0.672 ns in run 64 against 0.6 ns, from `u_config/arm` (1.807 ns, behind an
-  early-launch buffer) to `u_interp/u_scheduler/chunk_base[10]` (2.478 ns, behind a useful-skew
-  buffer). The tree's own buffers spread from 1.837 to 2.428 ns in run 58 (0.591 ns), so useful skew
-  and early launch, which setup needs, leave no room until the tree is balanced more tightly at clock
-  tree synthesis (its earliest sinks are the configuration lanes and the packer summary behind their
-  clock gates).
-- 66 trunk nets run 2,744 um off Metal4 and Metal5 (run 64). Five nets carry most of it, and their
-  global routing guides already do (`clknet_5_12_0_u_capture/u_din_south/register_clk`: 446 um of
-  Metal3 guide), though the global router holds clock nets to Metal4-Metal5; why was not found.
-- The hand-off views in `views/` are run 64's, which is signed off; `make check-model` put every port
-  of its six Liberty views within 20 ps of the flat block, and `doc/integration_pins.rst` was
-  generated from it. The rest of `doc/integration.rst` gives run 45's figures unless it names another
-  run. Release 1.0 waits for the clock skew and trunk items above.
-- Run 64 took two starts of round 1 (a stale instance handle after a removed tree buffer) and two of
-  round 3 (a fanout count that crashed, then an antenna net left), each recorded; run 65 took two
-  starts. The stages before the ECO ran once, in run 58, at commit e21135a.
+- Clock pin slew in run 67: three registers behind `sg13g2_buf_2` clock window buffers reach 155.35 ps
+  at the typical corner (limit 150), the only failing check of its sign-off. Commit ba6b10f makes the
+  window buffers `sg13g2_buf_4` and sizes up earlier ones, and no run has tested it.
+- `make signoff` at the current commit has therefore not been run as such. Run 67 ran it at a47e673,
+  and run 64, the last SIGNOFF PASS, ran its ECO rounds at two commits.
+- 67 trunk nets run 3,123 um off Metal4 and Metal5 (run 67). The global router moves a trunk edge that
+  finds Metal4 and Metal5 full onto Metal3 and then widens the net's range. Run 68's patch
+  (`runs/25_trunk_layers.patch`) cut the wire to 1,149 um with the longest piece 83 um, but it cost
+  0.25 ns of setup at global routing and has not been through the ECO or the sign-off. What is left
+  after it is the detailed router's own detours.
+- The hand-off views in `views/` are run 67's, which the sign-off failed on clock pin slew; `make
+  check-model` put every port of its six Liberty views within 20 ps of the flat block.
+  `doc/integration_pins.rst` is run 67's, and the rest of `doc/integration.rst` gives run 45's figures
+  unless it names another run. Release 1.0 waits for the clock pin slew and trunk items above.
+- Right after clock edits on a block with read parasitics, the ECO's worst-slack report lags behind
+  the edits (-2.808 ns in run 67's round 1 while the worst path listed -0.434 ns). Its hold decision
+  reads that figure, and nothing checks it there.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
