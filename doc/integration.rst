@@ -10,14 +10,13 @@ how it is built is in the plan.
 
 The hand-off views in ``views/`` (abstract LEF, Liberty views of ``func`` and ``shift`` at three
 corners, and the integration SDC) and the generated tables of pins, taps and scan chains
-(``integration_pins.rst``) are of run 67: the RTL of commit bc7fcaa, ``make signoff``'s stages at
-commit 2735cd8, and its ECO rounds, GDS, views and ``signoff run --record`` at a47e673. The sign-off
-failed that run on clock pin slew alone (three register clock pins at up to 155.35 ps at the typical
-corner, limit 150). ``make check-model`` timed every port path through its six Liberty views within
-20 ps of the flat block. Run 64, the last run that the sign-off passed, has the same outline, pins and
-taps. The other figures in this document are from run 45 (the RTL of commit bc7fcaa, three ECO rounds
-at fdbb912, sign-off at a7ccd18, repeated with ``--record`` as run 47) unless a figure names another
-run.
+(``integration_pins.rst``) are of run 69, which is signed off (SIGNOFF PASS): the RTL of commit
+bc7fcaa, ``make signoff``'s stages at commit 2735cd8, two ECO rounds at a47e673 and a third at ba6b10f,
+and the GDS, views and ``signoff run --record`` at fe495d6. ``make check-model`` timed every port path
+through its six Liberty views within 20 ps of the flat block. Runs 64 and 67 have the same outline,
+pins and taps. The other figures in this document are from run 45 (the RTL of commit bc7fcaa, three
+ECO rounds at fdbb912, sign-off at a7ccd18, repeated with ``--record`` as run 47) unless a figure names
+another run.
 
 Pin and tap positions follow from the outline, which the floorplan step derives from the synthesized
 area, and they agree with the pin orders and taps that it writes (``tsa_pins_west.csv``,
@@ -359,15 +358,14 @@ million transfers a second, which leaves about 8.2 million for configuration and
 Known limitations
 -----------------
 
-- Run 67 has +0.044 ns of setup slack at the slow corner (inside the error unit; no port path is
-  near it) and +0.074 ns of hold at the fast corner. Slew, load and fanout are met in every mode and
-  corner, port skew is 0.374 ns, and routing, antenna, DRC, LVS and IR (0.42%) pass. Clock pin slew
-  is 155.35 ps at the typical corner on three registers behind clock window buffers, against a limit
-  of 150 ps. DRC passes the 590 rules of the sign-off's deck, which leaves out the kit's extra rules
-  and density. Of the project's own checks, the trunk's layers are open (67 nets run 3,123 um off
-  Metal4 and Metal5).
-- Clock skew is 0.548 ns in run 67 (0.672 ns in run 64) at the slow corner, within the
-  specification's 0.6 ns, and insertion is 2.403 ns (limit 3.0). Declare the mean of the run whose
+- Run 69 is signed off with 0.7 ps of setup slack at the slow corner (inside the error unit; no port
+  path is near it) and +0.073 ns of hold at the fast corner. Slew, load and fanout are met in every
+  mode and corner, clock pin slew is 133.51 ps at the typical corner (limit 150), port skew 0.392 ns,
+  and routing, antenna, DRC, LVS and IR (0.42%) pass. DRC passes the 590 rules of the sign-off's deck,
+  which leaves out the kit's extra rules and density. Of the project's own checks, the trunk's layers
+  are open (60 nets run 3,417 um off Metal4 and Metal5).
+- Clock skew is 0.565 ns in run 69 (0.672 ns in run 64) at the slow corner, within the
+  specification's 0.6 ns, and insertion is 2.418 ns (limit 3.0). Declare the mean of the run whose
   views you integrate.
 - The 69 TAP registers are on ``tck``, which the chains do not use, so scan test does not reach them.
   ``IDCODE``, ``BYPASS`` and a BIST run exercise them through the TAP instead.

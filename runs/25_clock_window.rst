@@ -1,5 +1,5 @@
-Runs 67 and 68: the clock arrival window, make signoff at one commit, and the trunk's layers
-=============================================================================================
+Runs 67 to 69: the clock arrival window, make signoff at one commit, and the trunk's layers
+===========================================================================================
 
 The clock arrivals of run 64
 ----------------------------
@@ -111,8 +111,49 @@ insertion 2.403 ns and skew 0.548 ns (run 64: 2.478 and 0.672 ns). ``check_trunk
 trunk nets run 3,123 um off Metal4 and Metal5. ``make check-model`` passes on run 67's views, with
 every port within 20 ps of the flat block.
 
+Run 69: one more round with stronger window buffers
+---------------------------------------------------
+
 The ECO now uses ``sg13g2_buf_4`` for window buffers and sizes up the ``sg13g2_buf_2`` cells that
-earlier rounds placed (ba6b10f). No run has tested that change yet.
+earlier rounds placed (ba6b10f). Run 69 is one ECO round at ba6b10f on run 67's final routed database
+(``FLOW_THREADS=12``), followed by the GDS, the views and ``signoff run --record -j 14`` at fe495d6,
+which changed only documents, views and ``signoff/pending`` after ba6b10f.
+
+The round found setup, hold, slew and load met and the spread within its window. It sized the 32
+window buffers, added one more and three buffers at SRAM outputs, and repaired hold with 17 buffers.
+It skipped the setup moves at +0.044 ns. It changed 81 cells, took out 147 diodes, and its antenna
+repair put back 119 and then 3. After the reroute the ECO's extraction read setup +0.001 ns (slow),
+hold +0.082 ns (fast), and no slew or load miss. The reroute took 43 ps from the worst path, which the
+round had not touched.
+
+The whole sign-off ended in **SIGNOFF PASS**: 29 checks pass, and lock (no lock beside the clone),
+frozen, levels, faults and record have nothing to judge.
+
+=======================================  ===========================================================
+Figure (run 69, sign-off extraction)     Result
+=======================================  ===========================================================
+Setup, slow corner                       +0.0007 ns, ``u_error/normalizer_select[17]`` to
+                                         ``u_error/e7_proportional[7]``
+Hold, fast corner                        +0.073 ns, ``s_axis_tdata[108]`` to
+                                         ``u_input/config_data[108]``
+Slew, load and fanout                    no miss; worst load 63.78 fF at
+                                         ``capture_bank6/u_macro/A_DOUT[33]`` (limit 64)
+Clock pin slew, typical corner           133.51 ps (limit 150)
+Port skew                                0.392 ns (limit 0.5)
+Antenna, routing, DRC, LVS               clean
+IR drop, workload power                  0.42% at 87.58 mW
+Utilization                              53.88%
+=======================================  ===========================================================
+
+The project's own checks on run 69 gave these results. The scan flush (8 chains, 6,165 flops), the
+reset simulation, current density and outline pass. ``check_clock.py`` passes at the slow corner with
+insertion 2.418 ns and skew 0.565 ns. ``check_trunk.py`` fails, since 60 trunk nets run 3,417 um off
+Metal4 and Metal5, the longest piece 613.0 um on Metal3. Setup is met by 0.7 ps and the worst load
+lies 0.22 fF under its limit, so neither margin would survive another reroute for certain.
+
+Run 69 is not ``make signoff`` at one commit. Its first two rounds ran at a47e673 (run 67) and its
+third at ba6b10f. ``make signoff`` at ba6b10f would place ``sg13g2_buf_4`` window buffers from round 1
+on, which no run has done.
 
 Run 68: the trunk's layers at global and detailed routing
 ---------------------------------------------------------

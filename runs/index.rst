@@ -219,7 +219,15 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        routed with the trunk     (global
                        layer patch, stopped      route)
                        after detailed routing
+69     51,364          run 67 with a third ECO   +0.0007 ns   0         +0.073 ns  0 (router)          53.88%       ``25_clock_window.rst``
+                       round at ba6b10f, GDS,    (sign-off)             (fast)
+                       views and sign-off with
+                       --record at fe495d6:
+                       SIGNOFF PASS
+70     51,364          CI at fe495d6, all steps  not read     not read  not read   not read            not read     none
+                       passed in 12 min 2 s
+                       beside run 69
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The pictures ``route_layout.png``, ``place_layout.png`` and ``congestion.png`` are of run 67's final, placed and globally routed databases (its placement picture came out byte for byte equal to run 45's). The placed design checks were shown to fail on
+The picture ``route_layout.png`` is of run 69's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's). The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

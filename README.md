@@ -7,9 +7,9 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 67" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 69" width="480">
 
-The picture is run 67's final layout (`make route-image` on its final database): the macro rows on
+The picture is run 69's final layout (`make route-image` on its final database): the macro rows on
 the east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1
 straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or
 in the row gaps, since Metal4 is blocked over every SRAM. `runs/place_layout.png` and
@@ -18,26 +18,27 @@ grt-image`).
 
 ## Status
 
-Run 67 is `make signoff` at one commit. Its stages ran in a clean clone and wrote a routed database
-byte for byte equal to run 58's. Its ECO rounds, GDS, views and `signoff run --record` ran at commit
-a47e673, and the commits between the two changed only files that the stages do not read. It ends in
-**SIGNOFF FAIL**: 28 checks pass, and clocks fails on three register clock pins at up to 155.35 ps of
-slew at the typical corner (limit 150). Those registers sit behind the ECO's new clock window buffers,
-which were `sg13g2_buf_2`. Setup is met by 0.044 ns at the slow corner, hold by 0.074 ns at the fast
-corner, and slew, load, fanout, antenna, routing, DRC, LVS and IR (0.42%) pass. The project's clock
-check now passes (skew 0.548 ns, insertion 2.403 ns), and the trunk check still fails (67 nets run
-3,123 um off Metal4 and Metal5). Commit ba6b10f makes the window buffers `sg13g2_buf_4`, and no run
-has tested it yet (`runs/25_clock_window.rst`).
+Run 69 is signed off: `signoff run --record` on it ends in **SIGNOFF PASS** (29 checks pass; lock,
+frozen, levels, faults and record have nothing to judge). Setup is met by 0.7 ps at the slow corner
+(`u_error/normalizer_select[17]` to `u_error/e7_proportional[7]`), hold by 0.073 ns at the fast
+corner, clock pin slew is 133.51 ps, and slew, load, fanout, antenna, routing, DRC, LVS and IR
+(0.42%) pass. The project's clock check passes too (skew 0.565 ns, insertion 2.418 ns), so of its own
+checks only the trunk's layers stay open (60 nets run 3,417 um off Metal4 and Metal5). Release 1.0
+waits for that item.
 
-Run 64 is the last run that the sign-off passed (SIGNOFF PASS, 29 checks, setup +0.001 ns), on run
-58's stages with ECO rounds at two commits (`runs/24_eco_buffers.rst`). Its clock skew was 0.672 ns
-against 0.6 ns.
+Run 69 is run 67 with one more ECO round at ba6b10f, then the GDS, views and sign-off at fe495d6
+(`runs/25_clock_window.rst`). Run 67 is `make signoff` at one commit: its stages ran in a clean clone
+and wrote a routed database byte for byte equal to run 58's, and its ECO rounds, GDS, views and
+sign-off ran at a47e673. Run 67 ended in SIGNOFF FAIL on three clock pins at up to 155.35 ps, behind
+`sg13g2_buf_2` clock window buffers. Run 69's round sized them to `sg13g2_buf_4`, which ba6b10f uses
+from the start. `make signoff` at the current commit has not been run as such, and its setup margin of
+0.7 ps and worst load 0.22 fF under its limit would not survive another reroute for certain.
 
-`runs/signoff.csv`, the views in `views/`, the pin tables in `doc/integration_pins.rst` and the
-pictures are run 67's. `make check-model` put every port of its six Liberty views within 20 ps of the
-flat block.
+`runs/signoff.csv`, the views in `views/` and the pin tables in `doc/integration_pins.rst` are run
+69's, and `make check-model` put every port of its six Liberty views within 20 ps of the flat block.
+The pictures are run 67's placement and global routing and run 69's final layout.
 
-Run 67 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `flow/eco_buffers.tcl`):
+Runs 67 and 69 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `flow/eco_buffers.tcl`):
 
 - Every clock sink is brought into a window 0.58 ns (derated) below the latest sink that no useful-skew
   buffer delays. Useful-skew buffers whose registers no longer need them come out, and leaf registers
@@ -48,6 +49,8 @@ Run 67 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `flow/eco
   `repair_design` sizes by its own estimate and left run 65's two 640 fF loads.
 - `make signoff` runs four ECO rounds, and a round with nothing to do leaves the database as it is.
   Run 67 closed in two rounds (setup -0.015 then +0.044 ns at the ECO's extraction).
+- Window buffers are `sg13g2_buf_4`, and a round sizes up earlier `sg13g2_buf_2` ones (ba6b10f,
+  run 69).
 
 The trunk's layers have a cause now. The global router moves a trunk edge that finds no free Metal4
 or Metal5 track onto Metal3 and then widens the net's range. Run 68, with Metal4 and Metal5 fully
@@ -60,42 +63,42 @@ aspect 1.796, 53.87% final utilization with the tree and repair cells in run 67)
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 67 | a47e673 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 67 | a47e673 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 67 | a47e673 |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 67 | a47e673 |
-| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 67 | a47e673 |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 69 | fe495d6 |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 69 | fe495d6 |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 69 | fe495d6 |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 69 | fe495d6 |
+| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 69 | fe495d6 |
 | Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%), one set aside | run 38 | 8c87128 |
 | Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 38 | 8c87128 |
-| Mutants and coverage checks | pass | pass | run 67 | a47e673 |
+| Mutants and coverage checks | pass | pass | run 69 | fe495d6 |
 | Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.20% of branches | run 38 | 8c87128 |
 | Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 67 | 2735cd8 |
 | Global routing overflow | none | none | run 67 | 2735cd8 |
 | Setup at global routing | no negative slack | -0.739 ns on `u_error/e7_integral[2]` (fitted RC) | run 67 | 2735cd8 |
 | Detailed routing | no violation | none, with its antenna rounds, in 33 min | run 67 | 2735cd8 |
-| ECO stage | runs to the end | two rounds, each clean after its reroute, then two with nothing to do: -0.434 (routed), -0.015, +0.044 ns at the ECO's extraction | run 67 | a47e673 |
-| GDS | written | written, of run 67's second ECO round | run 67 | a47e673 |
-| Whole sign-off (`signoff run --record`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, clocks fails on clock pin slew (run 64: SIGNOFF PASS) | run 67 | a47e673 |
-| Setup, sign-off extraction | no negative slack | met: +0.044 ns (slow), `u_error/normalizer_select[23]` to `u_error/e7_proportional[7]` | run 67 | a47e673 |
-| Hold, sign-off extraction | no negative slack | met: +0.074 ns fast | run 67 | a47e673 |
-| Recovery and removal | no negative slack | met (slack check passes in every mode and corner) | run 67 | a47e673 |
-| Slew, load and fanout | within the Liberty limits | met in every mode and corner; worst load 58.14 fF on `capture_bank4/u_macro/A_DOUT[16]` (limit 64) | run 67 | a47e673 |
-| Routing, antenna, DRC, LVS | clean | clean | run 67 | a47e673 |
-| Register pairing with the RTL (`rtl`) | every register | pass | run 67 | a47e673 |
-| Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (views copied in from run 67) | run 67 | a47e673 |
-| Clock pin slew, typical corner | at most 150 ps | 155.35 ps, three pins over, open (run 64: 140.59 ps) | run 67 | a47e673 |
-| Port skew | at most 0.5 ns | 0.374 ns | run 67 | a47e673 |
-| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.57 mW | run 67 | a47e673 |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.403 ns, skew 0.548 ns (`check_clock.py`; run 64: 0.672 ns) | run 67 | a47e673 |
-| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 67 nets run 3,123 um off them, open; no narrow segment (`check_trunk.py`) | run 67 | a47e673 |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 67 | a47e673 |
-| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 67 | a47e673 |
-| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.87%, 1.796, 3.804 mm2 (`check_outline.py`) | run 67 | a47e673 |
+| ECO stage | runs to the end | run 67: two rounds, each clean after its reroute, then two with nothing to do (-0.434 routed, -0.015, +0.044 ns at the ECO's extraction); run 69: one more round, +0.001 ns | runs 67, 69 | a47e673, ba6b10f |
+| GDS | written | written, of run 69's ECO round | run 69 | ba6b10f |
+| Whole sign-off (`signoff run --record`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (run 67: SIGNOFF FAIL on clock pin slew) | run 69 | fe495d6 |
+| Setup, sign-off extraction | no negative slack | met: +0.0007 ns (slow), `u_error/normalizer_select[17]` to `u_error/e7_proportional[7]` (run 67: +0.044 ns) | run 69 | fe495d6 |
+| Hold, sign-off extraction | no negative slack | met: +0.073 ns fast | run 69 | fe495d6 |
+| Recovery and removal | no negative slack | met (slack check passes in every mode and corner) | run 69 | fe495d6 |
+| Slew, load and fanout | within the Liberty limits | met in every mode and corner; worst load 63.78 fF on `capture_bank6/u_macro/A_DOUT[33]` (limit 64) | run 69 | fe495d6 |
+| Routing, antenna, DRC, LVS | clean | clean | run 69 | fe495d6 |
+| Register pairing with the RTL (`rtl`) | every register | pass | run 69 | fe495d6 |
+| Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (views copied in from run 69) | run 69 | fe495d6 |
+| Clock pin slew, typical corner | at most 150 ps | 133.51 ps (run 67: 155.35 ps, three pins over) | run 69 | fe495d6 |
+| Port skew | at most 0.5 ns | 0.392 ns | run 69 | fe495d6 |
+| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.58 mW | run 69 | fe495d6 |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.418 ns, skew 0.565 ns (`check_clock.py`; run 67: 0.548 ns, run 64: 0.672 ns) | run 69 | fe495d6 |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 60 nets run 3,417 um off them, open; no narrow segment (`check_trunk.py`) | run 69 | fe495d6 |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 69 | fe495d6 |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 69 | fe495d6 |
+| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.88%, 1.796, 3.804 mm2 (`check_outline.py`) | run 69 | fe495d6 |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 67's
-sign-off figures are from `signoff run --record` on its final database with the flow files of commit
-a47e673 and `signoff/pending` as it stood there; its stages ran at 2735cd8, and its RTL is that of
-commit bc7fcaa. The mutant and coverage percentages are from run 38, since the sign-off reports them
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 69's
+sign-off figures are from `signoff run --record` on its final database at commit fe495d6, with
+`signoff/pending` as it stood there; its stages ran at 2735cd8, its ECO rounds at a47e673 and
+ba6b10f, and its RTL is that of commit bc7fcaa. The mutant and coverage percentages are from run 38, since the sign-off reports them
 only as pass.
 
 ### Closed
@@ -184,10 +187,10 @@ only as pass.
 
 - The rtl check: every register pairs with the RTL again (run 45), since the read-back select's bank 0
   flop now resets to 0 like the rest.
-- The sign-off: SIGNOFF PASS on run 64 (`runs/24_eco_buffers.rst`), with setup, hold, recovery,
+- The sign-off: SIGNOFF PASS on run 69 (`runs/25_clock_window.rst`) and on run 64, with setup, hold, recovery,
   slew, load and fanout met in every mode and corner.
-- Clock skew and insertion: `check_clock.py` passes on run 67 (skew 0.548 ns, insertion 2.403 ns at
-  the slow corner), since the ECO keeps every clock sink inside a window (`flow/clock_window.tcl`).
+- Clock skew and insertion: `check_clock.py` passes on runs 67 and 69 (run 69: skew 0.565 ns,
+  insertion 2.418 ns at the slow corner), since the ECO keeps every clock sink inside a window (`flow/clock_window.tcl`).
 - `make signoff`'s stages repeat exactly: run 67's routed database is byte for byte run 58's.
 - The ECO stage runs to its end and keeps the routed database's guides for every net that it does not
   change (run 45, three rounds; run 58, two). Its extraction runs in a session of its own, so that the
@@ -196,20 +199,18 @@ only as pass.
 
 ### Open
 
-- Clock pin slew in run 67: three registers behind `sg13g2_buf_2` clock window buffers reach 155.35 ps
-  at the typical corner (limit 150), the only failing check of its sign-off. Commit ba6b10f makes the
-  window buffers `sg13g2_buf_4` and sizes up earlier ones, and no run has tested it.
-- `make signoff` at the current commit has therefore not been run as such. Run 67 ran it at a47e673,
-  and run 64, the last SIGNOFF PASS, ran its ECO rounds at two commits.
-- 67 trunk nets run 3,123 um off Metal4 and Metal5 (run 67). The global router moves a trunk edge that
+- `make signoff` at the current commit has not been run as such. Run 69, which the sign-off passed,
+  ran its first two ECO rounds at a47e673 (run 67) and its third at ba6b10f. Its setup margin is 0.7
+  ps and its worst load 63.78 fF against 64 fF, so a reroute can take either under.
+- 60 trunk nets run 3,417 um off Metal4 and Metal5 (run 69). The global router moves a trunk edge that
   finds Metal4 and Metal5 full onto Metal3 and then widens the net's range. Run 68's patch
   (`runs/25_trunk_layers.patch`) cut the wire to 1,149 um with the longest piece 83 um, but it cost
   0.25 ns of setup at global routing and has not been through the ECO or the sign-off. What is left
   after it is the detailed router's own detours.
-- The hand-off views in `views/` are run 67's, which the sign-off failed on clock pin slew; `make
-  check-model` put every port of its six Liberty views within 20 ps of the flat block.
-  `doc/integration_pins.rst` is run 67's, and the rest of `doc/integration.rst` gives run 45's figures
-  unless it names another run. Release 1.0 waits for the clock pin slew and trunk items above.
+- The hand-off views in `views/` are run 69's, which is signed off; `make check-model` put every port
+  of its six Liberty views within 20 ps of the flat block. `doc/integration_pins.rst` is run 69's, and
+  the rest of `doc/integration.rst` gives run 45's figures unless it names another run. Release 1.0
+  waits for the trunk item above and for `make signoff` at one commit.
 - Right after clock edits on a block with read parasitics, the ECO's worst-slack report lags behind
   the edits (-2.808 ns in run 67's round 1 while the worst path listed -0.434 ns). Its hold decision
   reads that figure, and nothing checks it there.
