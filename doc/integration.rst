@@ -1,22 +1,25 @@
 Sunyani-TSA integration notes
 =============================
 
-``tsa`` is one flat hard block of 2,613.60 x 1,455.30 um (3.804 mm2) in IHP SG13G2, with its signals
-routed on Metal2 to TopMetal1. Its west edge takes the sample stream from the digitizer receive logic,
-its east edge sends results to the result DMA, and the clock, resets, TAP and scan pins are on the
-north edge. The supply enters at five TopMetal1 taps per rail on each of the north and south edges, and
-TopMetal2 over the block is yours. What the block does at its ports is in the interface document, and
-how it is built is in the plan.
+``tsa`` is one flat hard block of 2,613.60 x 1,455.30 um (3.804 mm2 in run 71) in IHP SG13G2, with its
+signals routed on Metal2 to TopMetal1. Its west edge takes the sample stream from the digitizer receive
+logic, its east edge sends results to the result DMA, and the clock, resets, TAP and scan pins are on
+the north edge. The supply enters at five TopMetal1 taps per rail on each of the north and south edges,
+and TopMetal2 over the block is yours. What the block does at its ports is in the interface document,
+and how it is built is in the plan.
 
 The hand-off views in ``views/`` (abstract LEF, Liberty views of ``func`` and ``shift`` at three
-corners, and the integration SDC) and the generated tables of pins, taps and scan chains
-(``integration_pins.rst``) are of run 69, which is signed off (SIGNOFF PASS): the RTL of commit
-bc7fcaa, ``make signoff``'s stages at commit 2735cd8, two ECO rounds at a47e673 and a third at ba6b10f,
-and the GDS, views and ``signoff run --record`` at fe495d6. ``make check-model`` timed every port path
-through its six Liberty views within 20 ps of the flat block. Runs 64 and 67 have the same outline,
-pins and taps. The other figures in this document are from run 45 (the RTL of commit bc7fcaa, three
-ECO rounds at fdbb912, sign-off at a7ccd18, repeated with ``--record`` as run 47) unless a figure names
-another run.
+corners, and the integration SDC) and the generated tables of pins, taps and scan chains are of run
+71. That run built the RTL of commit bc7fcaa with ``make signoff`` at commit feb129b from a clean
+clone, which ran the flow's stages, four ECO rounds (two of which changed the block), the GDS, the views
+and the sign-off. The sign-off ended in SIGNOFF FAIL on the ``rebuilt`` check alone, because the views
+committed at the time were still those of run 69. Run 71's views were then copied into ``views/``, and
+``signoff run --record`` on the same database is run 73. ``make check-model`` timed every port of the
+six Liberty views of run 71 within 20 ps of the flat block. Runs 64, 67 and 69 have the same outline,
+pins and taps as run 71. The port slacks, clock insertion delays, port register spreads, IR drops, tap
+currents and scan counts below are of run 71 as well. A few figures are still from older runs, and each
+of them names its run. Most of those are from run 45 (the RTL of commit bc7fcaa, three ECO rounds at
+fdbb912, sign-off at a7ccd18, repeated with ``--record`` as run 47).
 
 Pin and tap positions follow from the outline, which the floorplan step derives from the synthesized
 area, and they agree with the pin orders and taps that it writes (``tsa_pins_west.csv``,
@@ -105,28 +108,33 @@ Port budgets and slack
 Each budget is an input or output delay on ``clk`` (``tck`` for the TAP ports). The constraints count it
 from the mean clock arrival at the block's registers, not from the ``clk`` pin, so a budget is measured
 against the clock edge as it reaches the block's registers on average (see Clock insertion delay). Slack
-is that of the worst path of each group, timed with OpenSTA in OpenROAD on the database, extracted
-parasitics, Liberty files and mode constraints of run 47 at all three corners. The figures agree with
-the sign-off's own reports wherever those list the group's worst path. The worst setup is at the slow
-corner and the worst hold at the fast corner, and ``mbist`` gives the same figures as ``func``. A
-positive slack is margin that you may spend on your side of the port.
+is that of the worst path from or to each group of ports in run 71, timed with OpenSTA in OpenROAD in
+every mode at all three corners. Each mode and corner was timed in a session of its own, which read the
+sign-off's copy of the final database, its extracted parasitics, Liberty files and mode constraints
+exactly as the sign-off's own timing script does (``build/signoff/full/timing/MODE/CORNER/sta.tcl``),
+and then reported the worst setup and hold path from or to the group's ports. The figures agree with
+the sign-off's own reports wherever those list the group's worst path (for example 0.078 ns of hold
+from ``s_axis_tdata[108]`` and 1.667 ns of setup to ``scan_out[7]``), and with the sign-off's worst
+slack at each output port.
+The worst setup is at the slow corner and the worst hold at the fast corner, and ``mbist`` gives the
+same figures as ``func``. A positive slack is margin that you may spend on your side of the port.
 
 ==========================  ====  ====================  ============  ============  ============  ============
 Ports                       Dir   Budget, max / min     ``func`` and  ``func`` and  ``shift``     ``shift``
                                   (ns)                  ``mbist``     ``mbist``     setup (ns)    hold (ns)
                                                         setup (ns)    hold (ns)
 ==========================  ====  ====================  ============  ============  ============  ============
-``s_axis_*`` inputs         in    3.4 / 0               0.574         0.049         33.056        0.049
-``s_axis_tready``           out   3.4 / 0               3.134         0.211         35.616        0.211
-``m_axis_*``                out   3.0 / 0               2.837         0.170         35.319        0.170
-``tms``, ``tdi``            in    20 / 0 on ``tck``     27.971        0.176         27.971        0.176
-``tdo``, ``tdo_en``         out   20 / 0 on ``tck``     3.977         25.250        3.977         25.250
-``scan_in``                 in    3.759 / 0, and        1.824         0.087         18.065        0.087
+``s_axis_*`` inputs         in    3.4 / 0               0.399         0.078         32.881        0.078
+``s_axis_tready``           out   3.4 / 0               3.057         0.243         35.539        0.243
+``m_axis_*``                out   3.0 / 0               3.146         0.127         35.628        0.127
+``tms``, ``tdi``            in    20 / 0 on ``tck``     27.792        0.198         27.792        0.198
+``tdo``, ``tdo_en``         out   20 / 0 on ``tck``     3.879         25.273        3.879         25.273
+``scan_in``                 in    3.759 / 0, and        1.765         0.141         18.006        0.141
                                   20 / 0 in ``shift``
-``scan_out``                out   as ``scan_in``        1.601         0.342         17.842        0.342
-``rst_n``                   in    at most 7.518         4.308         none          0.887         none
-``trst_n``                  in    at most 20            18.606        none          16.297        none
-``scan_en``                 in    20 / 0 in ``shift``,  not timed     not timed     13.664        0.175
+``scan_out``                out   as ``scan_in``        1.667         0.351         17.908        0.351
+``rst_n``                   in    at most 7.518         4.359         none          0.902         none
+``trst_n``                  in    at most 20            18.601        none          16.360        none
+``scan_en``                 in    20 / 0 in ``shift``,  not timed     not timed     13.657        0.255
                                   held at 0 otherwise
 ``test_mode``               in    held constant         not timed     not timed     not timed     not timed
 ==========================  ====  ====================  ============  ============  ============  ============
@@ -152,25 +160,28 @@ of the registers on your side of the ports. For ``tck`` the same holds with its 
 =========  ===========  ================  ======================  ================
 Clock      Corner       Earliest sink     Mean, budget reference  Latest sink
 =========  ===========  ================  ======================  ================
-``clk``    slow         1.828 ns          2.072 ns                2.623 ns
-``clk``    typical      not measured      1.338 ns                not measured
-``clk``    fast         0.804 ns          0.921 ns                1.259 ns
-``tck``    slow         not measured      0.928 ns                not measured
-``tck``    typical      not measured      0.602 ns                not measured
-``tck``    fast         not measured      0.419 ns                not measured
+``clk``    slow         1.855 ns          2.029 ns                2.420 ns
+``clk``    typical      not measured      1.305 ns                not measured
+``clk``    fast         0.811 ns          0.895 ns                1.125 ns
+``tck``    slow         not measured      0.929 ns                not measured
+``tck``    typical      not measured      0.600 ns                not measured
+``tck``    fast         not measured      0.416 ns                not measured
 =========  ===========  ================  ======================  ================
 
-The mean is the sign-off's own figure, taken midway between the early and late arrival at every
-register and averaged. The constraints refer the budgets to the register nearest the mean, which is
-``u_config/gen_segment[0].u_segment/value[10]`` for ``clk`` and ``u_tap/state[1]`` for ``tck``. The
-earliest and latest sinks are from ``scripts/check_clock.py`` on the same extraction without the
-derates, over 6,187 sinks, 22 of them SRAM clock pins (1.954 to 2.394 ns at the slow corner). It was
-run at the slow and fast corners only, and not for ``tck``. The specification allows at most 3.0 ns of
-insertion and 0.6 ns of skew. Run 45 has 2.754 ns of insertion with the late derate, which meets the
-limit, and 0.796 ns of skew, which does not (see Known limitations). The 251 registers on port paths
-lie within 0.226 ns of the mean at the slow corner, against the sign-off's limit of 0.5 ns, and the
-farthest is ``capture_bank4/dout[48]``, the last flop of chain 5. In ``shift`` every scan flop counts
-as a port register, and the 6,165 of them lie within 0.551 ns of the mean against a limit of 1.2 ns.
+All figures in the table are of run 71. The mean is the sign-off's own figure, taken midway between
+the early and late arrival at every register and averaged. The constraints refer the budgets to the
+register nearest the mean at each corner, which at the slow corner is ``u_capture/bank_ren[4]`` for
+``clk`` and ``u_tap/dr_shift[19]`` for ``tck``. The earliest and latest sinks are from
+``scripts/check_clock.py`` on the final database and the sign-off's extraction without the derates,
+over 6,187 sinks. Of these, 22 are SRAM clock pins, which the clock reaches between 1.952 and 2.220 ns
+at the slow corner and between 0.866 and 1.001 ns at the fast corner. The script was run at the slow and
+fast corners only, and not for ``tck``. The specification allows at most 3.0 ns of insertion and 0.6 ns
+of skew. At the slow corner run 71 has 2.420 ns of insertion and 0.565 ns of skew, and 2.541 ns and
+0.593 ns with the late derate, so both limits are met. The 251 registers on port paths lie within
+0.164 ns of the mean at the slow corner, against the sign-off's limit of 0.5 ns, and the farthest is
+``u_error/record_square[7]``, the first flop of chain 4. In ``shift`` every scan flop counts as a port
+register, and the 6,165 of them lie within 0.391 ns of the mean against a limit of 1.2 ns. The farthest
+of them is ``u_config/u_argument/value[70]``, which is also the latest sink.
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
@@ -210,24 +221,26 @@ grid). A tap's pin is the 30 x 1.64 um end of its strap at the die edge.
    :start-after: .. begin taps
    :end-before: .. end taps
 
-The current of each tap is taken from the sign-off's IR analysis. It loads the grid with every
-instance's power at the workload's peak, computed at the typical corner (1.20 V, 25 C) with the activity
-of the bench's sustained workload between 2,881 and 25,427 ns, and feeds each rail at its ten tap pins
-as ideal sources. A tap's current is what leaves its source node in that solution, summed over the
-resistors that meet the node, and the ten taps of a rail add up to its 73.25 mA. The solution is linear,
-so 1.25 times peak power scales every current by 1.25. The south taps of the west pair and both taps of
-the middle pair carry the most.
+The current of each tap is taken from the sign-off's IR analysis of run 71. It loads the grid with
+every instance's power at the workload's peak, computed at the typical corner (1.20 V, 25 C) with the
+activity of the bench's sustained workload between 2,881 and 25,427 ns, and feeds each rail at its ten
+tap pins as ideal sources. A tap's current is what leaves its source node in that solution, summed over
+the resistors that meet the node, and the ten taps of a rail add up to its 73.00 mA. The solution is
+linear, so 1.25 times peak power scales every current by 1.25. The south taps of the west pair and both
+taps of the middle pair carry the most.
 
 Your TopMetal2 grid must do the following:
 
 - Feed all 20 tap ends, each with its current from the table. A tap left open moves its current onto
   the others, and the block's IR and current density results assume all ten per rail.
-- Keep its own drop within your share of the 2% limit. The drop adds to the block's, which is 4.61 mV
-  (0.38%) on ``VDD`` and 5.04 mV (0.42%) on ``VSS`` at peak, and 0.53% at 1.25 times peak power.
-  Against that figure, your grid may drop up to 1.47% (17.7 mV) to any tap at 1.25 times peak power.
-- Carry the worst tap's 14.15 mA (1.25 times peak) within 60% of the DC limits of the technology LEF.
-  That takes at least 1.48 um of TopMetal2 (9.6 mA per um) and three TopVia2 cuts (6 mA a cut, reading
-  the kit's figure per cut as ``scripts/check_current.py`` does).
+- Keep its own drop within your share of the 2% limit. The drop adds to the block's, which in run 71 is
+  4.60 mV (0.38%) on ``VDD`` and 5.05 mV (0.42%) on ``VSS`` at peak, and 0.53% at 1.25 times peak
+  power. Against that figure, your grid may drop up to 1.47% (17.7 mV) to any tap at 1.25 times peak
+  power.
+- Carry the worst tap's 14.14 mA (the south ``VSS`` tap of the west pair in run 71, at 1.25 times peak)
+  within 60% of the DC limits of the technology LEF. That takes at least 1.48 um of TopMetal2 (9.6 mA
+  per um) and three TopVia2 cuts (6 mA a cut, reading the kit's figure per cut as
+  ``scripts/check_current.py`` does).
 - Land the TopVia2 cuts on the tap strap inside the die edge. The pin is only 1.64 um deep, and a
   TopVia2 needs 1.9 um of TopMetal1 around it. The strap is one 30 um shape of the rail from edge to
   edge, but the block's IR analysis fed only its ends.
@@ -240,9 +253,9 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every ``clk`` register is a scan flop (6,165 in run 45) on one of eight chains, stitched by location
+Every ``clk`` register is a scan flop (6,165 in run 71) on one of eight chains, stitched by location
 after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 69 registers on ``tck``
-(the TAP) are not on the chains.
+(the TAP, run 71) are not on the chains.
 
 .. include:: integration_pins.rst
    :start-after: .. begin chains
@@ -251,7 +264,7 @@ after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 69 
 The flow writes no scan order file. ``scripts/integration_tables.py`` writes one when you add
 ``--scan-order FILE``, with one line per flop (chain, position counted from ``scan_in``, instance),
 traced from the final database. ``scripts/scan_flush.py`` traced the same lengths from the final netlist
-of run 45 and shifted 64 bits through every chain without a mismatch or an unknown, in a simulation
+of run 71 and shifted 64 bits through every chain without a mismatch or an unknown, in a simulation
 without delays.
 
 To run scan test:
@@ -264,9 +277,9 @@ To run scan test:
    all eight chains.
 4. Raise ``scan_en`` at least one shift period before the first shift edge. It is the test enable of
    every clock gate, and the gate's latch takes it while ``clk`` is low.
-5. Shift on ``clk`` at 25 MHz, 771 cycles for the longest chain. ``scan_in`` and ``scan_en`` must
-   settle within 20 ns after a rising edge of ``clk``, and ``scan_out`` is valid from 20 ns after a
-   rising edge until the next one.
+5. Shift on ``clk`` at 25 MHz, 771 cycles for the longest chain (run 71). ``scan_in`` and ``scan_en``
+   must settle within 20 ns after a rising edge of ``clk``, and ``scan_out`` is valid from 20 ns after
+   a rising edge until the next one.
 6. Capture with ``scan_en`` low. The ``func`` mode times the capture paths at 133 MHz, so a capture
    pulse may run at the functional rate.
 7. Leave with ``scan_en`` low, then ``test_mode`` low, then a reset of ``rst_n``. The state after a
@@ -358,15 +371,21 @@ million transfers a second, which leaves about 8.2 million for configuration and
 Known limitations
 -----------------
 
-- Run 69 is signed off with 0.7 ps of setup slack at the slow corner (inside the error unit; no port
-  path is near it) and +0.073 ns of hold at the fast corner. Slew, load and fanout are met in every
-  mode and corner, clock pin slew is 133.51 ps at the typical corner (limit 150), port skew 0.392 ns,
+- Run 71's sign-off failed only its ``rebuilt`` check, which compared the views committed at the time
+  (run 69's) with the ones it had just written. It has 0.032 ns of setup slack at the slow corner,
+  inside the error unit (``u_error/normalizer_select[20]`` to ``u_error/e7_integral[0]``), while the
+  worst port path has 0.399 ns. Its worst hold is 0.078 ns at the fast corner, on the input path from
+  ``s_axis_tdata[108]`` to ``u_input/config_data[108]``. Slew, load and fanout are met in every mode
+  and corner, clock pin slew is 124.05 ps at the typical corner (limit 150), port skew is 0.391 ns,
   and routing, antenna, DRC, LVS and IR (0.42%) pass. DRC passes the 590 rules of the sign-off's deck,
-  which leaves out the kit's extra rules and density. Of the project's own checks, the trunk's layers
-  are open (60 nets run 3,417 um off Metal4 and Metal5).
-- Clock skew is 0.565 ns in run 69 (0.672 ns in run 64) at the slow corner, within the
-  specification's 0.6 ns, and insertion is 2.418 ns (limit 3.0). Declare the mean of the run whose
-  views you integrate.
+  which leaves out the kit's extra rules and density.
+- Of the project's own checks on run 71, ``scripts/check_trunk.py`` fails, so the clock trunk is not
+  yet on Metal4 and Metal5 alone. It finds 63 trunk nets that run 3,563 um off those layers beyond
+  their pin access, and the longest piece is 615.8 um of
+  ``clknet_5_12_0_u_capture/u_din_south/register_clk`` on Metal3. The clock, current, outline, scan
+  and reset checks pass.
+- The mean clock arrival changes from run to run (2.029 ns at the slow corner in run 71, 2.072 ns in
+  run 45), so declare the mean of the run whose views you integrate.
 - The 69 TAP registers are on ``tck``, which the chains do not use, so scan test does not reach them.
   ``IDCODE``, ``BYPASS`` and a BIST run exercise them through the TAP instead.
 - The TAP has no boundary-scan register and no ``EXTEST`` or ``SAMPLE/PRELOAD``, because it serves only
@@ -374,5 +393,5 @@ Known limitations
   or give it test pins of its own.
 - The sign-off holds the block alone to the whole 2% IR drop (1.6% at peak power), so the split of the
   limit between your grid and the block is still to be agreed.
-- Peak power is the sign-off's figure at the typical corner (87.9 mW), the only corner its power check
-  uses. No power figure exists at the slow or fast corner.
+- Peak power is the sign-off's figure at the typical corner (87.6 mW in run 71), the only corner its
+  power check uses. No power figure exists at the slow or fast corner.

@@ -1,8 +1,8 @@
-.. Generated from the final database of run 69 by: openroad -python -exit scripts/integration_tables.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 69 --signoff build/signoff/record69 --out doc/integration_pins.rst
+.. Generated from the final database of run 71 by: openroad -python -exit scripts/integration_tables.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 71 --signoff build/signoff/full --out doc/integration_pins.rst
 
 .. begin outline
 
-The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Every signal pin is a 0.20 x 0.80 um rectangle that reaches the die edge, and the coordinate given is its centre along the edge (run 69).
+The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Every signal pin is a 0.20 x 0.80 um rectangle that reaches the die edge, and the coordinate given is its centre along the edge (run 71).
 
 .. end outline
 
@@ -10,7 +10,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 ::
 
-      y (um)   west edge, Metal3, facing the digitizer receive logic (run 69)
+      y (um)   west edge, Metal3, facing the digitizer receive logic (run 71)
     1,455.30   die corner
     1,398.18 - s_axis_tdata[127]
                | s_axis_tdata[127:64], 64 pins at 9.24 um
@@ -32,7 +32,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 ::
 
-      y (um)   east edge, Metal3, facing the result DMA (run 69)
+      y (um)   east edge, Metal3, facing the result DMA (run 71)
     1,455.30   die corner
     1,066.80 - m_axis_tvalid
     1,059.66 - m_axis_tlast
@@ -47,7 +47,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 .. begin west-pins
 
-.. table:: West edge, south to north (run 69)
+.. table:: West edge, south to north (run 71)
 
    =====  =====================  ======  =========
    Order  Pin                    Layer   y (um)
@@ -194,7 +194,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 .. begin east-pins
 
-.. table:: East edge, south to north (run 69)
+.. table:: East edge, south to north (run 71)
 
    =====  ====================  ======  =========
    Order  Pin                   Layer   y (um)
@@ -273,7 +273,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 .. begin north-pins
 
-.. table:: North edge, west to east (run 69)
+.. table:: North edge, west to east (run 71)
 
    =====  ===============  ======  =======
    Order  Pin              Layer   x (um)
@@ -310,17 +310,17 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 .. begin taps
 
-At the sign-off's peak power of 87.6 mW at 1.20 V, each rail carries 72.99 mA, and 91.23 mA at 1.25 times peak power (run 69).
+At the sign-off's peak power of 87.6 mW at 1.20 V, each rail carries 73.00 mA, and 91.25 mA at 1.25 times peak power (run 71).
 
-.. table:: Supply taps, west to east (run 69)
+.. table:: Supply taps, west to east (run 71)
 
    ===  =====  ===========  =========  ==========  =========  =========  ================
    Net  Edge   x from (um)  x to (um)  Width (um)  Layer      Peak (mA)  1.25 x peak (mA)
    ===  =====  ===========  =========  ==========  =========  =========  ================
-   VDD  north  232.505      262.505    30.00       TopMetal1  6.79       8.48
-   VDD  south  232.505      262.505    30.00       TopMetal1  10.91      13.64
-   VSS  north  272.505      302.505    30.00       TopMetal1  7.25       9.06
-   VSS  south  272.505      302.505    30.00       TopMetal1  11.30      14.12
+   VDD  north  232.505      262.505    30.00       TopMetal1  6.79       8.49
+   VDD  south  232.505      262.505    30.00       TopMetal1  10.92      13.65
+   VSS  north  272.505      302.505    30.00       TopMetal1  7.25       9.07
+   VSS  south  272.505      302.505    30.00       TopMetal1  11.31      14.14
    VDD  north  752.150      782.150    30.00       TopMetal1  6.36       7.95
    VDD  south  752.150      782.150    30.00       TopMetal1  6.85       8.56
    VSS  north  792.150      822.150    30.00       TopMetal1  6.36       7.95
@@ -334,8 +334,8 @@ At the sign-off's peak power of 87.6 mW at 1.20 V, each rail carries 72.99 mA, a
    VSS  north  1,831.450    1,861.450  30.00       TopMetal1  5.76       7.20
    VSS  south  1,831.450    1,861.450  30.00       TopMetal1  5.33       6.66
    VDD  north  2,311.095    2,341.095  30.00       TopMetal1  6.48       8.10
-   VDD  south  2,311.095    2,341.095  30.00       TopMetal1  5.68       7.11
-   VSS  north  2,351.095    2,381.095  30.00       TopMetal1  5.79       7.24
+   VDD  south  2,311.095    2,341.095  30.00       TopMetal1  5.69       7.11
+   VSS  north  2,351.095    2,381.095  30.00       TopMetal1  5.80       7.25
    VSS  south  2,351.095    2,381.095  30.00       TopMetal1  5.19       6.48
    ===  =====  ===========  =========  ==========  =========  =========  ================
 
@@ -343,7 +343,7 @@ At the sign-off's peak power of 87.6 mW at 1.20 V, each rail carries 72.99 mA, a
 
 .. begin chains
 
-.. table:: Scan chains (run 69)
+.. table:: Scan chains (run 71)
 
    =====  ==============  ===============  =====  ========  ========================================================  ========================================================
    Chain  In              Out              Flops  Inverted  First flop                                                Last flop
