@@ -227,7 +227,24 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 70     51,364          CI at fe495d6, all steps  not read     not read  not read   not read            not read     none
                        passed in 12 min 2 s
                        beside run 69
+71     51,364          make signoff in a clean   +0.032 ns    0         +0.078 ns  0 (router)          53.88%       ``26_release.rst``
+                       clone at feb129b, four    (sign-off)             (fast)
+                       ECO rounds: SIGNOFF FAIL
+                       on rebuilt alone (views
+                       of run 69)
+72     51,364          run 71's clock tree with  -0.739 ns    -67.4     not taken  0 (router)          not read     ``26_release.rst``
+                       the tree cells held       (global
+                       through global routing,   route)
+                       stopped after detailed
+                       routing
+73     51,364          --record on run 71 with   +0.032 ns    0         +0.078 ns  0 (router)          53.88%       ``26_release.rst``
+                       its views (144bfce):      (sign-off)             (fast)
+                       SIGNOFF PASS
+74     51,364          BIST and a bench case on  n/a          n/a       n/a        n/a                 n/a          ``26_release.rst``
+                       run 71's final netlist,
+                       zero delay and slow and
+                       fast delays: pass
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The picture ``route_layout.png`` is of run 69's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's). The placed design checks were shown to fail on
+The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).

@@ -1,0 +1,161 @@
+Runs 71 to 75: make signoff at one commit, the trunk with its cells held, and release 1.0
+=========================================================================================
+
+Run 71: make signoff at feb129b from a clean clone
+--------------------------------------------------
+
+Run 71 is ``make signoff FLOW_THREADS=8`` in a clean clone of commit feb129b, on a new machine with an
+empty build folder. It ran synthesis, placement, the clock tree, global and detailed routing, four
+ECO rounds, the GDS, the sign-off's extraction, ``make handoff``, the whole ``signoff run -j 8`` and
+the project's own checks, in 12,869 s (3 h 34 min). Global and detailed routing shared the machine
+with run 72 (six threads) and took 28.5 and 41.1 minutes, against 22 and 33 in run 67.
+
+The stages repeat run 67's. Global routing ended at the same estimate (setup -0.739 ns on
+``u_error/e7_integral[2]``, TNS -66.9 ns) with the same 412 hold buffers, and ``check_trunk.py`` on
+the routed database before the ECO gives run 67's figures exactly (58 nets, 3,004 um, longest piece
+615.8 um). The placement and global-route pictures that ``make place-image`` and ``make grt-image``
+drew from run 71 are byte for byte run 67's, so ``place_layout.png`` and ``congestion.png`` stand.
+
+The ECO rounds ran with ``sg13g2_buf_4`` window buffers from round 1. The figures are the ECO's own,
+on its extraction of the database it read:
+
+==========================================  ================  ================  ====================
+Round                                       1                 2                 3 and 4
+==========================================  ================  ================  ====================
+Setup at the start, slow corner             -0.434 ns         -0.019 ns         +0.032 ns
+Hold at the start, fast corner              +0.003 ns         +0.081 ns         +0.087 ns
+Slew and load misses at the start           2                 2                 0
+Clock arrival spread (window 0.58 ns)       0.607 ns          0.587 ns          0.593 ns
+Cells changed, added or removed             1,327             214               none; the database
+                                                                                stands as it is
+==========================================  ================  ================  ====================
+
+Each round that changed the block took the wires off every signal net and routed it again from its
+guides, with no routing violation at the end. Round 1 changed as many cells as run 67's first round.
+
+The whole sign-off of run 71 ended in SIGNOFF FAIL on one check, ``rebuilt``: the committed views in
+``views/`` were still run 69's, and 7 of the 8 rebuilt views differ from them (the LEF in the antenna
+diode areas of a few pins, the Liberty views by up to a few per cent). The other 29 checks pass, and
+lock (no lock beside the clone), frozen, levels and faults have nothing to judge. The record check
+passes: every main figure lies within 2% of run 69's ``signoff.csv``.
+
+=======================================  ===========================================================
+Figure (run 71, sign-off extraction)     Result
+=======================================  ===========================================================
+Setup, slow corner                       +0.032 ns, ``u_error/normalizer_select[20]`` to
+                                         ``u_error/e7_integral[0]``
+Hold, fast corner                        +0.078 ns, ``s_axis_tdata[108]`` to
+                                         ``u_input/config_data[108]``
+Recovery, every mode                     +0.902 ns (``shift``, slow, from ``rst_n``); +2.427 ns in
+                                         ``func``
+Slew, load and fanout                    no miss; worst load 61.87 fF at
+                                         ``capture_bank6/u_macro/A_DOUT[36]`` (limit 64), worst
+                                         slew 0.5805 ns at ``capture_bank4/u_macro/A_DIN[3]``
+                                         (limit 0.5952)
+Clock pin slew, typical corner           124.05 ps at ``u_interp/g_lane[3].acc_carry_q[4]``
+                                         (limit 150)
+Port skew                                0.164 ns in ``func`` (limit 0.5), 0.391 ns in ``shift``
+                                         (limit 1.2)
+Antenna, routing, DRC, LVS               clean
+Power and IR drop, workload              87.60 mW; 0.42% (5.05 mV)
+Utilization                              53.88%
+=======================================  ===========================================================
+
+The project's own checks on run 71, from the same ``make signoff``:
+
+- ``scripts/scan_flush.py``: pass, 8 chains, 6,165 flops, 64 bits through each.
+- ``scripts/reset_sim.py``: pass, 7 control outputs known in every one of 200 cycles after reset.
+- ``scripts/check_clock.py``: pass at the slow corner, insertion 2.420 ns and skew 0.565 ns over
+  6,187 sinks; at the fast corner (reported, not judged) 1.125 ns and 0.314 ns.
+- ``scripts/check_trunk.py``: fail, 63 trunk nets run 3,563 um off Metal4 and Metal5 beyond pin
+  access, the longest piece 615.8 um of ``clknet_5_12_0_u_capture/u_din_south/register_clk`` on
+  Metal3.
+- ``scripts/check_current.py``: pass, every strap and via within 60% of its limit at 1.25 times the
+  workload's power.
+- ``scripts/check_outline.py``: pass, 3.804 mm2, aspect 1.796, utilization 53.88%.
+
+``make check-model`` on run 71's views (``HANDOFF_JOBS=4``) put every port of the six Liberty views
+within 20 ps of the flat block. The views, ``integration_pins.rst`` and ``route_layout.png`` in the
+repository are run 71's.
+
+Run 72: the trunk with its cells held in place, without the Metal4 and Metal5 change
+------------------------------------------------------------------------------------
+
+Run 68's patch (``25_trunk_layers.patch``) made two changes at once and lost 0.25 ns of setup at
+global routing. Run 72 takes only one of them: the clock tree cells are FIRM from global routing until
+the antenna repair, and the Metal4 and Metal5 reserve stays at 15%. It is run 71's clock tree
+database through global and detailed routing at feb129b with that change (``FLOW_THREADS=6``), and was
+stopped before the ECO.
+
+==========================================  ========================  ========================
+Figure                                      Run 71                    Run 72 (cells held)
+==========================================  ========================  ========================
+Global routing stage                        28.5 min (8 threads)      29.8 min (6 threads)
+Setup after the stage's repair (estimate)   -0.739 ns, TNS -66.9 ns   -0.739 ns, TNS -67.4 ns
+Hold buffers in the stage                   412                       414
+Detailed routing, violations at the end     41.1 min (8 threads), 0   52.6 min (6 threads), 0
+Trunk nets off Metal4 and Metal5            58                        62
+Trunk wire off Metal4 and Metal5            3,004 um                  2,005 um
+Longest piece off Metal4 and Metal5         615.8 um (Metal3)         221.8 um (TopMetal1)
+==========================================  ========================  ========================
+
+The trunk figures are from ``scripts/check_trunk.py`` on each routed database before the ECO. Holding
+the cells costs nothing in setup or hold at global routing, so the 0.25 ns of run 68 came from giving
+the router all of Metal4 and Metal5. It takes a third of the off-layer wire away, and the two longest
+packer and capture nets of run 71 are back on their layers. The number of nets does not fall. Of run
+72's 62 nets, 42 run less than 20 um off their layers and 15 between 20 and 50 um: short detours of
+the detailed router near pins, just beyond the check's pin-access reach. The three longest pieces
+(``delaynet_71_clk``, 403 um, ``clknet_5_15_0_u_capture/u_din_south/register_clk``, 392 um, and
+``clknet_1_0_0_clk``, 222 um) include the two nets on which the global router gave up the trunk rule
+to relieve congestion (GRT-0273), in run 71 as in run 72.
+
+The change is not in the flow: run 71 is the release candidate, and a flow change would need a new
+``make signoff``. The trunk item stays open after four attempts (see the README's open list).
+
+Run 73: the record
+------------------
+
+Run 73 is ``signoff run signoff/tsa.toml --record -j 8`` on run 71's results, in the same clone, with
+run 71's views copied into ``views/`` and its ``integration_pins.rst`` written, which is the content of
+commit 144bfce. It ended in **SIGNOFF PASS**: 29 checks pass, among them ``rebuilt`` (8 of 8 views
+equal), and lock (no lock beside the clone), frozen, levels, faults and record (figures written, not
+compared) have nothing to judge. Its figures are run 71's above, and ``runs/signoff.csv`` is its
+record. It took 905 s with eight jobs.
+
+Run 74: BIST and a bench case on run 71's final netlist, with extracted delays
+------------------------------------------------------------------------------
+
+``scripts/sdf_sim.py`` ran on run 71's ``6_final.v`` three times side by side: with zero delay, and
+with the delays of the sign-off extraction at the slow and the fast corner::
+
+   python3 scripts/sdf_sim.py --netlist build/flow/results/ihp-sg13g2/tsa/base/6_final.v --corner none
+   python3 scripts/sdf_sim.py --netlist build/flow/results/ihp-sg13g2/tsa/base/6_final.v \
+       --spef-dir build/signoff/full/parasitics --corner slow
+   python3 scripts/sdf_sim.py --netlist build/flow/results/ihp-sg13g2/tsa/base/6_final.v \
+       --spef-dir build/signoff/full/parasitics --corner fast
+
+All three pass. The SDF session's worst slacks at the slow corner (setup +0.032 ns, hold +0.186 ns)
+are the sign-off's, so the SDF is of the same timing graph. In every run, select 0 reports pass alone,
+each fault injection select n from 1 to 11 sets the fail flag of macro n - 1 alone, the status holds
+after the release, and ``s_axis_tready`` is low for 2,631 cycles of each BIST run. The ``latency``
+bench case replays on the netlist with 595 ``clk`` and 89 ``tck`` edges compared, 36 output beats and
+no mismatch.
+
+====================  ==========  ================================================
+Run                   Time        Of which
+====================  ==========  ================================================
+zero delay            2.4 min     BIST, 13 runs, 36 s; replay 5 s
+slow_1p08V_125C       26.7 min    BIST 771 s; replay 648 s; SDF written in 50 s
+fast_1p32V_m40C       25.5 min    BIST 763 s; replay 593 s
+====================  ==========  ================================================
+
+The SDF session reported 180 drivers without parasitics, against 226 in run 39, which were the
+``clkload`` cells of the clock tree; the 180 were not listed by name here. The 153 wire delays to
+antenna diodes, which the netlist leaves out, and the 79 into output ports (at most 0.125 ns) are left
+out of the SDF, as in run 39. OCV derates, clock uncertainty and timing checks are not in such a
+simulation (``18_sdf_bist.rst``).
+
+Run 75: release
+---------------
+
+RESULT_75

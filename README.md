@@ -7,36 +7,74 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 69" width="480">
+<img src="runs/route_layout.png" alt="Routed layout of run 71" width="480">
 
-The picture is run 69's final layout (`make route-image` on its final database): the macro rows on
+The picture is run 71's final layout (`make route-image` on its final database): the macro rows on
 the east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1
 straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or
 in the row gaps, since Metal4 is blocked over every SRAM. `runs/place_layout.png` and
-`runs/congestion.png` are run 67's placement and global routing (`make place-image`, `make
-grt-image`).
+`runs/congestion.png` are the placement and global routing of run 67, and `make place-image` and
+`make grt-image` drew them byte for byte again from run 71.
+
+## Release 1.0
+
+Release 1.0 is the block of run 71. The release run, `signoff run signoff/tsa.toml --release` from a
+clean clone of the tagged commit on run 71's results, is run 75; its verdict and items are in
+`runs/26_release.rst`. Signed off (run 73, `signoff run --record` with run 71's views): every
+sign-off check in every mode and corner, SIGNOFF PASS. Open: the trunk's layers, one of the project's
+own checks (see Open below, with its four attempts). The figures in the Status table name their run
+and commit.
+
+Committed views, written by `make handoff` from run 71's final database and the sign-off's extraction
+(the `rebuilt` check compares them with the ones rebuilt):
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| `views/tsa.lef` | 58,988 | `5a3beb2ca36055657e3ff6dae97d1bf013476cbdecb54550282090059aaf438a` |
+| `views/tsa_func_slow.lib` | 419,446 | `85e4c968bffaf35dea0bfa78f90a73b50e868c093f283a33e38b40164abfc24c` |
+| `views/tsa_func_typ.lib` | 419,508 | `1e12c64419ae70cdc452436f5590e34b3d9857f38b3dd7a3f3726887495350a0` |
+| `views/tsa_func_fast.lib` | 420,532 | `b2e5fa2d6200b48f1634bb6cd7654bcf52b9673088678393d8eb754d082bb8bb` |
+| `views/tsa_shift_slow.lib` | 421,372 | `bdbb7529281cdb51bfb0aa4cc059ef85682b8700a54d580a5e15c1691960bf8e` |
+| `views/tsa_shift_typ.lib` | 421,434 | `86ac2a680d0e0d5f8c5722ac452103ba56f83b04e00c09aee2224c11761bb681` |
+| `views/tsa_shift_fast.lib` | 422,461 | `ef22bd9ed0657efe2665fe28d71abde79562b4b1b40950902dc434e93d1667a4` |
+| `views/tsa_integration.sdc` | 6,830 | `f318fae0992ca0c8374f402144f0aff8e250aaaea35a937ba2fa845f045bf9f3` |
+
+Views too large to commit, as run 71's `make handoff` wrote them into `build/handoff/` (`make
+handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| `tsa.gds` | 103,902,714 | `f8576bfc4e33948eae810830d7af24e51348b580165fde1c5e72c99d225a9a68` |
+| `tsa_slow.spef` | 74,034,589 | `a45fef95d1bd280d39c498fd06cf8c447cc368b6f52c6e379daf4bd15465d5a4` |
+| `tsa_typ.spef` | 74,034,586 | `198bd53cbf6d21e3c774ca344015b9e945ffffbab9f032d96443960bfdf9e57e` |
+| `tsa_fast.spef` | 74,034,589 | `a27b37958a8b057bd3ca23587f846383ed2ce47b75e147585c59a8ed6d2fd70a` |
+| `tsa.v` | 11,622,426 | `f1182df54486507a5239b3f8a22a06253e7764bfcde6d7b81f8304bfeaa12cb3` |
+| `tsa_pg.v` | 13,459,837 | `bdb32f77ebbb3350fee00326df7c36105f1e3731a0d477e4ecf160f0b2bda740` |
 
 ## Status
 
-Run 69 is signed off: `signoff run --record` on it ends in **SIGNOFF PASS** (29 checks pass; lock,
-frozen, levels, faults and record have nothing to judge). Setup is met by 0.7 ps at the slow corner
-(`u_error/normalizer_select[17]` to `u_error/e7_proportional[7]`), hold by 0.073 ns at the fast
-corner, clock pin slew is 133.51 ps, and slew, load, fanout, antenna, routing, DRC, LVS and IR
-(0.42%) pass. The project's clock check passes too (skew 0.565 ns, insertion 2.418 ns), so of its own
-checks only the trunk's layers stay open (60 nets run 3,417 um off Metal4 and Metal5). Release 1.0
-waits for that item.
+Release 1.0 is run 71: `make signoff` at commit feb129b in a clean clone, from synthesis to a
+recorded sign-off, with nothing carried over from an earlier run. Its sign-off with its own views
+(`signoff run --record`, run 73) ends in **SIGNOFF PASS** (29 checks pass; lock, frozen, levels, faults and record have nothing to judge). Setup is met by 0.032 ns at the slow
+corner (`u_error/normalizer_select[20]` to `u_error/e7_integral[0]`), hold by 0.078 ns at the fast
+corner, clock pin slew is 124.05 ps, the worst load 61.87 fF against 64 fF, and slew, fanout,
+antenna, routing, DRC, LVS and IR (0.42%) pass. Of the project's own checks, the scan flush, the reset
+simulation, the clock check (insertion 2.420 ns, skew 0.565 ns), current density and outline pass on
+run 71. The trunk's layers fail: 63 trunk nets run 3,563 um off Metal4 and Metal5. That item is open
+after four attempts and is listed below with its cause (`runs/26_release.rst`).
 
-Run 69 is run 67 with one more ECO round at ba6b10f, then the GDS, views and sign-off at fe495d6
-(`runs/25_clock_window.rst`). Run 67 is `make signoff` at one commit: its stages ran in a clean clone
-and wrote a routed database byte for byte equal to run 58's, and its ECO rounds, GDS, views and
-sign-off ran at a47e673. Run 67 ended in SIGNOFF FAIL on three clock pins at up to 155.35 ps, behind
-`sg13g2_buf_2` clock window buffers. Run 69's round sized them to `sg13g2_buf_4`, which ba6b10f uses
-from the start. `make signoff` at the current commit has not been run as such, and its setup margin of
-0.7 ps and worst load 0.22 fF under its limit would not survive another reroute for certain.
+`make signoff` in run 71 itself ended in SIGNOFF FAIL on the `rebuilt` check alone, because the
+committed views were still run 69's; every other check passed, and the record check found every main
+figure within 2% of run 69's. Run 71's views were then copied into `views/`, and run 73 is the whole
+sign-off on the same database with them. BIST on all 11 macros and a bench case pass on run 71's final
+netlist with zero delay and with the sign-off's delays at the slow and fast corners (run 74). The
+release run (`signoff run --release`, run 75) is recorded in `runs/26_release.rst`. The commits after
+feb129b change only views, documents, run records and `signoff/pending`, so `make signoff` at the
+current commit runs the flow that run 71 ran, now with run 71's views committed.
 
-`runs/signoff.csv`, the views in `views/` and the pin tables in `doc/integration_pins.rst` are run
-69's, and `make check-model` put every port of its six Liberty views within 20 ps of the flat block.
-The pictures are run 67's placement and global routing and run 69's final layout.
+`runs/signoff.csv`, the views in `views/`, the pin tables in `doc/integration_pins.rst` and the
+figures of `doc/integration.rst` that name it are run 71's, and `make check-model` put every port of
+its six Liberty views within 20 ps of the flat block.
 
 Runs 67 and 69 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `flow/eco_buffers.tcl`):
 
@@ -48,58 +86,63 @@ Runs 67 and 69 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `
 - Buffers and inverters that the extraction shows over their load limit are sized up, since
   `repair_design` sizes by its own estimate and left run 65's two 640 fF loads.
 - `make signoff` runs four ECO rounds, and a round with nothing to do leaves the database as it is.
-  Run 67 closed in two rounds (setup -0.015 then +0.044 ns at the ECO's extraction).
-- Window buffers are `sg13g2_buf_4`, and a round sizes up earlier `sg13g2_buf_2` ones (ba6b10f,
-  run 69).
+  Run 71 closed in two rounds (setup -0.434 ns routed, -0.019 after round 1 and +0.032 after round 2
+  at the ECO's extraction).
+- Window buffers are `sg13g2_buf_4`, and a round sizes up earlier `sg13g2_buf_2` ones (ba6b10f).
 
-The trunk's layers have a cause now. The global router moves a trunk edge that finds no free Metal4
-or Metal5 track onto Metal3 and then widens the net's range. Run 68, with Metal4 and Metal5 fully
-available and the tree cells held in place during global routing (`runs/25_trunk_layers.patch`), cut
-the trunk's off-layer wire from 3,004 to 1,149 um, with the longest piece 83 um. Its setup estimate at
-global routing was 0.25 ns worse, so the patch is not in the flow.
+The trunk's layers have a cause. The global router moves a trunk edge that finds no free Metal4 or
+Metal5 track onto Metal3 and then widens the net's range, most of all when a net is routed again alone
+after the legalizer moved one of its cells. Holding the tree's cells in place through global routing
+(run 72) costs no setup and cuts the off-layer wire by a third, but about 60 nets still leave their
+layers for short detours of the detailed router near pins. Giving the router all of Metal4 and Metal5
+as well (run 68) shortens the longest piece to 83 um but costs 0.25 ns of setup at global routing.
+Neither change is in the flow.
 
 At 53% utilization the core is 2,598.24 x 1,440.18 um and the die 2,613.60 x 1,455.30 um (3.804 mm2,
-aspect 1.796, 53.87% final utilization with the tree and repair cells in run 67).
+aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71).
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 69 | fe495d6 |
-| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 69 | fe495d6 |
-| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 69 | fe495d6 |
-| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 69 | fe495d6 |
-| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 69 | fe495d6 |
+| Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 73 | 144bfce |
+| Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 73 | 144bfce |
+| Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 73 | 144bfce |
+| Testbench runs | all pass | 12 of 12 runs, 16 of 16 items | run 73 | 144bfce |
+| Gate-level runs | all pass | 24 of 24 items, synthesized and final netlist | run 73 | 144bfce |
 | Mutants, all modules | at least 85% of 30 | 29 of 30 (96.7%), one set aside | run 38 | 8c87128 |
 | Mutants, control logic | at least 70% of 20 | 19 of 20 (95%) | run 38 | 8c87128 |
-| Mutants and coverage checks | pass | pass | run 69 | fe495d6 |
+| Mutants and coverage checks | pass | pass | run 73 | 144bfce |
 | Coverage | at least 90% of lines and of branches | 99.72% of lines, 99.20% of branches | run 38 | 8c87128 |
-| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 67 | 2735cd8 |
-| Global routing overflow | none | none | run 67 | 2735cd8 |
-| Setup at global routing | no negative slack | -0.739 ns on `u_error/e7_integral[2]` (fitted RC) | run 67 | 2735cd8 |
-| Detailed routing | no violation | none, with its antenna rounds, in 33 min | run 67 | 2735cd8 |
-| ECO stage | runs to the end | run 67: two rounds, each clean after its reroute, then two with nothing to do (-0.434 routed, -0.015, +0.044 ns at the ECO's extraction); run 69: one more round, +0.001 ns | runs 67, 69 | a47e673, ba6b10f |
-| GDS | written | written, of run 69's ECO round | run 69 | ba6b10f |
-| Whole sign-off (`signoff run --record`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (run 67: SIGNOFF FAIL on clock pin slew) | run 69 | fe495d6 |
-| Setup, sign-off extraction | no negative slack | met: +0.0007 ns (slow), `u_error/normalizer_select[17]` to `u_error/e7_proportional[7]` (run 67: +0.044 ns) | run 69 | fe495d6 |
-| Hold, sign-off extraction | no negative slack | met: +0.073 ns fast | run 69 | fe495d6 |
-| Recovery and removal | no negative slack | met (slack check passes in every mode and corner) | run 69 | fe495d6 |
-| Slew, load and fanout | within the Liberty limits | met in every mode and corner; worst load 63.78 fF on `capture_bank6/u_macro/A_DOUT[33]` (limit 64) | run 69 | fe495d6 |
-| Routing, antenna, DRC, LVS | clean | clean | run 69 | fe495d6 |
-| Register pairing with the RTL (`rtl`) | every register | pass | run 69 | fe495d6 |
-| Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (views copied in from run 69) | run 69 | fe495d6 |
-| Clock pin slew, typical corner | at most 150 ps | 133.51 ps (run 67: 155.35 ps, three pins over) | run 69 | fe495d6 |
-| Port skew | at most 0.5 ns | 0.392 ns | run 69 | fe495d6 |
-| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.58 mW | run 69 | fe495d6 |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.418 ns, skew 0.565 ns (`check_clock.py`; run 67: 0.548 ns, run 64: 0.672 ns) | run 69 | fe495d6 |
-| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 60 nets run 3,417 um off them, open; no narrow segment (`check_trunk.py`) | run 69 | fe495d6 |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 69 | fe495d6 |
-| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 69 | fe495d6 |
-| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.88%, 1.796, 3.804 mm2 (`check_outline.py`) | run 69 | fe495d6 |
+| Cells at synthesis | nearest 32,000 within `LANES` 4 to 8; at most 96,000 | 51,364 at `LANES` = 4 (51,353 counted by the sign-off) | run 71 | feb129b |
+| Global routing overflow | none | none | run 71 | feb129b |
+| Setup at global routing | no negative slack | -0.739 ns on `u_error/e7_integral[2]` (fitted RC) | run 71 | feb129b |
+| Detailed routing | no violation | none, with its antenna rounds, in 41 min beside another run | run 71 | feb129b |
+| ECO stage | runs to the end | four rounds: two changed the block (1,327 and 214 cells), each clean after its reroute, two had nothing to do (-0.434 ns routed, -0.019, +0.032 ns at the ECO's extraction) | run 71 | feb129b |
+| GDS | written | written | run 71 | feb129b |
+| `make signoff` from a clean clone | SIGNOFF PASS | ends in SIGNOFF FAIL on `rebuilt` alone (committed views were run 69's); 29 checks pass; 3 h 34 min | run 71 | feb129b |
+| Whole sign-off with run 71's views (`signoff run --record`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | run 73 | 144bfce |
+| Setup, sign-off extraction | no negative slack | met: +0.032 ns (slow), `u_error/normalizer_select[20]` to `u_error/e7_integral[0]` | run 73 | 144bfce |
+| Hold, sign-off extraction | no negative slack | met: +0.078 ns fast, `s_axis_tdata[108]` to `u_input/config_data[108]` | run 73 | 144bfce |
+| Recovery and removal | no negative slack | met in every mode and corner (worst +0.902 ns, `shift`, from `rst_n`) | run 73 | 144bfce |
+| Slew, load and fanout | within the Liberty limits | met in every mode and corner; worst load 61.87 fF on `capture_bank6/u_macro/A_DOUT[36]` (limit 64) | run 73 | 144bfce |
+| Routing, antenna, DRC, LVS | clean | clean | run 73 | 144bfce |
+| Register pairing with the RTL (`rtl`) | every register | pass | run 73 | 144bfce |
+| Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (run 71's views) | run 73 | 144bfce |
+| Clock pin slew, typical corner | at most 150 ps | 124.05 ps | run 73 | 144bfce |
+| Port skew | at most 0.5 ns | 0.164 ns (`func`); 0.391 ns in `shift` (limit 1.2) | run 73 | 144bfce |
+| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.60 mW | run 73 | 144bfce |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.420 ns, skew 0.565 ns (`check_clock.py`) | run 71 | feb129b |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 63 nets run 3,563 um off them, open; no narrow segment (`check_trunk.py`) | run 71 | feb129b |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 71 | feb129b |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 71 | feb129b |
+| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.88%, 1.796, 3.804 mm2 (`check_outline.py`) | run 71 | feb129b |
+| Memory BIST, final netlist with extracted delays | every macro passes, fault injection fails its own macro only | pass at zero delay, slow and fast (`scripts/sdf_sim.py`) | run 74 | feb129b |
+| Hand-off views against the flat block (`make check-model`) | within 20 ps | every port of six views | run 71 | feb129b |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 69's
-sign-off figures are from `signoff run --record` on its final database at commit fe495d6, with
-`signoff/pending` as it stood there; its stages ran at 2735cd8, its ECO rounds at a47e673 and
-ba6b10f, and its RTL is that of commit bc7fcaa. The mutant and coverage percentages are from run 38, since the sign-off reports them
-only as pass.
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 71 is
+`make signoff` at feb129b from a clean clone (its RTL is that of commit bc7fcaa); runs 73 and 74 read
+its results. Run 73's figures are from `signoff run --record` on run 71's final database in the same
+clone, with run 71's views and pin tables in place, which is commit 144bfce's content. The mutant and
+coverage percentages are from run 38, since the sign-off reports them only as pass.
 
 ### Closed
 
@@ -187,33 +230,39 @@ only as pass.
 
 - The rtl check: every register pairs with the RTL again (run 45), since the read-back select's bank 0
   flop now resets to 0 like the rest.
-- The sign-off: SIGNOFF PASS on run 69 (`runs/25_clock_window.rst`) and on run 64, with setup, hold, recovery,
-  slew, load and fanout met in every mode and corner.
-- Clock skew and insertion: `check_clock.py` passes on runs 67 and 69 (run 69: skew 0.565 ns,
-  insertion 2.418 ns at the slow corner), since the ECO keeps every clock sink inside a window (`flow/clock_window.tcl`).
-- `make signoff`'s stages repeat exactly: run 67's routed database is byte for byte run 58's.
+- `make signoff` at one commit: run 71 ran from synthesis to the project's own checks at feb129b in
+  a clean clone, and its results, with its own views, sign off (run 73, SIGNOFF PASS; setup, hold,
+  recovery, slew, load and fanout met in every mode and corner). Runs 69 and 64 signed off before it,
+  each built over more than one commit.
+- Clock skew and insertion: `check_clock.py` passes on runs 67, 69 and 71 (run 71: skew 0.565 ns,
+  insertion 2.420 ns at the slow corner), since the ECO keeps every clock sink inside a window
+  (`flow/clock_window.tcl`).
+- `make signoff`'s stages repeat exactly: run 67's routed database is byte for byte run 58's, and run
+  71 gave the same global-route estimate, hold buffers, trunk figures and pictures.
 - The ECO stage runs to its end and keeps the routed database's guides for every net that it does not
   change (run 45, three rounds; run 58, two). Its extraction runs in a session of its own, so that the
   wires it reads stay as the router drew them (run 59).
-- `make signoff`'s flow runs end to end from a clean clone to a recorded sign-off (run 58).
+- Memory BIST on all 11 macros and the `latency` bench case on the final netlist, with zero delay and
+  with the sign-off's delays at the slow and fast corners (run 74, on run 71's netlist).
 
 ### Open
 
-- `make signoff` at the current commit has not been run as such. Run 69, which the sign-off passed,
-  ran its first two ECO rounds at a47e673 (run 67) and its third at ba6b10f. Its setup margin is 0.7
-  ps and its worst load 63.78 fF against 64 fF, so a reroute can take either under.
-- 60 trunk nets run 3,417 um off Metal4 and Metal5 (run 69). The global router moves a trunk edge that
-  finds Metal4 and Metal5 full onto Metal3 and then widens the net's range. Run 68's patch
-  (`runs/25_trunk_layers.patch`) cut the wire to 1,149 um with the longest piece 83 um, but it cost
-  0.25 ns of setup at global routing and has not been through the ECO or the sign-off. What is left
-  after it is the detailed router's own detours.
-- The hand-off views in `views/` are run 69's, which is signed off; `make check-model` put every port
-  of its six Liberty views within 20 ps of the flat block. `doc/integration_pins.rst` is run 69's, and
-  the rest of `doc/integration.rst` gives run 45's figures unless it names another run. Release 1.0
-  waits for the trunk item above and for `make signoff` at one commit.
+- The trunk's layers (`check_trunk.py`): 63 trunk nets run 3,563 um off Metal4 and Metal5 in run 71,
+  the longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
+  attempts: holding every clock net to Metal4 and Metal5 (run 13) did not route, since those layers
+  give no vertical track over an SRAM; the trunk rule with the layer range on the nets above the
+  leaves (run 14 on) leaves about 60 nets with pieces on Metal2 and Metal3; all of Metal4 and Metal5
+  for the router with the tree cells held (run 68) cut the wire to 1,149 um and the longest piece to
+  83 um but cost 0.25 ns of setup at global routing; the tree cells held alone (run 72) cost no setup
+  and cut the wire to 2,005 um, with 62 nets and a longest piece of 222 um. The cause is the global
+  router's layer assignment, which moves a trunk edge with no free Metal4 or Metal5 track to the next
+  layer and widens the net's range, and the detailed router's short detours near pins, which no layer
+  range reaches. The two nets on which the global router drops the trunk rule for congestion
+  (`clknet_1_0_0_clk`, `delaynet_71_clk`) carry the longest pieces left in run 72.
 - Right after clock edits on a block with read parasitics, the ECO's worst-slack report lags behind
-  the edits (-2.808 ns in run 67's round 1 while the worst path listed -0.434 ns). Its hold decision
-  reads that figure, and nothing checks it there.
+  the edits (-2.808 ns in run 67's round 1 while the worst path listed -0.434 ns; run 71's round 1
+  printed -2.823 ns at the same point, which was not cross-checked). Its hold decision reads that
+  figure, and nothing checks it there.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
@@ -296,4 +345,4 @@ Tools the project needs, none of them in this repository:
 | `runs/` | the table of flow runs and their records |
 | `views/` | the hand-off views: abstract LEF, Liberty and integration SDC, written by `make handoff` |
 
-The figures in this file come from run 45 (RTL of commit bc7fcaa, flow and sign-off of commit a7ccd18; `runs/21_run45.rst`), as the table says, and from runs 38, 46 and 48 where the text names them. `runs/signoff.csv` holds run 47's main figures, written by `signoff run signoff/tsa.toml --record` on run 45's final database at commit a7ccd18 with this file's `signoff/pending` and views; the sign-off's record check compares later runs with it.
+The figures in this file come from run 71 (RTL of commit bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read its results, as the table says, and from older runs where the text names them. `runs/signoff.csv` holds run 73's main figures, written by `signoff run signoff/tsa.toml --record` on run 71's final database with the content of commit 144bfce; the sign-off's record check compares later runs with it.
