@@ -158,4 +158,13 @@ simulation (``18_sdf_bist.rst``).
 Run 75: release
 ---------------
 
-RESULT_75
+Run 75 is ``signoff run signoff/tsa.toml -D results=build/flow/results/ihp-sg13g2/tsa/base --release
+-j 14`` in a clean clone of commit 366c0d3, with run 71's build folder as its ``build/``. It ended in
+**SIGNOFF PASS**: 31 checks pass, lock (the locked limits compared, 2 of 2 items), ``rebuilt`` (8 of 8
+views) and record (21 of 21 figures within 2% of run 73's) among them, and frozen, levels and faults
+have nothing to judge. The DRC check notes that the kit's extra rules were not run, as for a release of
+over 10,000 cells. The run took 879 s. Commit 366c0d3 carries the tag ``v1.0``.
+
+The release bars judge the sign-off's checks. The project's own trunk check is not among them, and
+it stays open in ``signoff/pending`` and the README: 63 trunk nets run 3,563 um off Metal4 and Metal5
+in run 71, after the four attempts listed there.

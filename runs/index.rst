@@ -244,6 +244,9 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        run 71's final netlist,
                        zero delay and slow and
                        fast delays: pass
+75     51,364          --release on run 71 at    +0.032 ns    0         +0.078 ns  0 (router)          53.88%       ``26_release.rst``
+                       366c0d3 (tag v1.0):       (sign-off)             (fast)
+                       SIGNOFF PASS
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

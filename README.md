@@ -18,9 +18,10 @@ in the row gaps, since Metal4 is blocked over every SRAM. `runs/place_layout.png
 
 ## Release 1.0
 
-Release 1.0 is the block of run 71. The release run, `signoff run signoff/tsa.toml --release` from a
-clean clone of the tagged commit on run 71's results, is run 75; its verdict and items are in
-`runs/26_release.rst`. Signed off (run 73, `signoff run --record` with run 71's views): every
+Release 1.0 is the block of run 71, tagged `v1.0` on commit 366c0d3. The release run, `signoff run
+signoff/tsa.toml --release` from a clean clone of that commit on run 71's results (run 75), ended in
+**SIGNOFF PASS**: 31 checks pass, the locked limits, the rebuilt views and the record among them
+(`runs/26_release.rst`). Signed off (run 73, `signoff run --record` with run 71's views): every
 sign-off check in every mode and corner, SIGNOFF PASS. Open: the trunk's layers, one of the project's
 own checks (see Open below, with its four attempts). The figures in the Status table name their run
 and commit.
@@ -68,7 +69,8 @@ committed views were still run 69's; every other check passed, and the record ch
 figure within 2% of run 69's. Run 71's views were then copied into `views/`, and run 73 is the whole
 sign-off on the same database with them. BIST on all 11 macros and a bench case pass on run 71's final
 netlist with zero delay and with the sign-off's delays at the slow and fast corners (run 74). The
-release run (`signoff run --release`, run 75) is recorded in `runs/26_release.rst`. The commits after
+release run (`signoff run --release` at 366c0d3, run 75) ended in SIGNOFF PASS, and 366c0d3 is
+tagged `v1.0`. The commits after
 feb129b change only views, documents, run records and `signoff/pending`, so `make signoff` at the
 current commit runs the flow that run 71 ran, now with run 71's views committed.
 
@@ -120,6 +122,7 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | GDS | written | written | run 71 | feb129b |
 | `make signoff` from a clean clone | SIGNOFF PASS | ends in SIGNOFF FAIL on `rebuilt` alone (committed views were run 69's); 29 checks pass; 3 h 34 min | run 71 | feb129b |
 | Whole sign-off with run 71's views (`signoff run --record`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | run 73 | 144bfce |
+| Release (`signoff run --release`, clean clone, tag `v1.0`) | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, lock and record among them | run 75 | 366c0d3 |
 | Setup, sign-off extraction | no negative slack | met: +0.032 ns (slow), `u_error/normalizer_select[20]` to `u_error/e7_integral[0]` | run 73 | 144bfce |
 | Hold, sign-off extraction | no negative slack | met: +0.078 ns fast, `s_axis_tdata[108]` to `u_input/config_data[108]` | run 73 | 144bfce |
 | Recovery and removal | no negative slack | met in every mode and corner (worst +0.902 ns, `shift`, from `rst_n`) | run 73 | 144bfce |
