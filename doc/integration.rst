@@ -229,6 +229,19 @@ the resistors that meet the node, and the ten taps of a rail add up to its 73.00
 linear, so 1.25 times peak power scales every current by 1.25. The south taps of the west pair and both
 taps of the middle pair carry the most.
 
+.. figure:: ../runs/ir_map.png
+   :width: 480
+   :alt: Static IR drop of VDD and VSS in run 71
+
+   Static IR drop of run 71 at the workload's peak power, ``VDD`` (top) and ``VSS`` (bottom), drawn
+   by ``make ir-image`` (``scripts/ir_map.py``) from the sign-off's IR analysis of run 73. Each square
+   of 7.56 um shows the largest drop among the cells in it, on one scale from 0 (dark blue) to
+   5.05 mV (red), which the strip at the bottom shows from left to right; 1.25 times peak power scales
+   every drop by 1.25 (6.32 mV at most). Black squares hold no cell: the SRAM rows in the east and
+   ``coef_mem`` in the south-west corner. The largest ``VDD`` drop is 4.60 mV at
+   (518.4, 684.2) um, in the lanes of the west column, and the largest ``VSS`` rise 5.05 mV at
+   (8.2, 763.6) um, at the west edge; both lie midway between the north and south taps.
+
 Your TopMetal2 grid must do the following:
 
 - Feed all 20 tap ends, each with its current from the table. A tap left open moves its current onto

@@ -34,7 +34,7 @@ CI_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/ci_*))
 FLOORPLAN_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/floorplan_*))
 
 .PHONY: synth floorplan place flow-checks flow-checks-selftest flow-ci check-floorplan \
-	check-floorplan-selftest place-image route-image grt-image cts grt route eco gds
+	check-floorplan-selftest place-image route-image grt-image ir-image cts grt route eco gds
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -205,3 +205,9 @@ place-image: $(PLACED_ODB)
 	@mkdir -p $(FLOW_ROOT)/runs
 	TSA_IMAGE_DB=$(PLACED_ODB) TSA_IMAGE=$(FLOW_ROOT)/runs/place_layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit $(FLOW_ROOT)/flow/layout_image.tcl
+
+# Draw the static IR drop of both rails from a sign-off run's IR analysis
+IR_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/full
+ir-image:
+	@mkdir -p $(FLOW_ROOT)/runs
+	$(or $(PYTHON),python3) $(FLOW_ROOT)/scripts/ir_map.py --signoff $(IR_SIGNOFF) --out $(FLOW_ROOT)/runs/ir_map.png

@@ -168,3 +168,15 @@ over 10,000 cells. The run took 879 s. Commit 366c0d3 carries the tag ``v1.0``.
 The release bars judge the sign-off's checks. The project's own trunk check is not among them, and
 it stays open in ``signoff/pending`` and the README: 63 trunk nets run 3,563 um off Metal4 and Metal5
 in run 71, after the four attempts listed there.
+
+The IR drop map
+---------------
+
+``runs/ir_map.png`` is ``make ir-image IR_SIGNOFF=build/signoff/record71`` on run 73's output: the
+largest drop among the cells of each 7.56 um square, ``VDD`` above and ``VSS`` below, on one scale
+from 0 to 5.05 mV. ``scripts/ir_map.py`` read 508,458 ``VDD`` and 508,447 ``VSS`` terminals; the
+largest ``VDD`` drop is 4.60 mV at (518.4, 684.2) um and the largest ``VSS`` rise 5.05 mV at
+(8.2, 763.6) um, 6.32 mV at 1.25 times peak power against the specification's 2% (24 mV). The script
+stops with FAIL on a missing report or voltage file, a wrong header and an unparsed line; the last
+two were tried by hand on a cut copy of the voltage file, and the missing report through the make
+target.

@@ -70,9 +70,9 @@ figure within 2% of run 69's. Run 71's views were then copied into `views/`, and
 sign-off on the same database with them. BIST on all 11 macros and a bench case pass on run 71's final
 netlist with zero delay and with the sign-off's delays at the slow and fast corners (run 74). The
 release run (`signoff run --release` at 366c0d3, run 75) ended in SIGNOFF PASS, and 366c0d3 is
-tagged `v1.0`. The commits after
-feb129b change only views, documents, run records and `signoff/pending`, so `make signoff` at the
-current commit runs the flow that run 71 ran, now with run 71's views committed.
+tagged `v1.0`. The commits after feb129b change only views, documents, run records,
+`signoff/pending` and a picture target (`make ir-image`), so `make signoff` at the current commit runs
+the flow that run 71 ran, now with run 71's views committed.
 
 `runs/signoff.csv`, the views in `views/`, the pin tables in `doc/integration_pins.rst` and the
 figures of `doc/integration.rst` that name it are run 71's, and `make check-model` put every port of
@@ -132,7 +132,7 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (run 71's views) | run 73 | 144bfce |
 | Clock pin slew, typical corner | at most 150 ps | 124.05 ps | run 73 | 144bfce |
 | Port skew | at most 0.5 ns | 0.164 ns (`func`); 0.391 ns in `shift` (limit 1.2) | run 73 | 144bfce |
-| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.60 mW | run 73 | 144bfce |
+| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.60 mW (map: `runs/ir_map.png`, `make ir-image`) | run 73 | 144bfce |
 | Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.420 ns, skew 0.565 ns (`check_clock.py`) | run 71 | feb129b |
 | Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 63 nets run 3,563 um off them, open; no narrow segment (`check_trunk.py`) | run 71 | feb129b |
 | Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 71 | feb129b |
@@ -313,6 +313,7 @@ Other targets:
 | `make check-scan-selftest` and the other `-selftest` targets | show each check failing on its bad cases |
 | `make flow-checks-selftest`, `make check-floorplan-selftest` | show each flow check failing on its bad input |
 | `make place-image`, `make route-image` | the layout pictures |
+| `make ir-image` | the static IR drop map of both rails from a sign-off run (`IR_SIGNOFF`, by default `build/signoff/full`), `scripts/ir_map.py` |
 | `make cases` | regenerate the test vectors |
 | `make handoff`, `make handoff-update` | the hand-off views in `build/handoff` from the routed database and the sign-off's extraction, and a copy of the small ones into `views/` for a commit |
 | `make check-model`, `make check-model-selftest` | each port path timed through the Liberty views against the flat block, and the check failing on an altered arc |
