@@ -180,3 +180,12 @@ largest ``VDD`` drop is 4.60 mV at (518.4, 684.2) um and the largest ``VSS`` ris
 stops with FAIL on a missing report or voltage file, a wrong header and an unparsed line; the last
 two were tried by hand on a cut copy of the voltage file, and the missing report through the make
 target.
+
+Power by unit
+-------------
+
+``scripts/power_by_unit.py --signoff build/signoff/record71 --run 71`` sums run 73's per-instance
+power report by unit into the table in the integration notes (section Power): 87.599 mW in all, of
+which the clock tree and the ECO's clock buffers take 28.0 mW, ``u_interp`` 17.6 mW, ``u_error``
+9.7 mW and ``u_corr`` 7.6 mW. The script stops with FAIL on an unparsed line and when its sum misses
+the report's total by more than 0.1%; both were tried on cut copies of the report.
