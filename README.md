@@ -247,9 +247,19 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   wires it reads stay as the router drew them (run 59).
 - Memory BIST on all 11 macros and the `latency` bench case on the final netlist, with zero delay and
   with the sign-off's delays at the slow and fast corners (run 74, on run 71's netlist).
+- Release 1.0: `signoff run --release` from a clean clone at 366c0d3 on run 71's results, SIGNOFF PASS
+  (run 75), tagged `v1.0`; the README's release section gives the views' checksums.
+- The integration notes' analyses are of run 71: port slacks per group and mode, clock insertion per
+  corner, the tree's levels and cells and the trunk's share on Metal4 and Metal5
+  (`scripts/clock_tree_report.py`), power by unit (`scripts/power_by_unit.py`), tap currents, and the
+  IR drop map of both rails (`runs/ir_map.png`, `make ir-image`).
 
 ### Open
 
+- `make signoff` at one commit ending in SIGNOFF PASS in one go: run 71's `make signoff` at feb129b
+  failed only on `rebuilt`, since the committed views were run 69's until run 71 wrote its own; runs 73
+  and 75 pass on run 71's results with its views committed. A `make signoff` at the current commit,
+  which now holds those views, has not been run (3 h 34 min in run 71).
 - The trunk's layers (`check_trunk.py`): 63 trunk nets run 3,563 um off Metal4 and Metal5 in run 71,
   the longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
   attempts: holding every clock net to Metal4 and Metal5 (run 13) did not route, since those layers
@@ -314,6 +324,7 @@ Other targets:
 | `make flow-checks-selftest`, `make check-floorplan-selftest` | show each flow check failing on its bad input |
 | `make place-image`, `make route-image` | the layout pictures |
 | `make ir-image` | the static IR drop map of both rails from a sign-off run (`IR_SIGNOFF`, by default `build/signoff/full`), `scripts/ir_map.py` |
+| `python3 scripts/power_by_unit.py --signoff DIR --run N`, `openroad -python -exit scripts/clock_tree_report.py --db DB --run N` | the power-by-unit and clock-tree tables of `doc/integration.rst` |
 | `make cases` | regenerate the test vectors |
 | `make handoff`, `make handoff-update` | the hand-off views in `build/handoff` from the routed database and the sign-off's extraction, and a copy of the small ones into `views/` for a commit |
 | `make check-model`, `make check-model-selftest` | each port path timed through the Liberty views against the flat block, and the check failing on an altered arc |
