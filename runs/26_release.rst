@@ -109,13 +109,13 @@ the detailed router near pins, just beyond the check's pin-access reach. The thr
 ``clknet_1_0_0_clk``, 222 um) include the two nets on which the global router gave up the trunk rule
 to relieve congestion (GRT-0273), in run 71 as in run 72.
 
-A scratch script that measured each off-layer segment beyond pin access against the net's pins split
-run 72's 2,005 um so: 594 um on segments with both ends within 20 um of a pin of the net, 61 um on
-segments with one end within 10 um, and 1,349 um farther from any pin, 1,017 um of which are the three
-nets above. A next attempt would therefore have two parts: keep the trunk rule on the two nets that
-lose it for congestion (room for them at the clock's entry and over the packer), and let the
-detailed router reach the tree cells' pins on Metal4 and Metal5 without the short lower-layer jogs.
-The script is not in the repository, and the split was not repeated on run 71.
+``scripts/trunk_offlayer.py`` measures each off-layer segment beyond pin access against its net's
+pins. It splits run 72's 2,005 um so: 594 um on segments with both ends within 20 um of a pin of the
+net, 61 um on segments with one end within 10 um, and 1,349 um farther from any pin, 1,017 um of which
+are the three nets above. On run 71's final database the 3,563 um split into 1,054, 452 and 2,057 um.
+A next attempt would therefore have two parts: keep the trunk rule on the two nets that lose it for
+congestion (room for them at the clock's entry and over the packer), and let the detailed router reach
+the tree cells' pins on Metal4 and Metal5 without the short lower-layer jogs.
 
 The change is not in the flow: run 71 is the release candidate, and a flow change would need a new
 ``make signoff``. The trunk item stays open after four attempts (see the README's open list).
