@@ -114,8 +114,7 @@ pins. It splits run 72's 2,005 um so: 594 um on segments with both ends within 2
 net, 61 um on segments with one end within 10 um, and 1,349 um farther from any pin, 1,017 um of which
 are the three nets above. On run 71's final database the 3,563 um split into 1,054, 452 and 2,057 um.
 A next attempt would therefore have two parts: keep the trunk rule on the two nets that lose it for
-congestion, and let the detailed router reach
-the tree cells' pins on Metal4 and Metal5 without the short lower-layer jogs.
+congestion, and let the detailed router reach the tree cells' pins on Metal4 and Metal5 without the short lower-layer jogs.
 
 The change is not in the flow: run 71 is the release candidate, and a flow change would need a new
 ``make signoff``. The trunk item stays open after four attempts (see the README's open list).
