@@ -374,6 +374,30 @@ Your TopMetal2 grid must do the following:
 - Meet the TopMetal2 density rule over the block (at least 25% in the technology LEF) with your grid
   and fill, since the block leaves TopMetal2 empty.
 
+Current density
+~~~~~~~~~~~~~~~
+
+``scripts/check_current.py`` judges every strap, rail and via of both rails of run 71 at 1.25 times
+the workload's peak power, from the sign-off's IR analysis, against 60% of the technology LEF's DC
+limits. Every one passes. The worst of each layer, of either rail (``make check-current`` as part of
+run 71's ``make signoff``):
+
+===========  ======  =============  ===============  =========================================
+Layer        Rail    Worst          60% of the       Ratio to that bound, and where
+                                    LEF limit
+===========  ======  =============  ===============  =========================================
+Metal1       VSS     0.335 mA/um    0.600 mA/um      0.559, 0.44 um rail at (1554.64, 370.44)
+Via1 to 3    VSS     0.034 mA/cut   0.240 mA/cut     0.140, 2 cuts at (277.68, 733.32)
+Metal4       VDD     0.188 mA/um    1.200 mA/um      0.157, 1 um strap at (1817.68, 531.04)
+Via4         VSS     0.036 mA/cut   0.240 mA/cut     0.151, 8 cuts at (277.68, 692.56)
+Metal5       VDD     0.258 mA/um    1.200 mA/um      0.215, 2 um strap at (228.875, 12.56)
+TopVia1      VSS     0.080 mA/cut   0.840 mA/cut     0.095, 2 cuts at (895.24, 1442.56)
+TopMetal1    VSS     0.471 mA/um    9.000 mA/um      0.052, 30 um tap strap at (287.505, 15)
+===========  ======  =============  ===============  =========================================
+
+Metal1 inside cell pins (up to 0.109 mA) and Metal4 inside SRAM pins (up to 0.824 mA) are the
+cells' and macros' own and are not judged.
+
 Test
 ----
 
