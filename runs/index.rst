@@ -247,6 +247,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 75     51,364          --release on run 71 at    +0.032 ns    0         +0.078 ns  0 (router)          53.88%       ``26_release.rst``
                        366c0d3 (tag v1.0):       (sign-off)             (fast)
                        SIGNOFF PASS
+76     51,364          CI at 8c2ed25, all steps  not read     not read  not read   not read            not read     none
+                       passed in 8 min 31 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on
