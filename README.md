@@ -54,10 +54,10 @@ handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
 
 ## Status
 
-Release 1.0 is run 71: `make signoff` at commit feb129b in a clean clone, from synthesis to a
-recorded sign-off, with nothing carried over from an earlier run. Its sign-off with its own views
-(`signoff run --record`, run 73) ends in **SIGNOFF PASS** (29 checks pass; lock, frozen, levels, faults and record have nothing to judge). Setup is met by 0.032 ns at the slow
-corner (`u_error/normalizer_select[20]` to `u_error/e7_integral[0]`), hold by 0.078 ns at the fast
+Release 1.0 is run 71: `make signoff` at commit feb129b in a clean clone, from synthesis to the whole
+sign-off and the project's own checks, with nothing carried over from an earlier run. Its sign-off with its own views
+(`signoff run --record`, run 73) ends in **SIGNOFF PASS** (29 checks pass; lock, frozen, levels, faults and record have nothing to judge).
+Setup is met by 0.032 ns at the slow corner (`u_error/normalizer_select[20]` to `u_error/e7_integral[0]`), hold by 0.078 ns at the fast
 corner, clock pin slew is 124.05 ps, the worst load 61.87 fF against 64 fF, and slew, fanout,
 antenna, routing, DRC, LVS and IR (0.42%) pass. Of the project's own checks, the scan flush, the reset
 simulation, the clock check (insertion 2.420 ns, skew 0.565 ns), current density and outline pass on
@@ -71,8 +71,9 @@ sign-off on the same database with them. BIST on all 11 macros and a bench case 
 netlist with zero delay and with the sign-off's delays at the slow and fast corners (run 74). The
 release run (`signoff run --release` at 366c0d3, run 75) ended in SIGNOFF PASS, and 366c0d3 is
 tagged `v1.0`. The commits after feb129b change only views, documents, run records,
-`signoff/pending` and a picture target (`make ir-image`), so `make signoff` at the current commit runs
-the flow that run 71 ran, now with run 71's views committed.
+`signoff/pending`, a picture target (`make ir-image`) and analysis scripts that the flow does not
+call, so `make signoff` at the current commit runs the flow that run 71 ran, now with run 71's views
+committed.
 
 `runs/signoff.csv`, the views in `views/`, the pin tables in `doc/integration_pins.rst` and the
 figures of `doc/integration.rst` that name it are run 71's, and `make check-model` put every port of
