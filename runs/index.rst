@@ -249,6 +249,18 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        SIGNOFF PASS
 76     51,364          CI at 8c2ed25, all steps  not read     not read  not read   not read            not read     none
                        passed in 8 min 31 s
+77     51,364          make signoff in a clean   +0.032 ns    0         +0.078 ns  0 (router)          53.88%       ``27_make_signoff.rst``
+                       clone at 19ca0fc, four    (sign-off)             (fast)
+                       ECO rounds: SIGNOFF
+                       PASS, 31 checks; run 71
+                       byte for byte
+78     51,364          run 71's ECO round 1 to   -0.434 ns    n/a       +0.003 ns  n/a                 n/a          ``27_make_signoff.rst``
+                       the hold decision, worst  (ECO)                  (ECO)
+                       slack read stale and
+                       fresh
+79     51,364          stricter antenna reading  n/a          n/a       n/a        n/a                 n/a          ``27_make_signoff.rst``
+                       on run 71's GDS: 8 gates
+                       over 200, worst 271.5
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

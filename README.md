@@ -23,8 +23,9 @@ signoff/tsa.toml --release` from a clean clone of that commit on run 71's result
 **SIGNOFF PASS**: 31 checks pass, the locked limits, the rebuilt views and the record among them
 (`runs/26_release.rst`). Signed off (run 73, `signoff run --record` with run 71's views): every
 sign-off check in every mode and corner, SIGNOFF PASS. Open: the trunk's layers, one of the project's
-own checks (see Open below, with its four attempts). The figures in the Status table name their run
-and commit.
+own checks (see Open below, with its four attempts). `make signoff` in a clean clone of 19ca0fc
+(run 77), whose `views/` hold release 1.0's views, rebuilt the same block byte for byte and ended in
+**SIGNOFF PASS** with the same 31 checks. The figures in the Status table name their run and commit.
 
 Committed views, written by `make handoff` from run 71's final database and the sign-off's extraction
 (the `rebuilt` check compares them with the ones rebuilt):
@@ -54,6 +55,14 @@ handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
 
 ## Status
 
+`make signoff FLOW_THREADS=8` in a clean clone of commit 19ca0fc (run 77, 3 h 22 min) ends in
+**SIGNOFF PASS**: all 31 sign-off checks pass, the locked limits, the rebuilt views (8 of 8 equal to
+the committed ones) and the record among them. Every database from synthesis to the final one, the
+netlists and the views came out byte for byte as in run 71; the GDS differs only in its dates
+(`strmcmp` finds no difference) and the SPEFs only in their date line, so every sign-off figure below
+holds for run 77 as well (`runs/27_make_signoff.rst`). Of the project's own checks, all pass on run
+77 but the trunk's layers, which is open after four attempts.
+
 Release 1.0 is run 71: `make signoff` at commit feb129b in a clean clone, from synthesis to the whole
 sign-off and the project's own checks, with nothing carried over from an earlier run. Its sign-off with its own views
 (`signoff run --record`, run 73) ends in **SIGNOFF PASS** (29 checks pass; lock, frozen, levels, faults and record have nothing to judge).
@@ -73,10 +82,13 @@ release run (`signoff run --release` at 366c0d3, run 75) ended in SIGNOFF PASS, 
 tagged `v1.0`. The commits after feb129b change only views, documents, run records,
 `signoff/pending`, a picture target (`make ir-image`) and analysis scripts that the flow does not
 call, so `make signoff` at the current commit runs the flow that run 71 ran, now with run 71's views
-committed.
+committed. Run 77 did so at 19ca0fc and signed off; the commits after it add records and two
+analysis scripts (`scripts/antenna_strict.py`, a wider `scripts/trunk_offlayer.py`) that the flow
+does not call.
 
 `runs/signoff.csv`, the views in `views/`, the pin tables in `doc/integration_pins.rst` and the
-figures of `doc/integration.rst` that name it are run 71's, and `make check-model` put every port of
+figures of `doc/integration.rst` that name it are run 71's (run 77's `signoff run --record` wrote the
+same `runs/signoff.csv` byte for byte, and its views are the same), and `make check-model` put every port of
 its six Liberty views within 20 ps of the flat block.
 
 Runs 67 and 69 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `flow/eco_buffers.tcl`):
@@ -121,7 +133,8 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | Detailed routing | no violation | none, with its antenna rounds, in 41 min beside another run | run 71 | feb129b |
 | ECO stage | runs to the end | four rounds: two changed the block (1,327 and 214 cells), each clean after its reroute, two had nothing to do (-0.434 ns routed, -0.019, +0.032 ns at the ECO's extraction) | run 71 | feb129b |
 | GDS | written | written | run 71 | feb129b |
-| `make signoff` from a clean clone | SIGNOFF PASS | ends in SIGNOFF FAIL on `rebuilt` alone (committed views were run 69's); 29 checks pass; 3 h 34 min | run 71 | feb129b |
+| `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, lock, rebuilt and record among them; 3 h 22 min; only the own check `check_trunk.py` fails (open) | run 77 | 19ca0fc |
+| `make signoff` from a clean clone, at the release's flow | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` alone (committed views were run 69's); 29 checks pass; 3 h 34 min | run 71 | feb129b |
 | Whole sign-off with run 71's views (`signoff run --record`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | run 73 | 144bfce |
 | Release (`signoff run --release`, clean clone, tag `v1.0`) | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, lock and record among them | run 75 | 366c0d3 |
 | Setup, sign-off extraction | no negative slack | met: +0.032 ns (slow), `u_error/normalizer_select[20]` to `u_error/e7_integral[0]` | run 73 | 144bfce |
@@ -134,15 +147,17 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | Clock pin slew, typical corner | at most 150 ps | 124.05 ps | run 73 | 144bfce |
 | Port skew | at most 0.5 ns | 0.164 ns (`func`); 0.391 ns in `shift` (limit 1.2) | run 73 | 144bfce |
 | IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.60 mW (map: `runs/ir_map.png`, `make ir-image`) | run 73 | 144bfce |
-| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.420 ns, skew 0.565 ns (`check_clock.py`) | run 71 | feb129b |
-| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 63 nets run 3,563 um off them, open; no narrow segment (`check_trunk.py`) | run 71 | feb129b |
-| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | run 71 | feb129b |
-| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | run 71 | feb129b |
-| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.88%, 1.796, 3.804 mm2 (`check_outline.py`) | run 71 | feb129b |
+| Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.420 ns, skew 0.565 ns (`check_clock.py`) | runs 71 and 77 | feb129b, 19ca0fc |
+| Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 63 nets run 3,563 um off them, open; no narrow segment (`check_trunk.py`) | runs 71 and 77 | feb129b, 19ca0fc |
+| Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | runs 71 and 77 | feb129b, 19ca0fc |
+| Scan flush and four-state reset | every chain, no unknown control output | pass: 8 chains, 6,165 flops; 7 outputs known | runs 71 and 77 | feb129b, 19ca0fc |
+| Outline, final | 53%, 1.75 to 1.85, at most 3.81 mm2 | 53.88%, 1.796, 3.804 mm2 (`check_outline.py`) | runs 71 and 77 | feb129b, 19ca0fc |
 | Memory BIST, final netlist with extracted delays | every macro passes, fault injection fails its own macro only | pass at zero delay, slow and fast (`scripts/sdf_sim.py`) | run 74 | feb129b |
 | Hand-off views against the flat block (`make check-model`) | within 20 ps | every port of six views | run 71 | feb129b |
 
-Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 71 is
+Run numbers refer to `runs/index.rst`, where each run that decided something has a record. Run 77 is
+`make signoff` at 19ca0fc from a clean clone, and its sign-off figures equal run 73's one for one
+(all but the RTL simulation's run time). Run 71 is
 `make signoff` at feb129b from a clean clone (its RTL is that of commit bc7fcaa); runs 73 and 74 read
 its results. Run 73's figures are from `signoff run --record` on run 71's final database in the same
 clone, with run 71's views and pin tables in place, which is commit 144bfce's content. The mutant and
@@ -234,6 +249,13 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 
 - The rtl check: every register pairs with the RTL again (run 45), since the read-back select's bank 0
   flop now resets to 0 like the rest.
+- `make signoff` from a clean checkout ending in SIGNOFF PASS: run 77 at 19ca0fc, 31 checks, with the
+  locked limits, the rebuilt views and the record, and the project's own checks but the trunk's
+  layers passing (scan flush, reset simulation, clock insertion and skew, current density, outline).
+- The ECO's worst-slack figure after clock edits, cross-checked (run 78): right after round 1's clock
+  window edits the figure reads -2.823 ns and, with every arrival dropped, -0.434 ns, the worst path's
+  slack. It is stale, not a path. The hold figures read the same both ways at that point and at the
+  hold decision, so round 1's hold decision read a true figure.
 - `make signoff` at one commit: run 71 ran from synthesis to the project's own checks at feb129b in
   a clean clone, and its results, with its own views, sign off (run 73, SIGNOFF PASS; setup, hold,
   recovery, slew, load and fanout met in every mode and corner). Runs 69 and 64 signed off before it,
@@ -257,12 +279,8 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 
 ### Open
 
-- `make signoff` at one commit ending in SIGNOFF PASS in one go: run 71's `make signoff` at feb129b
-  failed only on `rebuilt`, since the committed views were run 69's until run 71 wrote its own; runs 73
-  and 75 pass on run 71's results with its views committed. A `make signoff` at the current commit,
-  which now holds those views, has not been run (3 h 34 min in run 71).
-- The trunk's layers (`check_trunk.py`): 63 trunk nets run 3,563 um off Metal4 and Metal5 in run 71,
-  the longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
+- The trunk's layers (`check_trunk.py`): 63 trunk nets run 3,563 um off Metal4 and Metal5 in runs 71
+  and 77, the longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
   attempts: holding every clock net to Metal4 and Metal5 (run 13) did not route, since those layers
   give no vertical track over an SRAM; the trunk rule with the layer range on the nets above the
   leaves (run 14 on) leaves about 60 nets with pieces on Metal2 and Metal3; all of Metal4 and Metal5
@@ -272,11 +290,21 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   router's layer assignment, which moves a trunk edge with no free Metal4 or Metal5 track to the next
   layer and widens the net's range, and the detailed router's short detours near pins, which no layer
   range reaches. The two nets on which the global router drops the trunk rule for congestion
-  (`clknet_1_0_0_clk`, `delaynet_71_clk`) carry the longest pieces left in run 72.
-- Right after clock edits on a block with read parasitics, the ECO's worst-slack report lags behind
-  the edits (-2.808 ns in run 67's round 1 while the worst path listed -0.434 ns; run 71's round 1
-  printed -2.823 ns at the same point, which was not cross-checked). Its hold decision reads that
-  figure, and nothing checks it there.
+  (`clknet_1_0_0_clk`, `delaynet_71_clk`) carry the longest pieces left in run 72. Metal4's blockage
+  over the SRAMs explains little of it: of run 71's 3,563 um, 222 um (one TopMetal1 piece of
+  `clknet_1_0_0_clk`) lie over an SRAM and 3,341 um in the row gaps and over the logic
+  (`scripts/trunk_offlayer.py`).
+- Right after clock edits on a block with read parasitics, the ECO's worst-slack figure is stale
+  (-2.823 ns against the worst path's -0.434 ns in round 1 of runs 71 and 78). Run 78 found the hold
+  figures true at round 1's hold decision, but that is one round: the flow still reads the figure
+  there without first dropping the timer's arrivals, and nothing checks it.
+- A stricter reading of the kit's antenna deck (run 79, `scripts/antenna_strict.py`, on the layout of
+  runs 71 and 77), in which a driver protects a gate only at the layers that already join them, finds
+  eight gates over the ratio of 200 on a layout that the sign-off's antenna check passes. Seven lie within
+  10% of it (215.4 at most); `place27383/A` reads 271.5, on the BIST address net `net31457` into
+  `capture_bank5`'s `A_BIST_ADDR[2]`, where OpenROAD reads 194.92 from the SRAM's LEF values. The
+  SRAM-fed nets carry no diode, since the ECO's last antenna repair runs without a ratio margin. The
+  flow is unchanged.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
@@ -326,6 +354,8 @@ Other targets:
 | `make place-image`, `make route-image` | the layout pictures |
 | `make ir-image` | the static IR drop map of both rails from a sign-off run (`IR_SIGNOFF`, by default `build/signoff/full`), `scripts/ir_map.py` |
 | `python3 scripts/power_by_unit.py --signoff DIR --run N`, `openroad -python -exit scripts/clock_tree_report.py --db DB --run N` | the power-by-unit and clock-tree tables of `doc/integration.rst` |
+| `openroad -python -exit scripts/trunk_offlayer.py --db DB [--list]` | where the trunk's off-layer wire lies: near pins or not, over an SRAM or not (an analysis) |
+| `openroad -python -exit scripts/antenna_strict.py --gds GDS --db DB --out DIR` | the kit's antenna deck read strictly, derived at run time, with each gate over 200 named (an analysis, run 79; about 16 min on four threads) |
 | `make cases` | regenerate the test vectors |
 | `make handoff`, `make handoff-update` | the hand-off views in `build/handoff` from the routed database and the sign-off's extraction, and a copy of the small ones into `views/` for a commit |
 | `make check-model`, `make check-model-selftest` | each port path timed through the Liberty views against the flat block, and the check failing on an altered arc |
