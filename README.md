@@ -57,8 +57,9 @@ handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
 
 `make signoff FLOW_THREADS=8` in a clean clone of commit 19ca0fc (run 77, 3 h 22 min) ends in
 **SIGNOFF PASS**: all 31 sign-off checks pass, the locked limits, the rebuilt views (8 of 8 equal to
-the committed ones) and the record among them. Every database from synthesis to the final one, the
-netlists and the views came out byte for byte as in run 71; the GDS differs only in its dates
+the committed ones) and the record among them. The databases from synthesis to the clock tree, the
+routed and final databases, the netlists and the views came out byte for byte as in run 71 (the
+global-route database differs in its bytes, not in its figures); the GDS differs only in its dates
 (`strmcmp` finds no difference) and the SPEFs only in their date line, so every sign-off figure below
 holds for run 77 as well (`runs/27_make_signoff.rst`). Of the project's own checks, all pass on run
 77 but the trunk's layers, which is open after four attempts.
