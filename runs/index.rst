@@ -261,6 +261,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
 79     51,364          stricter antenna reading  n/a          n/a       n/a        n/a                 n/a          ``27_make_signoff.rst``
                        on run 71's GDS: 8 gates
                        over 200, worst 271.5
+80     51,364          CI at 8c6d7c5, all steps  not read     not read  not read   not read            not read     none
+                       passed in 9 min 21 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on
