@@ -36,7 +36,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # The input delays only mark the ports as driven from outside; the bounds below govern.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_input_delay {*}$tap_outside 0.0 [get_ports trst_n]
-# rst_n is asserted asynchronously and released through a clk synchronizer, so it is bounded to one clk period.
+# rst_n is asserted asynchronously and released through synchronizers in clk and tck, so it is bounded to one
+# clk period.
 set_max_delay 7.518 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to clk, because its release is synchronized again.
 set_false_path -hold -from [get_ports rst_n]

@@ -453,6 +453,7 @@ module tsa #(
     tsa_tap u_tap (
         .tck(tck),
         .trst_n(trst_n),
+        .rst_n(rst_n),
         .test_mode(test_mode),
         .tms(tms),
         .tdi(tdi),

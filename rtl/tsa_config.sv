@@ -306,9 +306,10 @@ module tsa_config #(
         snapshot[56] = readback_running | readback_start;
         snapshot[55:46] = write_pointer;
         snapshot[45:36] = trigger_pointer;
-        snapshot[35:25] = bist_fail;
+        // Show the BIST result only with done, since rst_n keeps it
+        snapshot[35:25] = bist_fail & {11{bist_done}};
         snapshot[24] = bist_done;
-        snapshot[23] = bist_aborted;
+        snapshot[23] = bist_aborted & bist_done;
         snapshot[15:0] = packet_number;
     end
 

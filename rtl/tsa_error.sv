@@ -56,7 +56,7 @@ module tsa_error #(
     localparam int SPLIT = 9;
 
     // Offsets of the four tau terms, with the ones of -P and -(I >>> 8)
-    localparam logic [17:0] ROW_OFFSET = 18'(1 - 3 * 32768 - 128);
+    localparam logic [17:0] ROW_OFFSET = 18'(-3 * 32768 - 128);
 
     // Vectoring angles, 65,536 to a turn, iteration 0 in the low bits
     localparam logic [127:0] ANGLE = {
@@ -127,6 +127,8 @@ module tsa_error #(
     logic signed [15:0] error;
     logic signed [15:0] e7_integral;
     logic signed [15:0] e7_proportional;
+    logic               e7_integral_round;
+    logic               e7_proportional_round;
     logic [19:0]        fit;
     logic [18:0]        e7_window_energy;
     logic               e7_mask_fail;
@@ -135,8 +137,11 @@ module tsa_error #(
     logic [4:0]         e7_turns;
 
     // E8 and the loop filter
+    logic signed [25:0] frequency_twice;
     logic signed [24:0] frequency_sum;
+    logic signed [18:0] frequency_low_twice;
     logic signed [17:0] frequency_low_sum;
+    logic [9:0]         frequency_byte_twice;
     logic               frequency_high;
     logic               frequency_low;
     logic signed [23:0] frequency_next;
@@ -149,6 +154,8 @@ module tsa_error #(
     logic [17:0]        first_carry;
     logic [17:0]        second_sum;
     logic [17:0]        second_carry;
+    logic [16:0]        difference_sum;
+    logic [16:0]        difference_carry;
     logic [17:0]        row_sum;
     logic [17:0]        row_carry;
     logic [SPLIT:0]     row_low_plain;
@@ -161,8 +168,8 @@ module tsa_error #(
     logic [17-SPLIT:0]  difference_high_carried;
     logic [18-SPLIT:0]  row_high_sum;
     logic [18-SPLIT:0]  row_high_sum_carried;
-    logic [16-SPLIT:0]  difference_high_sum;
-    logic [16-SPLIT:0]  difference_high_sum_carried;
+    logic [17-SPLIT:0]  difference_high_sum;
+    logic [17-SPLIT:0]  difference_high_sum_carried;
     logic signed [15:0] tau_free_limited;
     logic signed [15:0] tau_borrowed_limited;
     logic signed [15:0] tau_high_limited;
@@ -381,6 +388,8 @@ module tsa_error #(
             error <= '0;
             e7_integral <= '0;
             e7_proportional <= '0;
+            e7_integral_round <= 1'b0;
+            e7_proportional_round <= 1'b0;
             fit <= '0;
             e7_window_energy <= '0;
             e7_mask_fail <= 1'b0;
@@ -393,10 +402,14 @@ module tsa_error #(
                 error <= 16'(scaled >> 7);
                 e7_integral <= loop_shift(16'(scaled >> 7), integral_select);
                 e7_proportional <= loop_shift(16'(scaled >> 7), proportional_select);
+                e7_integral_round <= round_bit(16'(scaled >> 7), integral_select);
+                e7_proportional_round <= round_bit(16'(scaled >> 7), proportional_select);
             end else begin
                 error <= error_saturated;
                 e7_integral <= loop_shift(error_saturated, integral_select);
                 e7_proportional <= loop_shift(error_saturated, proportional_select);
+                e7_integral_round <= round_bit(error_saturated, integral_select);
+                e7_proportional_round <= round_bit(error_saturated, proportional_select);
             end
             fit <= 20'(fit_product >> 8);
             e7_window_energy <= e6_window_energy;
@@ -409,11 +422,17 @@ module tsa_error #(
 
     // E8: loop filter and tau. F' >>> 8 is formed from F >>> 8 and the borrow of the low
     // byte, beside the two saturated cases, so that the frequency overflow only selects.
-    assign frequency_sum = 25'(frequency) - 25'(e7_integral);
+    // Each shift is rounded to nearest by its round bit, which comes in as a borrow. The doubled
+    // sums carry it below their lowest bit.
+    assign frequency_twice = {frequency[23], frequency, 1'b0}
+                           - {{9{e7_integral[15]}}, e7_integral, e7_integral_round};
+    assign frequency_sum = frequency_twice[25:1];
 
     // Find the overflow of F' from the low 16 bits of F and the top byte, since the subtrahend
     // moves the top byte by one at most
-    assign frequency_low_sum = 18'(frequency[15:0]) - 18'(e7_integral);
+    assign frequency_low_twice = {2'b00, frequency[15:0], 1'b0}
+                               - {{2{e7_integral[15]}}, e7_integral, e7_integral_round};
+    assign frequency_low_sum = frequency_low_twice[18:1];
     assign frequency_high = (frequency[23:16] == 8'h7f) & (frequency_low_sum[17:16] == 2'b01);
     assign frequency_low = (frequency[23:16] == 8'h80) & frequency_low_sum[17];
 
@@ -428,7 +447,8 @@ module tsa_error #(
     end
 
     // Candidate sums of tau
-    assign frequency_borrow = frequency[7:0] < e7_integral[7:0];
+    assign frequency_byte_twice = {1'b0, frequency[7:0], 1'b0} - {1'b0, e7_integral[7:0], e7_integral_round};
+    assign frequency_borrow = frequency_byte_twice[9];
 
     // Offset each signed term by half its range, so that no sign bit fans out across the upper
     // columns. The offsets come back as one constant.
@@ -437,9 +457,11 @@ module tsa_error #(
     assign frequency_offset = {~frequency[23], frequency[22:8]};
     assign integral_offset = {e7_integral[15], ~e7_integral[14:8]};
 
-    // Reduce T + ~P + (F >>> 8) + ~(I >>> 8) + 1 to two rows
+    // Reduce T + ~P + (F >>> 8) + ~(I >>> 8) + ~R to two rows, R being the round bit of P, which
+    // takes the free lowest bit of the first carry row
     assign first_sum = 18'(tau_offset ^ proportional_offset ^ frequency_offset);
-    assign first_carry = {1'b0, majority(tau_offset, proportional_offset, frequency_offset), 1'b0};
+    assign first_carry = {1'b0, majority(tau_offset, proportional_offset, frequency_offset),
+                          ~e7_proportional_round};
     assign second_sum = first_sum ^ first_carry ^ 18'(integral_offset);
     assign second_carry = {majority(first_sum[15:0], first_carry[15:0], 16'(integral_offset)),
                            1'b0};
@@ -464,16 +486,23 @@ module tsa_error #(
         .sum_carried(row_high_sum_carried)
     );
 
+    // Reduce T + ~P - R to two rows modulo 2^17, where the offset sum is never below 1 with R set
+    // (P is then at most 16383)
+    assign difference_sum = {e7_proportional_round,
+                             tau_offset ^ proportional_offset ^ {16{e7_proportional_round}}};
+    assign difference_carry = {majority(tau_offset, proportional_offset, {16{e7_proportional_round}}),
+                               1'b0};
+
     tsa_add_pair #(.WIDTH(SPLIT)) u_difference_low (
-        .a(tau_offset[SPLIT-1:0]),
-        .b(proportional_offset[SPLIT-1:0]),
+        .a(difference_sum[SPLIT-1:0]),
+        .b(difference_carry[SPLIT-1:0]),
         .sum(difference_low_plain),
         .sum_carried(difference_low_carried)
     );
 
-    tsa_add_pair #(.WIDTH(16-SPLIT)) u_difference_high (
-        .a(tau_offset[15:SPLIT]),
-        .b(proportional_offset[15:SPLIT]),
+    tsa_add_pair #(.WIDTH(17-SPLIT)) u_difference_high (
+        .a(difference_sum[16:SPLIT]),
+        .b(difference_carry[16:SPLIT]),
         .sum(difference_high_sum),
         .sum_carried(difference_high_sum_carried)
     );
@@ -485,7 +514,7 @@ module tsa_error #(
     assign difference_high_carried = {{2{~difference_high_sum_carried[16-SPLIT]}},
                                       difference_high_sum_carried[15-SPLIT:0]};
 
-    // T - P + F' >>> 8, with the borrow of the low byte as the carry in
+    // T - P - R + F' >>> 8, with the borrow of the low byte as the carry in
     assign tau_free_limited = row_low_carried[SPLIT]
                             ? limit({row_high_carried, row_low_carried[SPLIT-1:0]})
                             : limit({row_high_plain, row_low_carried[SPLIT-1:0]});
@@ -493,7 +522,7 @@ module tsa_error #(
                                 ? limit({row_high_carried, row_low_plain[SPLIT-1:0]})
                                 : limit({row_high_plain, row_low_plain[SPLIT-1:0]});
 
-    // T - P + 32767 and T - P - 32768, from T + ~P and T + ~P + 1
+    // T - P - R + 32767 and T - P - R - 32768, from T + ~P - R and T + ~P - R + 1
     assign tau_high_limited = difference_low_plain[SPLIT]
                             ? raise({difference_high_carried, difference_low_plain[SPLIT-1:0]})
                             : raise({difference_high_plain, difference_low_plain[SPLIT-1:0]});
@@ -774,6 +803,11 @@ module tsa_error #(
         for (int f = 0; f < 64; f++) begin
             reciprocal_table[8*f +: 8] = 8'((16384 + 64 + f) / (128 + 2 * f));
         end
+    endfunction
+
+    // Bit below an arithmetic right shift by the one-hot amount, which rounds it to nearest
+    function automatic logic round_bit(input logic [15:0] value, input logic [15:0] select);
+        round_bit = |(select[15:1] & value[14:0]);
     endfunction
 
     // Arithmetic right shift by the one-hot amount

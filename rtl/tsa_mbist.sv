@@ -160,8 +160,6 @@ module tsa_mbist (
             active <= 1'b0;
             acknowledge <= 1'b0;
             done <= 1'b0;
-            pass <= 1'b0;
-            aborted <= 1'b0;
             bist_close <= 1'b0;
             bist_hold <= 1'b0;
             bist_restart <= 1'b0;
@@ -188,6 +186,7 @@ module tsa_mbist (
                     if (count == 7'(SETTLE_CYCLES - 1)) begin
                         if (request_sync) begin
                             state <= ANSWER;
+                            bist_clear <= 1'b1;
                         end else begin
                             state <= IDLE;
                         end
@@ -222,8 +221,6 @@ module tsa_mbist (
                         state <= ENABLE;
                         bist_enable <= 1'b1;
                         bist_clear <= 1'b1;
-                        pass <= 1'b0;
-                        aborted <= 1'b0;
                     end
                 end
 
@@ -268,14 +265,12 @@ module tsa_mbist (
                 FINISH: begin
                     state <= RELEASE;
                     done <= 1'b1;
-                    pass <= ~|fail;
                     acknowledge <= 1'b1;
                 end
 
                 ANSWER: begin
                     state <= RELEASE;
                     done <= 1'b1;
-                    aborted <= 1'b1;
                     acknowledge <= 1'b1;
                 end
 
@@ -288,6 +283,21 @@ module tsa_mbist (
 
                 default: ;
             endcase
+        end
+    end
+
+    // Keep the result through rst_n. The TAP reads it behind its copy of done, which rst_n
+    // clears at once, so it must only change while that copy is low: at the end of DRAIN and
+    // when done rises.
+    always_ff @(posedge clk) begin
+        if (state == DRAIN && count == 7'(DRAIN_CYCLES - 1)) begin
+            pass <= 1'b0;
+            aborted <= 1'b0;
+        end else if (state == FINISH) begin
+            pass <= ~|fail;
+        end else if (state == ANSWER) begin
+            pass <= 1'b0;
+            aborted <= 1'b1;
         end
     end
 

@@ -199,8 +199,9 @@ module tsa_scheduler #(
     logic        late;
     logic        skip;
 
-    // Accept the start word
-    assign start_now = sample_valid & sample_start & start_ready;
+    // Accept the start word. start_ready is registered an edge ahead, so refuse a mark that
+    // meets the DISARM or BIST close pulse here as well.
+    assign start_now = sample_valid & sample_start & start_ready & ~disarm & ~bist_close;
     assign packet_word = sample_valid & (start_now | (open & ~ending));
     assign decide = head_valid & (open | start_now) & ~bist_close;
 

@@ -83,10 +83,9 @@ module tsa_sram_256x64 (
     assign expected = bist_expect ^ bist_inject;
     assign mismatch = |(dout ^ {64{expected}});
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fail <= 1'b0;
-        end else if (bist_clear) begin
+    // Hold the fail flag through rst_n, like the rest of the BIST result
+    always_ff @(posedge clk) begin
+        if (bist_clear) begin
             fail <= 1'b0;
         end else if (bist_compare && mismatch) begin
             fail <= 1'b1;

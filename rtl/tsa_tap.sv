@@ -3,6 +3,7 @@
 module tsa_tap (
     input  logic        tck,
     input  logic        trst_n,
+    input  logic        rst_n,
     input  logic        test_mode,
     input  logic        tms,
     input  logic        tdi,
@@ -43,6 +44,7 @@ module tsa_tap (
     logic [3:0]  state;
     logic [3:0]  next_state;
     logic        tap_rst_n;
+    logic        result_rst_n;
     logic [3:0]  instruction;
     logic [3:0]  ir_shift;
     logic [31:0] dr_shift;
@@ -67,9 +69,18 @@ module tsa_tap (
         .q(acknowledge_sync)
     );
 
+    // Clear the copy of done with rst_n, which keeps the BIST result it qualifies, so that a
+    // read during the reset sees done low instead of a result that the clk domain is leaving
+    tsa_reset_sync u_result_reset_sync (
+        .clk(tck),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .rst_n_sync(result_rst_n)
+    );
+
     tsa_sync u_done_sync (
         .clk(tck),
-        .rst_n(tap_rst_n),
+        .rst_n(result_rst_n),
         .d(mbist_done),
         .q(done_sync)
     );
@@ -104,19 +115,26 @@ module tsa_tap (
         end
     end
 
-    // Instruction register
+    // Instruction shift register
     always_ff @(posedge tck or negedge tap_rst_n) begin
         if (!tap_rst_n) begin
             ir_shift <= '0;
+        end else if (state == CAPTURE_IR) begin
+            ir_shift <= 4'b0101;
+        end else if (state == SHIFT_IR) begin
+            ir_shift <= {tdi, ir_shift[3:1]};
+        end
+    end
+
+    // Latch the instruction on the falling edge in Update-IR, as IEEE 1149.1 asks, so that it takes
+    // effect even when tck stops low there
+    always_ff @(negedge tck or negedge tap_rst_n) begin
+        if (!tap_rst_n) begin
             instruction <= IDCODE;
-        end else begin
-            case (state)
-                TEST_LOGIC_RESET: instruction <= IDCODE;
-                CAPTURE_IR:       ir_shift <= 4'b0101;
-                SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-                UPDATE_IR:        instruction <= ir_shift;
-                default:          ;
-            endcase
+        end else if (state == TEST_LOGIC_RESET) begin
+            instruction <= IDCODE;
+        end else if (state == UPDATE_IR) begin
+            instruction <= ir_shift;
         end
     end
 
@@ -152,8 +170,8 @@ module tsa_tap (
         end
     end
 
-    // Request register, written at Update-DR
-    always_ff @(posedge tck or negedge tap_rst_n) begin
+    // Load the request register on the falling edge in Update-DR, where a stopped tck rests
+    always_ff @(negedge tck or negedge tap_rst_n) begin
         if (!tap_rst_n) begin
             start_register <= '0;
         end else if (state == UPDATE_DR && instruction == MBIST_START) begin

@@ -82,19 +82,20 @@ stage = "layout"
 reason = "scan flops are swapped and stitched into eight chains after global placement"
 
 # Crossings
-# test_mode bypasses both reset synchronizers, so in a scan test the resets come straight from the
-# pins. The tester holds rst_n and trst_n high through every shift and capture.
+# test_mode bypasses the reset synchronizers, so in a scan test the resets come straight from the
+# pins. The tester holds rst_n high and trst_n low with tck stopped through every shift and capture,
+# which keeps the TAP, whose registers are off the chains, in reset.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "trst_n"]
 modes = ["shift"]
-reason = "scan test with the reset synchronizers bypassed by test_mode; the tester holds both resets inactive through shift and capture"
+reason = "scan test with the reset synchronizers bypassed by test_mode; the tester holds rst_n high, and trst_n low with tck stopped, through shift and capture"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "outside pin, released through the two-flop reset synchronizer"
+reason = "outside pin, released through a two-flop reset synchronizer in clk and another in tck for the TAP's copy of done"
 
 [[crossing]]
 scheme = "reset"
@@ -117,7 +118,7 @@ reason = "BIST acknowledge and done, levels held across the four-phase handshake
 scheme = "qualified"
 from = ["capture_bank*.fail", "chip_seq_bank*.fail", "coef_mem.fail", "u_mbist.aborted", "u_mbist.pass"]
 to = ["u_tap.dr_shift"]
-reason = "BIST results, held once a run is done; the TAP status word takes them only behind the done synchronizer"
+reason = "BIST results, held through rst_n and changed only while done is low; the TAP status word takes them only behind the done synchronizer, which rst_n clears at once"
 
 [[crossing]]
 scheme = "qualified"
