@@ -114,8 +114,14 @@ Loop filter
 The frequency term F (24 bits) is cleared and tau loaded from ``TAU_INIT`` by ``ARM``. With
 ``loop_enable`` set, every analyzed pulse updates them:
 
-    F'   = sat_24(F - (err >>> KI))
-    tau' = sat_16(tau - (err >>> KP) + (F' >>> 8))
+    F'   = sat_24(F - round(err, KI))
+    tau' = sat_16(tau - round(err, KP) + (F' >>> 8))
+
+Both gain shifts round to nearest, with ties rounded up. For k >= 1, round(a, k) =
+floor((a + 2^(k-1)) / 2^k), which is (a >>> k) plus bit k - 1 of a, and round(a, 0) = a. A shift toward
+minus infinity would add one to F for every small negative error and nothing for a small positive one, so
+that a loop locked on a noisy pulse would settle with tau late. The term F' >>> 8 is the plain arithmetic
+shift of the saturated F'.
 
 With ``loop_enable`` clear, F and tau stay as loaded.
 

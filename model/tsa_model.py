@@ -96,6 +96,13 @@ def normalizer(energy):
     return msb, reciprocal
 
 
+def round_shift(value, shift):
+    # Round value / 2^shift to nearest, ties up
+    if shift == 0:
+        return value
+    return (value >> shift) + ((value >> (shift - 1)) & 1)
+
+
 def normalize(error, energy):
     msb, reciprocal = normalizer(energy)
     if msb >= 12:
@@ -514,8 +521,8 @@ class TsaModel:
         packet.cev_sum = (packet.cev_sum + result.cev) & 0xFFFFFFFF
 
     def _loop_update(self, error, kp, ki):
-        self.frequency = sat(self.frequency - (error >> ki), 24)
-        self.tau = sat(self.tau - (error >> kp) + (self.frequency >> 8), 16)
+        self.frequency = sat(self.frequency - round_shift(error, ki), 24)
+        self.tau = sat(self.tau - round_shift(error, kp) + (self.frequency >> 8), 16)
 
     def _close_packet(self, edge):
         packet = self.packet

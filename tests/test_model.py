@@ -71,6 +71,29 @@ def test_normalizer(checker):
     checker.check("largest e at E = 4096 saturates", tm.normalize(1 << 23, 4096) == 32767)
 
 
+def test_loop_filter(checker):
+    print("loop filter rounding")
+    vectors = [(5, 1, 3), (-5, 1, -2), (-6, 2, -1), (-7, 2, -2), (7, 0, 7), (-7, 0, -7), (-1, 15, 0),
+               (-16384, 15, 0), (-16385, 15, -1), (16383, 15, 0), (16384, 15, 1), (32767, 1, 16384),
+               (-32768, 15, -1)]
+    for error, shift, want in vectors:
+        got = tm.round_shift(error, shift)
+        checker.check("round(%d, %d) = %d" % (error, shift, want), got == want, "got %d" % got)
+
+    # Step the loop from F = 0 with an error that rounds to 0 at both gains
+    model = tm.TsaModel()
+    model._loop_update(-40, 7, 15)
+    checker.check("err -40, KP 7, KI 15 from F = 0, tau = 0 leaves F = 0 and tau = 0",
+                  (model.frequency, model.tau) == (0, 0), "got F = %d, tau = %d" % (model.frequency, model.tau))
+
+    # Step it with a tie at KI and a negative F', whose shift by 8 still floors
+    model.frequency, model.tau = -100, 10
+    model._loop_update(3000, 5, 4)
+    checker.check("err 3000, KP 5, KI 4 from F = -100, tau = 10: F' = -100 - 188 = -288, "
+                  "tau' = 10 - 94 + (-288 >>> 8) = -86",
+                  (model.frequency, model.tau) == (-288, -86), "got F = %d, tau = %d" % (model.frequency, model.tau))
+
+
 def test_windows(checker):
     print("window position at each start offset")
     for start_index in range(8):
@@ -296,6 +319,7 @@ def main():
 
     test_cordic(checker, offset)
     test_normalizer(checker)
+    test_loop_filter(checker)
     test_windows(checker)
     test_interpolation(checker)
     test_residual_and_mask(checker)
