@@ -2422,6 +2422,44 @@ module tsa_tb;
           "phase_steps records would mostly not show coefficients of another phase or a base one sample off");
   endtask
 
+  // Play the noisy lock case in the tracking run. It starts with its own reset, and its one packet holds a pulse
+  // in every word from a transmitter 0.2 samples late, in white noise of 3 LSB rms, with KP = 7 and KI = 15.
+  // The loop must close within 0.05 samples of that delay, with a mean timing_error within 1 of 0 over the
+  // second half of the packet.
+  task automatic run_noisy_lock();
+    localparam real DELAY = 0.2;
+    localparam real TOLERANCE = 0.05;
+    int summaries_before, first, error_total;
+    real tau_close, mean_error;
+    logic signed [9:0] timing_error;
+    measured_packet p;
+    summaries_before = summarized.size();
+    run_vectors("noisy_lock");
+    check(summarized.size() == summaries_before + 1, $sformatf("noisy_lock summed %0d packets, want 1",
+          summarized.size() - summaries_before));
+    if (summarized.size() != summaries_before + 1) return;
+    p = summarized[summaries_before];
+    check(p.records >= 2, $sformatf("noisy_lock sent %0d records", p.records));
+    if (p.records < 2) return;
+
+    // Average timing_error over the second half of the records
+    first = p.records / 2;
+    error_total = 0;
+    for (int r = first; r < p.records; r++) begin
+      timing_error = p.record_words[r][21:12];
+      error_total += int'(timing_error);
+    end
+    mean_error = real'(error_total) / real'(p.records - first);
+    tau_close = real'(int'(signed'(p.summary_words[1][15:0]))) / 256.0;
+    $display("noisy_lock: tau at close %0.3f samples, mean timing_error %0.2f over records %0d to %0d", tau_close,
+             mean_error, first, p.records - 1);
+    check(tau_close >= DELAY - TOLERANCE && tau_close <= DELAY + TOLERANCE,
+          $sformatf("noisy_lock closes at tau %0.3f samples, want %0.2f to %0.2f", tau_close, DELAY - TOLERANCE,
+          DELAY + TOLERANCE));
+    check(mean_error >= -1.0 && mean_error <= 1.0,
+          $sformatf("noisy_lock has a mean timing_error of %0.2f over the second half, want -1 to 1", mean_error));
+  endtask
+
   task automatic run_mbist();
     logic [63:0] captured;
     logic [15:0] status;
@@ -2643,6 +2681,434 @@ module tsa_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Start marks, DISARM, BIST and rst_n against each other
+
+  // Sixty positive pulses from entry 0, with tau 0
+  function automatic void add_pulse_setup(bit loop_enable);
+    directed_lines.push_back(command_line(OP_WRITE_REG, REG_CONTROL, 64'(loop_enable), 1'b1, 1'b0));
+    directed_lines.push_back(command_line(OP_WRITE_REG, REG_TAU_INIT, 64'h0, 1'b0, 1'b0));
+    directed_lines.push_back(command_line(OP_WRITE_REG, REG_SEGMENT, 64'(60 << 16), 1'b0, 1'b0));
+    directed_lines.push_back(command_line(OP_WRITE_REG, REG_SEGMENT_REPEAT, 64'h0, 1'b0, 1'b0));
+    directed_lines.push_back(command_line(OP_WRITE_REG, REG_SEGMENT + 1, 64'h0, 1'b0, 1'b0));
+    directed_lines.push_back(command_line(OP_WRITE_COEF, 16'(phase_of(0)), 64'h0020_2000, 1'b0, 1'b0));
+    directed_lines.push_back(command_line(OP_WRITE_SEQ, 16'h0, {32{2'b01}}, 1'b0, 1'b0));
+    directed_lines.push_back(command_line(OP_WRITE_SEQ, 16'h1, 64'({28{2'b01}}), 1'b0, 1'b1));
+  endfunction
+
+  // Count the result beats of the next cycles and keep the last status beat. Edges are counted from the
+  // edge that accepts the first ARM word.
+  task automatic watch_beats(input int cycles, output int records, output int summaries, output logic [63:0] status);
+    int arm_edge, beat;
+    logic [63:0] summary [4];
+    arm_edge = -1;
+    records = 0;
+    summaries = 0;
+    status = '0;
+    beat = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (m_axis_tvalid === 1'b1) begin
+        case (m_axis_tuser)
+          KIND_RECORD: begin
+            records++;
+            $display("  record of slot %0d at edge t+%0d", m_axis_tdata[63:50], int'(clk_edges) - arm_edge);
+          end
+          KIND_SUMMARY: begin
+            summary[beat] = m_axis_tdata;
+            beat = (beat + 1) % 4;
+            if (beat == 0) begin
+              summaries++;
+              $display("  summary at edge t+%0d: %0d analyzed, %0d skipped, %0d past_end, interrupted %0b",
+                       int'(clk_edges) - arm_edge, summary[0][47:32], summary[0][31:16], summary[0][15:0],
+                       summary[2][0]);
+            end
+          end
+          KIND_STATUS: status = m_axis_tdata;
+          default: ;
+        endcase
+      end
+
+      // Find the ARM word once the driver has set up the next edge's word
+      #(clk_period_ns / 4.0);
+      if (arm_edge < 0 && s_axis_tvalid && s_axis_tready && s_axis_tuser[0] && s_axis_tdata[127:120] == OP_ARM)
+        arm_edge = int'(clk_edges) + 1;
+    end
+  endtask
+
+  // DISARM on the word before a start mark, two words before it, and on the word after it. Commands and
+  // start marks act in the order that the port accepts them, so a mark behind an accepted DISARM is ignored,
+  // and a packet started ahead of the DISARM refuses it.
+  task automatic run_disarm_order();
+    int disarm_at [3] = '{22, 21, 23};
+    int start_at [3] = '{23, 23, 22};
+    int records, summaries, word, cycles;
+    logic [63:0] status;
+    logic [143:0] line;
+
+    $display("directed: DISARM next to a start mark");
+    bench_judged = 1'b1;
+    clear_expected();
+
+    // Write the sequence with the loop off, and clear config_error
+    add_pulse_setup(1'b0);
+    directed_lines.push_back(command_line(OP_STATUS, 16'h0, 64'h0, 1'b1, 1'b1));
+    add_idle(8);
+    send_lines();
+
+    foreach (disarm_at[c]) begin
+      $display("directed: ARM at edge t, DISARM at t+%0d, start mark at t+%0d", disarm_at[c], start_at[c]);
+      directed_lines.push_back(command_line(OP_ARM, 16'h0, 64'h0, 1'b1, 1'b1));
+
+      // Send four or more words of history, then the packet of 30 words with DISARM in its place
+      word = 0;
+      for (int k = 1; word < 30; k++) begin
+        if (k == disarm_at[c]) begin
+          line = command_line(OP_DISARM, 16'h0, 64'h0, 1'b1, 1'b1);
+        end else if (k >= start_at[c]) begin
+          line = sample_line(word == 0, word == 29);
+          word++;
+        end else begin
+          line = (k >= start_at[c] - 5) ? sample_line(1'b0, 1'b0) : '0;
+        end
+        directed_lines.push_back(line);
+      end
+      // Ask for a status beat once any summary has left
+      add_idle(40);
+      directed_lines.push_back(command_line(OP_STATUS, 16'h0, 64'h0, 1'b1, 1'b1));
+      add_idle(12);
+
+      cycles = directed_lines.size() + 1;
+      fork
+        send_lines();
+        watch_beats(cycles, records, summaries, status);
+      join
+
+      // Check that the mark behind DISARM is ignored and the DISARM behind the mark is refused
+      if (start_at[c] > disarm_at[c])
+        check(records == 0 && summaries == 0,
+              $sformatf("DISARM at t+%0d, start mark at t+%0d: %0d records and %0d summaries, want none",
+              disarm_at[c], start_at[c], records, summaries));
+      else
+        check(records > 0 && summaries == 1, $sformatf("start mark at t+%0d, DISARM at t+%0d: %0d records and %0d summaries, want the packet",
+              start_at[c], disarm_at[c], records, summaries));
+      check(status[63] && !status[60] && !status[59],
+            $sformatf("DISARM at t+%0d, start mark at t+%0d: status %016h, want config_error set, neither armed nor in a packet",
+            disarm_at[c], start_at[c], status));
+      $display("directed: %0d records, %0d summaries, then config_error %0b", records, summaries, status[63]);
+    end
+    bench_judged = 1'b0;
+  endtask
+
+  // Offer a start mark for the edge offset edges from the fall of s_axis_tready, then sample words until the
+  // port closes. The fall is predicted at the fourth clk edge after the request loads, load_delay after the
+  // rising tck edge that enters Update-DR, moved by correction edges.
+  task automatic offer_mark_near_fall(input int offset, input real load_delay, input int correction,
+                                      output realtime update_time, output realtime fall_time,
+                                      output int predicted_fall, output int fall_edge, output int mark_edge);
+    int reference_edge, upcoming, cycles;
+    realtime reference_time;
+    bit offered;
+    wait (tap_state == UPDATE_DR);
+    update_time = $realtime;
+
+    // Number the clk edges from the last one before this falling edge
+    @(negedge clk);
+    reference_edge = int'(clk_edges);
+    reference_time = $realtime - clk_period_ns / 2.0;
+    predicted_fall = reference_edge + int'($floor((update_time + load_delay - reference_time) / clk_period_ns))
+                     + 4 + correction;
+
+    fall_edge = -1;
+    fall_time = 0.0;
+    mark_edge = -1;
+    offered = 1'b0;
+    cycles = 0;
+    while (fall_edge < 0 && cycles < 200) begin
+      upcoming = int'(clk_edges) + 1;
+      if (offered) begin
+        drive_line(sample_line(1'b0, 1'b0));
+      end else if (upcoming >= predicted_fall + offset) begin
+        drive_line(sample_line(1'b1, 1'b0));
+        offered = 1'b1;
+      end else begin
+        drive_idle();
+      end
+      #(clk_period_ns / 4.0);
+      if (!s_axis_tready) begin
+        fall_edge = int'(clk_edges);
+        fall_time = $realtime - 0.75 * clk_period_ns;
+        drive_idle();
+      end else if (offered && mark_edge < 0) begin
+        mark_edge = upcoming;
+      end
+      @(negedge clk);
+      cycles++;
+    end
+    drive_idle();
+  endtask
+
+  // A start mark accepted from five edges before the fall of s_axis_tready up to the edge of the fall, one BIST
+  // run each. The mark either starts a packet that BIST closes as interrupted, or it meets the close and is
+  // ignored with config_error. The bench sees the fall only afterwards, so each run corrects the prediction
+  // of the next, and a run that misses its edge is repeated.
+  task automatic run_start_against_bist();
+    string outcomes [6];
+    bit covered [6];
+    int intended, offset, correction, cut_before, interrupted_before, summaries_before, tries;
+    int predicted_fall, fall_edge, mark_edge, records, summaries;
+    real load_delay, earliest, latest, aligned;
+    realtime update_time, fall_time;
+    logic [15:0] tap_status;
+    logic [63:0] status;
+    measured_packet p;
+    bit accepted, closed, ignored;
+
+    $display("directed: start marks against the BIST close");
+    cut_before = packets_cut_by_bist;
+    interrupted_before = interrupted_summaries;
+    load_delay = TCK_PERIOD_NS / 2.0;
+    correction = 0;
+    bench_judged = 1'b1;
+    clear_expected();
+    for (int o = 0; o < 6; o++) covered[o] = 1'b0;
+
+    for (tries = 0; tries < 10; tries++) begin
+      // Pick the earliest offset still to reach
+      intended = 1;
+      for (int o = 5; o >= 0; o--)
+        if (!covered[o]) intended = o - 5;
+      if (intended > 0) break;
+
+      // Write the memories again, since BIST clears their flags, then clear config_error and arm. The loop
+      // is on, so that the bench does not predict the decisions around the close.
+      add_pulse_setup(1'b1);
+      directed_lines.push_back(command_line(OP_STATUS, 16'h0, 64'h0, 1'b1, 1'b1));
+      directed_lines.push_back(command_line(OP_ARM, 16'h0, 64'h0, 1'b1, 1'b1));
+      add_idle(20);
+      send_lines();
+
+      // Request BIST and place the mark
+      summaries_before = summaries_seen;
+      tap_select(IR_MBIST_START);
+      fork
+        tap_write_start(5'b00001);
+        offer_mark_near_fall(intended, load_delay, correction, update_time, fall_time, predicted_fall, fall_edge,
+                             mark_edge);
+      join
+      accepted = mark_edge >= 0 && fall_edge >= 0;
+      offset = accepted ? mark_edge - fall_edge : 0;
+      if (accepted)
+        $display("BIST close try %0d: start mark for offset %0d accepted at offset %0d, fall predicted %0d edges off",
+                 tries, intended, offset, predicted_fall - fall_edge);
+      else
+        $display("BIST close try %0d: start mark for offset %0d not accepted before the fall", tries, intended);
+
+      // Learn the tck edge that loads the request from where the port closed
+      if (fall_edge >= 0) begin
+        earliest = fall_time - 4.0 * clk_period_ns - update_time;
+        latest = fall_time - 3.0 * clk_period_ns - update_time;
+        aligned = (TCK_PERIOD_NS / 2.0) * $ceil(earliest / (TCK_PERIOD_NS / 2.0));
+        if (aligned < latest) begin
+          load_delay = aligned;
+          correction = 0;
+        end else begin
+          correction += fall_edge - predicted_fall;
+        end
+      end
+
+      // Let the run finish and release the request
+      bist_wait_done(6000, tap_status);
+      check(tap_status == 16'h0007, $sformatf("BIST around a start mark: MBIST_STATUS %04h, want 0007", tap_status));
+      tap_write_start(5'b00000);
+      bist_wait_ack_low(400, tap_status);
+
+      // Take a packet without a summary as never opened, in which case the mark must have raised config_error
+      closed = summaries_seen == summaries_before + 1 && summarized.size() > 0
+               && summarized[summarized.size() - 1].interrupted && summarized[summarized.size() - 1].summary_words[2][0];
+      if (summaries_seen == summaries_before && open_packets.size() > 0) begin
+        p = open_packets[open_packets.size() - 1];
+        if (p.interrupted && p.records == 0 && p.start_edge == mark_edge) begin
+          void'(open_packets.pop_back());
+          track_packet_number = (track_packet_number + 65535) % 65536;
+          track_config_error = 1'b1;
+        end
+      end
+      directed_lines.push_back(command_line(OP_STATUS, 16'h0, 64'h0, 1'b1, 1'b1));
+      add_idle(12);
+      fork
+        send_lines();
+        watch_beats(14, records, summaries, status);
+      join
+      ignored = summaries_seen == summaries_before && status[63] && !status[59];
+
+      // Note the outcome under the offset reached
+      if (accepted && offset >= -5 && offset <= 0) begin
+        covered[offset + 5] = 1'b1;
+        if (closed) outcomes[offset + 5] = "packet closed, summary interrupted";
+        else if (ignored) outcomes[offset + 5] = "mark ignored, config_error set";
+        else outcomes[offset + 5] = $sformatf("lost: %0d summaries, status %016h", summaries_seen - summaries_before,
+                                              status);
+      end
+      check(closed || ignored || !accepted, $sformatf("start mark at offset %0d from the fall of s_axis_tready: %0d summaries, status %016h, want an interrupted summary or config_error",
+            offset, summaries_seen - summaries_before, status));
+
+      // Recover from a packet left open, so that the next offsets still arm
+      if (!closed && !ignored) begin
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        wait_ready(3, "reset after a lost packet");
+      end
+    end
+
+    $display("start mark against the BIST close, by edge from the fall of s_axis_tready:");
+    for (int o = 0; o < 6; o++) begin
+      $display("  offset %0d: %s", o - 5, covered[o] ? outcomes[o] : "not reached");
+      check(covered[o], $sformatf("no start mark accepted at offset %0d from the fall of s_axis_tready", o - 5));
+    end
+
+    // Leave the counts of the traffic case to check_reached, which expects exactly one packet cut by BIST
+    packets_cut_by_bist = cut_before;
+    interrupted_summaries = interrupted_before;
+    bist_fields = {11'b0, 1'b1, 1'b0};
+    bench_judged = 1'b0;
+  endtask
+
+  // Request BIST and stop tck low after its falling edge in Update-DR. The request register loads on that
+  // edge, so BIST must take the stream while tck stays stopped.
+  task automatic run_start_with_tck_stopped();
+    logic [4:0] captured;
+    logic [15:0] status;
+    realtime stop_time, phase;
+    int fall;
+
+    $display("TAP: MBIST_START with tck stopped low in Update-DR");
+    tap_select(IR_MBIST_START);
+
+    // Select-DR, Capture-DR, Shift-DR, five bits to Exit1-DR, Update-DR
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_add(1'b0, 1'b0);
+    for (int i = 0; i < 5; i++) tap_add(i == 4, i == 0);
+    tap_add(1'b1, 1'b0);
+    tap_run();
+    force tck = 1'b0;
+    stop_time = $realtime;
+    for (int i = 0; i < 5; i++) captured[i] = tap_captures[3 + i];
+    check(captured == start_register, $sformatf("MBIST_START captured %05b, want %05b", captured, start_register));
+    check(tap_state == UPDATE_DR, $sformatf("tck stopped in %s, want UPDATE_DR", tap_state.name()));
+    start_register = 5'b00001;
+
+    // Count clk edges from the falling edge until the port closes
+    fall = -1;
+    for (int edges = 1; edges <= 100 && fall < 0; edges++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (!s_axis_tready) fall = edges;
+    end
+    if (fall > 0) $display("TAP: s_axis_tready fell at clk edge %0d after the falling edge of tck in Update-DR", fall);
+    else $display("TAP: s_axis_tready still high 100 clk edges after the falling edge of tck in Update-DR");
+    check(fall > 0 && fall <= 5, "s_axis_tready did not fall within five clk edges of the falling edge of tck in Update-DR");
+
+    // Restart tck between two edges of its own grid, with tms low for Run-Test/Idle
+    phase = ($realtime - stop_time) - (TCK_PERIOD_NS / 2.0) * $floor(($realtime - stop_time) / (TCK_PERIOD_NS / 2.0));
+    tap_add(1'b0, 1'b0);
+    fork
+      tap_run();
+      begin
+        #((phase < TCK_PERIOD_NS / 4.0 ? TCK_PERIOD_NS / 4.0 : 3.0 * TCK_PERIOD_NS / 4.0) - phase);
+        release tck;
+      end
+    join
+
+    // Let the run finish and release the request
+    bist_wait_done(6000, status);
+    check(status == 16'h0007, $sformatf("BIST requested with tck stopped: MBIST_STATUS %04h, want 0007", status));
+    tap_write_start(5'b00000);
+    bist_wait_ack_low(400, status);
+    check(status == 16'h0006 && s_axis_tready, $sformatf("BIST requested with tck stopped: MBIST_STATUS %04h after release",
+          status));
+    bist_fields = {11'b0, 1'b1, 1'b0};
+  endtask
+
+  // Read MBIST_STATUS with rst_n falling fall_ns after the rising tck edge that enters Capture-DR. The read
+  // may give the word before the reset, done low, or the aborted answer, but never done without pass,
+  // aborted or a fail flag.
+  task automatic reset_in_status_read(input real fall_ns, input logic [15:0] previous, input bit request);
+    logic [15:0] read, settled;
+    bit allowed;
+    tap_select(IR_MBIST_STATUS);
+    fork
+      tap_read_status(read);
+
+      // Count from Select-DR, one tck period ahead of Capture-DR
+      begin
+        wait (tap_state == SELECT_DR);
+        #(TCK_PERIOD_NS + fall_ns);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    // Check the read against the word before the reset, done low and the aborted answer
+    allowed = read == previous || read == 16'h0000 || (request && (read == 16'h0001 || read == 16'h000B));
+    check(allowed, $sformatf("MBIST_STATUS read %04h with rst_n falling %0.0f ns after Capture-DR entry, want %04h, done low or the aborted answer",
+          read, fall_ns, previous));
+
+    // Read again once the reset has settled, then the status beat
+    tap_read_status(settled);
+    $display("rst_n %0.0f ns after Capture-DR entry: MBIST_STATUS read %04h, then %04h", fall_ns, read, settled);
+    check(settled == (request ? 16'h000B : 16'h0000), $sformatf("MBIST_STATUS %04h after rst_n with the request %0b, want %04h",
+          settled, request, request ? 16'h000B : 16'h0000));
+    status_probe(status_beat(1'b0, 1'b0, 1'b0, '0, '0, request, request, '0), "status beat after rst_n in a status read");
+  endtask
+
+  // rst_n during MBIST_STATUS reads, after a completed run, first with the request high and then low
+  task automatic run_reset_in_status_read();
+    real fall_after_capture [6] = '{-30.0, 5.0, 20.0, 35.0, 48.0, 75.0};
+    logic [15:0] status, previous;
+    bit request;
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      request = sweep == 0;
+      $display("rst_n during MBIST_STATUS reads with the request %0b", request);
+
+      // Complete a clean run, then release the request for the second sweep
+      if (start_register[0]) begin
+        tap_write_start(5'b00000);
+        bist_wait_ack_low(400, status);
+      end
+      tap_write_start(5'b00001);
+      bist_wait_done(6000, status);
+      if (!request) begin
+        tap_write_start(5'b00000);
+        bist_wait_ack_low(400, status);
+      end
+      previous = status;
+      check(previous == (request ? 16'h0007 : 16'h0006), $sformatf("MBIST_STATUS %04h after a clean run", previous));
+
+      foreach (fall_after_capture[p]) begin
+        // Bring done back with the request low: rst_n during a fresh run is answered as aborted
+        if (p > 0 && !request) begin
+          tap_write_start(5'b00001);
+          repeat (40) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (4) @(negedge clk);
+          rst_n = 1'b1;
+          bist_wait_done(400, status);
+          tap_write_start(5'b00000);
+          bist_wait_ack_low(400, status);
+          previous = status;
+          check(previous == 16'h000A, $sformatf("MBIST_STATUS %04h after an aborted run, want 000A", previous));
+        end
+        reset_in_status_read(fall_after_capture[p], previous, request);
+        previous = request ? 16'h000B : 16'h0000;
+      end
+    end
+    bist_fields = '0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -2666,6 +3132,7 @@ module tsa_tb;
       "tracking": begin
         run_vectors("tracking");
         run_phase_steps();
+        run_noisy_lock();
       end
       "offsets", "reset_clk": run_vectors(test_name);
       "limits": begin
@@ -2690,10 +3157,20 @@ module tsa_tb;
       "config": begin
         run_vectors("config");
         run_boundaries();
+        run_disarm_order();
       end
-      "mbist": run_mbist();
-      "bist_traffic": run_bist_traffic();
-      "reset_tap": run_reset_tap();
+      "mbist": begin
+        run_mbist();
+        run_start_with_tck_stopped();
+      end
+      "bist_traffic": begin
+        run_bist_traffic();
+        run_start_against_bist();
+      end
+      "reset_tap": begin
+        run_reset_tap();
+        run_reset_in_status_read();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_reached();
