@@ -263,8 +263,10 @@ Asynchronous inputs
 Input                       Synchronized by                                            Constraint
 ==========================  =========================================================  ======================
 ``rst_n``                   asserted at once and released through two flops on         at most 7.518 ns to
-                            ``clk`` (``u_reset_sync``), which ``test_mode``            the synchronizer,
-                            bypasses so that the pin resets every register directly    no hold
+                            ``clk`` (``u_reset_sync``), and through two flops on       the synchronizers,
+                            ``tck`` (``u_tap/u_result_reset_sync``) for the TAP's      no hold
+                            copy of BIST done, both bypassed by ``test_mode`` so
+                            that the pin resets the registers directly
 ``trst_n``                  asserted at once and released through two flops on         at most 20 ns,
                             ``tck`` (``u_tap/u_reset_sync``), bypassed the same way    no hold
 ``tck`` crossings           BIST request into ``clk`` through                          at most 7.518 ns each
@@ -424,8 +426,8 @@ To run scan test:
    reset.
 2. Raise ``test_mode`` and keep it high for the whole test. The reset synchronizers are then bypassed,
    and ``rst_n`` resets every ``clk`` register directly.
-3. Keep ``rst_n`` high through every shift. Asserting it resets every register at once and so clears
-   all eight chains.
+3. Keep ``rst_n`` high through every shift. Asserting it resets every ``clk`` register but the 13 of
+   the BIST result at once, and so destroys the pattern in all eight chains.
 4. Raise ``scan_en`` at least one shift period before the first shift edge. It is the test enable of
    every clock gate, and the gate's latch takes it while ``clk`` is low.
 5. Shift on ``clk`` at 25 MHz, 771 cycles for the longest chain (run 71). ``scan_in`` and ``scan_en``
@@ -449,9 +451,10 @@ Step  TAP action                                   What follows
 ====  ===========================================  ================================================
 1     release ``trst_n`` with ``tms`` high and     the TAP leaves reset at the second ``tck`` edge,
       ``tck`` running, then read ``IDCODE``        and ``IDCODE`` reads 0x15A7054B
-2     IR = ``MBIST_START``, DR = 5 bits with       the request rises at Update-DR, ``s_axis_tready``
-      [0] = 1 and [4:1] = fault injection select   falls within a few ``clk`` cycles, and a packet
-                                                   in progress closes as interrupted
+2     IR = ``MBIST_START``, DR = 5 bits with       the request rises at the falling edge of ``tck``
+      [0] = 1 and [4:1] = fault injection select   in Update-DR, ``s_axis_tready`` falls within
+                                                   five ``clk`` cycles of it, and a packet in
+                                                   progress closes as interrupted
 3     wait at least 20 us (about 400 ``tck``       March C- runs on all 11 macros in parallel
       cycles at 20 MHz)
 4     IR = ``MBIST_STATUS``, read 16 bits until    [0] acknowledge, [1] done, [2] pass, [3] aborted,

@@ -75,7 +75,8 @@ Bits        Field
 63..0       data
 ==========  ====================================================================
 
-Other bits are ignored.
+Other bits are ignored, and so are address bits above those that a command uses (``WRITE_REG`` to
+0x0105 writes register 0x05).
 
 =======  ===============  ========================================================================
 Opcode   Command          Action
@@ -95,12 +96,15 @@ A command that is refused has no effect and sets the sticky ``config_error`` bit
 
 - an unknown opcode, and ``WRITE_REG`` to an address that the register table does not list;
 - ``WRITE_REG``, ``WRITE_COEF``, ``WRITE_SEQ`` and ``ARM`` from the acceptance of ``ARM`` until the
-  packet's summary has been sent (or until ``DISARM``);
+  packet's summary has been sent (or until a ``DISARM`` accepted before the start word);
 - ``ARM`` while ``coef_valid`` or ``seq_valid`` is low;
 - ``READBACK`` while capture is not frozen, while a read-back is running, or with a count of 0;
 - ``CAPTURE_ARM`` while a read-back is running;
-- ``STATUS`` while 16 status beats are still waiting to be sent;
+- ``STATUS`` while 16 status beats are waiting to be sent, not counting a beat that leaves at the
+  next edge;
 - ``DISARM`` while a packet is in progress.
+
+A start mark accepted after the ``DISARM`` word is ignored and sets ``config_error``.
 
 The lock on writes and ``ARM`` ends with the last beat of the summary, for an interrupted packet as
 well. A command word accepted at the edge that launches that beat is still refused, and one accepted at
@@ -175,7 +179,8 @@ Arming and start
 ``ENERGY_SEED`` and restarts the sequence at slot 0 of segment 0. The first sample word with
 ``tuser[1]`` high that is accepted 16 or more cycles after the ``ARM`` word starts the packet. A start
 mark that arrives earlier, or while the analyzer is not armed, is ignored and sets ``config_error``;
-it still triggers the capture buffer. Sample positions count from sample 0 of chip 0, so sample k of
+it still triggers the capture buffer. A ``STATUS`` word accepted two or more edges after the mark
+reports it. Sample positions count from sample 0 of chip 0, so sample k of
 the start word has position k - ``tuser[4:2]``, and every later sample word adds 8.
 
 Which pulses are analyzed
@@ -207,7 +212,8 @@ too, down to passes of one entry. Every segment of at least five entries follows
 
 The packet ends with its ``tlast`` word. Decisions go on for two more cycles, so that windows that
 complete on the ``tlast`` word are still analyzed, and the packet then closes. Pulses whose windows need
-later words are not analyzed and not counted. Slots that the sequence does not reach, because the packet
+later words are not analyzed and not counted, and neither are windows that have had no decision when
+the packet closes. Slots that the sequence does not reach, because the packet
 has more words than the sequence has slots, are counted as ``past_end``.
 
 A start mark that arrives while a packet is in progress is ignored and sets ``config_error``. The next
@@ -292,7 +298,7 @@ Beat   Bits      Field
 3      31..0     sum of ``cev``
 =====  ========  ==============================================================
 
-Counts saturate at 65,535. Sums wrap at their width.
+Counts saturate at 65,535, and sums wrap at their width. The packet number wraps from 65,535 to 0.
 
 Status beat
 ~~~~~~~~~~~
@@ -304,12 +310,13 @@ Bits     Field
 62       ``coef_valid``
 61       ``seq_valid``
 60       armed
-59       packet in progress
+59       packet in progress, from the start word until the packet closes two cycles
+         after ``tlast``
 58       capture frozen
 57       capture trigger armed
 56       read-back running
 55..46   capture write pointer
-45..36   capture trigger pointer
+45..36   capture trigger pointer, 0 after reset and BIST until the first trigger
 35..25   BIST fail flags of the last run: bit 25 ``capture_bank0`` ... bit 32
          ``capture_bank7``, bit 33 ``coef_mem``, bits 34, 35 ``chip_seq_bank0``, ``1``
 24       BIST done
@@ -340,9 +347,11 @@ post-trigger   ``CAPTURE_POST`` more words are written after the trigger word
 frozen         nothing is written; ``READBACK`` may run
 =============  ======================================================================
 
-``CAPTURE_ARM`` moves any state to trigger armed. A ``READBACK`` sends words start, start + 1, ...
-(modulo 1,024), two beats each. Its beats are sent only while the analyzer is neither armed nor in a
-packet: ``ARM`` during a read-back pauses it, and it resumes once the packet's summary has left.
+``CAPTURE_ARM`` moves any state to trigger armed. ``CAPTURE_POST`` is read at the trigger word. A
+``READBACK`` sends words start, start + 1, ... (modulo 1,024), two beats each. Its beats are sent only
+while the analyzer is neither armed nor in a packet. ``ARM`` during a read-back pauses it from the
+fourth edge after the edge that accepts the ``ARM`` word, and it resumes once the packet's summary has
+left.
 
 Reset and test
 --------------
@@ -356,8 +365,11 @@ third rising edge after ``rst_n`` rises, so the first word can be accepted at th
 progress is lost without a summary, and its records still in the pipeline are not sent. All registers
 return to 0, ``coef_valid`` and ``seq_valid`` are cleared, capture restarts in the running state at
 pointer 0, and the decoder discards configuration words until the first word of a configuration packet.
-The TAP is not affected. A BIST run in progress stops, and a request still high is answered as aborted
-(below). A beat that would be launched at or after the edge following the fall of ``rst_n`` is not sent.
+Memory contents are kept, except the entries written by words accepted at the last two edges before
+``rst_n`` falls, which are undefined. The TAP is not affected, but ``MBIST_STATUS`` reads done low from
+the fall of ``rst_n`` until done is set again. A BIST run in progress stops, and a request still high is
+answered as aborted (below). A beat that would be launched at or after the edge following the fall of
+``rst_n`` is not sent.
 
 Reset of ``trst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,8 +395,11 @@ Code         Instruction          Data register
 1111, other  ``BYPASS``           1 bit, captures 0
 ===========  ===================  ============================================================
 
-``MBIST_START`` captures the register's current value and loads it at Update-DR. In ``MBIST_STATUS``,
-bits 14 to 2 read 0 while done is low, since the result is held stable only once a run has ended.
+``MBIST_START`` captures the register's current value and loads it on the falling edge of ``tck`` in
+Update-DR, so a request takes effect even when ``tck`` stops low there. The instruction is loaded the
+same way in Update-IR. Test-Logic-Reset reached through ``tms`` keeps the request register. In
+``MBIST_STATUS``, bits 14 to 2 read 0 while done is low, since the result is held stable only once a run
+has ended.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -392,8 +407,9 @@ Memory BIST
 BIST uses a four-phase handshake between the request bit (``tck``) and an acknowledge (``clk``). A run
 starts only when the ``clk`` domain sees the request rise, after it has seen it low. Then, in this order:
 
-1. ``s_axis_tready`` falls. A packet in progress is closed with a summary flagged ``interrupted``, and a
-   read-back in progress is cancelled without its remaining beats.
+1. ``s_axis_tready`` falls within five ``clk`` cycles of Update-DR. A packet in progress is closed with
+   a summary flagged ``interrupted``, and a read-back in progress is cancelled without its remaining
+   beats.
 2. Accesses in flight drain, and every macro is disabled for one cycle on each side of the change of
    its BIST enable.
 3. March C- runs on all 11 macros in parallel: write 0 up; read 0 and write 1 up; read 1 and write 0 up;
@@ -411,11 +427,12 @@ A run takes about 2,600 cycles. The fault injection select n (1 to 11) makes the
 (in the order of the status fail flags) expect the wrong value on its first read, so that a run shows that
 the compare path works. With n = 0 or above 11 nothing is injected.
 
-If ``rst_n`` is asserted during a run, the run stops. After the reset the ``clk`` domain finds the request
-still high and answers it with done and aborted set and the acknowledge high, and starts nothing until it
-has seen the request fall. A request that is still high after a completed run is answered the same way
-after ``rst_n``. The macros of a run stopped this way hold whatever pattern the run had reached, so
-read-back data and memory contents are undefined until they are written again.
+If ``rst_n`` is asserted during a run, the run stops. After the reset the ``clk`` domain finds the
+request still high and answers it with done and aborted set, pass and the fail flags clear, and the
+acknowledge high, and starts nothing until it has seen the request fall. A request that is still high
+after a completed run is answered the same way after ``rst_n``, and with the request low done stays low.
+The macros of a run stopped this way hold whatever pattern the run had reached, so read-back data and
+memory contents are undefined until they are written again.
 
 Configuration against traffic
 -----------------------------
@@ -427,15 +444,24 @@ Requests that meet                                      Outcome
                                                         has been sent; outside that, the write takes the
                                                         port for its cycle
 Capture writes against read-back                        read-back runs only while capture is frozen
-``ARM`` or packet start during read-back                read-back pauses until the packet's summary
+``ARM`` or packet start during read-back                read-back pauses from the fourth edge after the
+                                                        edge that accepts the ``ARM`` word until the
+                                                        packet's summary has left
 Packet start while capture is frozen                    the packet is analyzed; nothing is captured
 Configuration during a packet                           only ``NOP``, ``STATUS``, ``CAPTURE_ARM`` and
                                                         ``READBACK`` are accepted
 Configuration after ``tlast``, before the summary       ``WRITE_REG``, ``WRITE_COEF``, ``WRITE_SEQ`` and
                                                         ``ARM`` are refused, so the last pulses and the
-                                                        summary use the packet's own settings
+                                                        summary use the packet's own settings. ``DISARM``
+                                                        is accepted and changes nothing
 ``STATUS`` during a packet                              the status beat may interleave with records
-BIST request during a packet                            the packet closes as interrupted
+BIST request during a packet                            windows are decided through the third edge after
+                                                        the one at which ``s_axis_tready`` falls, their
+                                                        records are sent, and the packet closes as
+                                                        interrupted with a summary that counts them
+Start mark as BIST closes the stream                    a mark on the word accepted at the edge at which
+                                                        ``s_axis_tready`` falls, or earlier, starts the
+                                                        packet, which then closes as interrupted
 BIST request while armed                                the analyzer is disarmed, so ``ARM`` must be sent
                                                         again after the run
 BIST request during read-back                           read-back is cancelled, and no read-back beat
