@@ -263,6 +263,15 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        over 200, worst 271.5
 80     51,364          CI at 8c6d7c5, all steps  not read     not read  not read   not read            not read     none
                        passed in 9 min 21 s
+81     51,553          make signoff at 08e4da3   -3.502 ns    -7.85     -0.174 ns  0 (router)          55.14%       ``28_rtl_mends.rst``
+                       (mended RTL): routed      (sign-off)             (fast)
+                       clean at -1.847 ns, ECO
+                       round 1 worse, round 2
+                       crashed (GRT-0183);
+                       SIGNOFF FAIL
+82     n/a             equivalence scripts at    n/a          n/a       n/a        n/a                 n/a          ``28_rtl_mends.rst``
+                       c69f509 (pass) and on
+                       the mended RTL (fail)
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

@@ -16,6 +16,35 @@ in the row gaps, since Metal4 is blocked over every SRAM. `runs/place_layout.png
 `runs/congestion.png` are the placement and global routing of run 67, and `make place-image` and
 `make grt-image` drew them byte for byte again from run 71.
 
+## Mended RTL and its layout
+
+The RTL at the current commit mends five faults of release 1.0 (commits 08e4da3, fe485b7 and
+80695be, `runs/28_rtl_mends.rst`):
+
+- A start mark that met the `DISARM` pulse in the same cycle opened a packet whose sequence walk the
+  pulse stopped. `start_now` is now gated with `disarm` and with the BIST close.
+- The loop filter's shifts rounded toward minus infinity, so with noise the loop locked tau late. Both
+  shifts now round to nearest, in the plan, the model and the RTL, without a new adder on the E8 path.
+- `MBIST_START` and the instruction loaded on the rising edge of `tck` that leaves Update-DR and
+  Update-IR. They now load on the falling edge, so a request with `tck` stopped low starts the run.
+- `rst_n` during an `MBIST_STATUS` read gave done without pass, aborted or a fail flag. `rst_n` now
+  keeps the BIST result and clears the TAP's copy of done at once.
+- The sign-off configuration's reason for the resets in `shift` now says `rst_n` high and `trst_n`
+  low, as the scan procedure does.
+
+Each RTL fault has a testbench case that fails on the RTL of c69f509 and passes now. All 12 bench runs
+pass, and so do mutants and coverage on a clean clone of 80695be. The record latency is still 15
+cycles and the loop latency 10.
+
+**The mended RTL is not signed off.** Its layout run, `make signoff` at 08e4da3 (run 81), routed
+without a violation at -1.847 ns of setup, but the ECO stage lost ground in its first round (-3.502
+ns, on long wires of the capture read-back select) and its second round crashed in the global router
+(`GRT-0183`). The sign-off of the GDS of round 1's database ended in SIGNOFF FAIL. `make signoff` at
+the current commit therefore builds a block that is not yet closed, and the committed views,
+`runs/signoff.csv`, the pin tables and the figures below are still those of release 1.0, whose RTL
+has the five faults. Signed off: release 1.0's block, with the faults. Open: the layout and sign-off
+of the mended RTL.
+
 ## Release 1.0
 
 Release 1.0 is the block of run 71, tagged `v1.0` on commit 366c0d3. The release run, `signoff run
@@ -53,7 +82,10 @@ handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
 | `tsa.v` | 11,622,426 | `f1182df54486507a5239b3f8a22a06253e7764bfcde6d7b81f8304bfeaa12cb3` |
 | `tsa_pg.v` | 13,459,837 | `bdb32f77ebbb3350fee00326df7c36105f1e3731a0d477e4ecf160f0b2bda740` |
 
-## Status
+## Status of release 1.0
+
+The figures in this section and its table are of release 1.0's RTL (before the mends of
+08e4da3), except the rows that name run 81 or commit 80695be.
 
 `make signoff FLOW_THREADS=8` in a clean clone of commit 19ca0fc (run 77, 3 h 22 min) ends in
 **SIGNOFF PASS**: all 31 sign-off checks pass, the locked limits, the rebuilt views (8 of 8 equal to
@@ -80,12 +112,11 @@ figure within 2% of run 69's. Run 71's views were then copied into `views/`, and
 sign-off on the same database with them. BIST on all 11 macros and a bench case pass on run 71's final
 netlist with zero delay and with the sign-off's delays at the slow and fast corners (run 74). The
 release run (`signoff run --release` at 366c0d3, run 75) ended in SIGNOFF PASS, and 366c0d3 is
-tagged `v1.0`. The commits after feb129b change only views, documents, run records,
+tagged `v1.0`. The commits from feb129b to c69f509 change only views, documents, run records,
 `signoff/pending`, a picture target (`make ir-image`) and analysis scripts that the flow does not
-call, so `make signoff` at the current commit runs the flow that run 71 ran, now with run 71's views
-committed. Run 77 did so at 19ca0fc and signed off; the commits after it add records and two
-analysis scripts (`scripts/antenna_strict.py`, a wider `scripts/trunk_offlayer.py`) that the flow
-does not call.
+call, so `make signoff` at any of them runs the flow that run 71 ran, with run 71's views committed
+from 144bfce on. Run 77 did so at 19ca0fc and signed off. From 08e4da3 on, the RTL is the mended one
+and `make signoff` builds a new block (run 81, open).
 
 `runs/signoff.csv`, the views in `views/`, the pin tables in `doc/integration_pins.rst` and the
 figures of `doc/integration.rst` that name it are run 71's (run 77's `signoff run --record` wrote the
@@ -119,6 +150,9 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
+| Testbench runs, mended RTL | all pass | 12 of 12 runs, 16 of 16 items; mutants and coverage pass | clean clone | 80695be |
+| Record and loop latency, mended RTL | at most 18 and 11 | 15 and 10 | clean clone | 80695be |
+| `make signoff` of the mended RTL | SIGNOFF PASS | SIGNOFF FAIL: setup -3.502 ns, hold -0.174 ns, clock slew 644 ps after ECO round 1; round 2 crashed (`GRT-0183`); open | run 81 | 08e4da3 |
 | Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 73 | 144bfce |
 | Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 73 | 144bfce |
 | Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 73 | 144bfce |
@@ -166,6 +200,9 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 
 ### Closed
 
+- The five faults of release 1.0 (DISARM against a start mark, the loop filter's bias, the Update-DR
+  and Update-IR edge, the BIST status under `rst_n`, the scan reset reason), each RTL fault with a
+  bench case that fails on c69f509 and passes now (`runs/28_rtl_mends.rst`).
 - The specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`)
   with the test or run that covers each finding.
 - The bit-accurate reference model (`model/tsa_model.py`) and the vectors generated from it
@@ -185,7 +222,10 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   density from the sign-off's `ir/*.current.csv`, and utilization and outline
   (`scripts/check_clock.py`, `check_trunk.py`, `check_current.py`, `check_outline.py`), and the
   equivalence scripts of the two timing changes (`scripts/equiv_error.sh`,
-  `scripts/equiv_datapath.sh`).
+  `scripts/equiv_datapath.sh`). They compare with the RTL before those changes, and
+  `scripts/equiv_error.sh`, `scripts/equiv_scheduler.sh` and `scripts/equiv_decode.sh` pass at
+  c69f509 and fail on the mended RTL, whose loop filter, start condition and status snapshot compute
+  something else (run 82). They are kept to run at c69f509.
 - A routed GDS and a whole sign-off run from a clean clone, first in run 28 and again with the ECO
   stage and the frozen RTL in run 32. Of run 32's checks, design, size, structure, equiv, rtl,
   crossings, placement, bench, gatesim, coverage, mutants, lvs, grid, power, ir, parasitics, corners,
@@ -280,6 +320,16 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 
 ### Open
 
+- The layout of the mended RTL (run 81). Routed clean at -1.847 ns of setup, the block lost ground in
+  the ECO's first round (-3.502 ns on `u_capture/u_readback_data`, whose read-back select has
+  `sg13g2_a22oi_1` gates beside the north banks driving up to 0.664 pF across the SRAM rows; hold
+  -0.174 ns; clock pin slew 644 ps on `u_packer` leaves that lost their trunk rule in the reroute; one
+  net left open), and its second round crashed in the global router (`GRT-0183`). The views,
+  `runs/signoff.csv` and the integration figures are still release 1.0's.
+- A mutant draw on the mended RTL left a lost reset of `u_error.e7_integral_round`, which E7 loads
+  before any loop update reads it, so no port can see it. The `bist_close` gate in `start_now` can't be
+  reached from the ports with today's timing (the bench showed it with the close moved earlier in a
+  scratch copy), so a mutant there would survive too.
 - The trunk's layers (`check_trunk.py`): 63 trunk nets run 3,563 um off Metal4 and Metal5 in runs 71
   and 77, the longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
   attempts: holding every clock net to Metal4 and Metal5 (run 13) did not route, since those layers
@@ -361,7 +411,7 @@ Other targets:
 | `make handoff`, `make handoff-update` | the hand-off views in `build/handoff` from the routed database and the sign-off's extraction, and a copy of the small ones into `views/` for a commit |
 | `make check-model`, `make check-model-selftest` | each port path timed through the Liberty views against the flat block, and the check failing on an altered arc |
 | `make equiv-scheduler`, `make equiv-scheduler-selftest` | the scheduler's equality with the one before commit 6198936, and the proof failing on its bad case |
-| `scripts/compare_ports.sh`, `scripts/equiv_decode.sh` | the RTL against that of commit fadcda0, side by side in all 12 runs and by induction; each fails on its bad cases under `tests/cases` |
+| `scripts/compare_ports.sh`, `scripts/equiv_decode.sh` | the RTL against that of commit fadcda0, side by side in all 12 runs and by induction; each fails on its bad cases under `tests/cases`; kept to run at c69f509, since the mended RTL differs by design (`equiv_decode.sh` fails on it, run 82; `compare_ports.sh` was not run on it) |
 | `scripts/correlate/run.sh` | the flow's estimates against the sign-off extraction on one routed database (run 36) |
 | `scripts/wire_marks.py`, `scripts/integration_tables.py` | the patches and rule marks of a routed database; the pin, tap and chain tables of `doc/integration_pins.rst` |
 
@@ -392,4 +442,9 @@ Tools the project needs, none of them in this repository:
 | `runs/` | the table of flow runs and their records |
 | `views/` | the hand-off views: abstract LEF, Liberty and integration SDC, written by `make handoff` |
 
-The figures in this file come from run 71 (RTL of commit bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read its results, as the table says, and from older runs where the text names them. `runs/signoff.csv` holds run 73's main figures, written by `signoff run signoff/tsa.toml --record` on run 71's final database with the content of commit 144bfce; the sign-off's record check compares later runs with it.
+The patches under `runs/` are trial changes of earlier runs that the build and CI do not use.
+`runs/25_trunk_layers.patch` and `runs/27_eco_lag.patch` apply to the flow at c69f509 and at the
+current commit alike; `runs/22_e7_product_first.patch` changes the error unit and applies at c69f509
+only.
+
+The figures in this file come from run 81 where they name it (the mended RTL, `runs/28_rtl_mends.rst`), otherwise from run 71 (RTL of commit bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read its results, as the table says, and from older runs where the text names them. `runs/signoff.csv` holds run 73's main figures, written by `signoff run signoff/tsa.toml --record` on run 71's final database with the content of commit 144bfce; the sign-off's record check compares later runs with it.
