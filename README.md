@@ -389,7 +389,7 @@ It checks the model, regenerates the vectors and compares them, runs
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
 the placed database and `scripts/check_floorplan.py`. A clean clone of commit f37879f with an empty
 `HOME` passed it in 8 min 56 s on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a
-flow run (run 62).
+flow run (run 62). With the mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83).
 Other targets:
 
 | Target | What it does |
