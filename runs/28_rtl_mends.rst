@@ -1,4 +1,4 @@
-Runs 81 and 82: five faults of release 1.0 mended, and a layout run that did not close
+Runs 81, 82 and 84: five faults of release 1.0 mended, and a layout that did not close
 ======================================================================================
 
 Release 1.0 (commit c69f509 and tag ``v1.0``) had four faults in its RTL and one wrong reason in its
@@ -138,3 +138,31 @@ Not run: the hand-off views of run 81 (``make handoff`` stopped on the failed pa
 6,168 flops), the reset simulation and the outline (55.14%) pass; check_clock fails (skew 0.991 ns,
 insertion 2.990 ns at the slow corner, into ``u_packer``), check_trunk fails, and check_current can't
 run without the IR step's currents.
+
+Run 84: long nets buffered at placement
+---------------------------------------
+
+Run 84 is a trial of one cause of run 81's miss, in a scratch clone of 2518c31 with
+``runs/28_max_wire_length.patch``. The patch adds ``repair_design -max_wire_length 300`` ahead of the
+setup repair at placement, so that nets longer than the distance between SRAM rows are buffered while
+the placer's estimate still holds. It ran ``make place``, ``make cts`` and ``make grt`` with eight
+threads.
+
+=========================================  ==================  ==================
+Figure                                     Run 81              Run 84
+=========================================  ==================  ==================
+Long nets buffered at placement            none                1,501 (3,029
+                                                               buffers)
+HPWL of the three worst read-back nets     511, 527, 538 um    253, 278, 281 um
+Setup after placement (flow estimate)      -0.069 ns           -0.071 ns
+Setup after the clock tree's repair        -0.478 ns           -0.518 ns
+TNS after the clock tree's repair          -3.44 ns            -2.42 ns
+Congested gcells in the router's reports   3 to 37             86 to 164
+=========================================  ==================  ==================
+
+The buffering halved the read-back nets and cost nothing in setup before global routing. It crowded the
+row gaps, though. The global router's congestion reports list far more gcells than run 81's, and its
+first call, which took 23 min in run 81, had not finished after 50 min when the trial was stopped, still
+writing reports of 86 to 164 congested gcells. A length limit on every net is too blunt. The next trial
+should buffer only the nets whose weak drivers cross an SRAM row, such as the read-back select, or keep
+those gates with their banks. The patch stays out of the flow.

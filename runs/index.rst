@@ -274,6 +274,10 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        the mended RTL (fail)
 83     51,553          CI at 0531f85, all steps  not read     not read  not read   not read            not read     none
                        passed in 11 min 3 s
+84     51,553          trial: long nets          -0.518 ns    -2.42     not read   not reached         not read     ``28_rtl_mends.rst``
+                       buffered at placement;    (clock
+                       global routing stopped    tree)
+                       after 50 min, congested
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

@@ -325,7 +325,9 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   `sg13g2_a22oi_1` gates beside the north banks driving up to 0.664 pF across the SRAM rows; hold
   -0.174 ns; clock pin slew 644 ps on `u_packer` leaves that lost their trunk rule in the reroute; one
   net left open), and its second round crashed in the global router (`GRT-0183`). The views,
-  `runs/signoff.csv` and the integration figures are still release 1.0's.
+  `runs/signoff.csv` and the integration figures are still release 1.0's. A trial that buffered every
+  net over 300 um at placement (run 84, `runs/28_max_wire_length.patch`, not in the flow) halved the
+  read-back nets at no setup cost but congested global routing, which had not finished after 50 min.
 - A mutant draw on the mended RTL left a lost reset of `u_error.e7_integral_round`, which E7 loads
   before any loop update reads it, so no port can see it. The `bist_close` gate in `start_now` can't be
   reached from the ports with today's timing (the bench showed it with the close moved earlier in a
@@ -445,6 +447,6 @@ Tools the project needs, none of them in this repository:
 The patches under `runs/` are trial changes of earlier runs that the build and CI do not use.
 `runs/25_trunk_layers.patch` and `runs/27_eco_lag.patch` apply to the flow at c69f509 and at the
 current commit alike; `runs/22_e7_product_first.patch` changes the error unit and applies at c69f509
-only.
+only. `runs/28_max_wire_length.patch` applies at the current commit.
 
 The figures in this file come from run 81 where they name it (the mended RTL, `runs/28_rtl_mends.rst`), otherwise from run 71 (RTL of commit bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read its results, as the table says, and from older runs where the text names them. `runs/signoff.csv` holds run 73's main figures, written by `signoff run signoff/tsa.toml --record` on run 71's final database with the content of commit 144bfce; the sign-off's record check compares later runs with it.
