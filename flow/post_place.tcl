@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] row_buffers.tcl]
 
 # Buffer the weak gates whose nets cross an SRAM row, before the repair times them
-tsa_buffer_row_crossings 100 sg13g2_buf_4
+tsa_buffer_row_crossings 100 300 sg13g2_buf_4
 
 # Repair setup on the placed netlist, since ORFS repairs only after the clock tree
 estimate_parasitics -placement
