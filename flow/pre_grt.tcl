@@ -25,6 +25,8 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # Metal2 and need no Metal4.
 # The Metal5 reserve stops 10 um inside the body, since over the whole body it left a single track in
 # the gcells along the west edges of the south rows, which then overflowed.
+# A region adjustment takes its share of what the layer's own adjustment leaves, so 0.4 here with no
+# reserve on the layer leaves the 60% that 0.3 left with the layer's former 0.15.
 set inset 10.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -32,7 +34,7 @@ foreach inst [$block getInsts] {
         set region [list [expr {[$box xMin] / double($dbu) + $inset}] [expr {[$box yMin] / double($dbu) + $inset}] \
             [expr {[$box xMax] / double($dbu) - $inset}] [expr {[$box yMax] / double($dbu) - $inset}]]
         set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
-        set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.3
+        set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.4
     }
 }
 
