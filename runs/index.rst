@@ -278,6 +278,37 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        buffered at placement;    (clock
                        global routing stopped    tree)
                        after 50 min, congested
+85     51,553          global routing failed:    -0.478 ns    -3.44     +0.050 ns  37 gcells over      not read     ``29_row_crossings.rst``
+                       row buffers beside        (clock                            (router)
+                       their drivers             tree)
+86     51,553          trial: all weak drivers   -0.478 ns    -3.44     +0.050 ns  not reached         not read     ``29_row_crossings.rst``
+                       buffered; stopped in
+                       global routing
+87     51,553          trial: Metal5 region      -0.478 ns    -3.44     +0.050 ns  not reached         not read     ``29_row_crossings.rst``
+                       adjustment in the
+                       channels; stopped in
+                       global routing
+88     51,553          trial: 87 with Metal3     -0.478 ns    -3.44     +0.050 ns  not reached         not read     ``29_row_crossings.rst``
+                       in the channels;
+                       stopped in global
+                       routing
+89     51,553          global routing failed:    -0.478 ns    -3.44     +0.050 ns  28 gcells and       not read     ``29_row_crossings.rst``
+                       row buffers in the row    (clock                            a trunk net over
+                       gaps                      tree)                             (router)
+90     51,553          trial: 89 without the     -0.478 ns    -3.44     +0.050 ns  not reached         not read     ``29_row_crossings.rst``
+                       buffers beside drivers;
+                       stopped in global
+                       routing
+91     51,553          make signoff at 6c22c4a:  -0.302 ns    -1.87     -0.021 ns  0 (router)          not read     ``29_row_crossings.rst``
+                       routed clean; ECO round   (sign-off)             (fast)
+                       1 dropped for three
+                       spacing violations;
+                       SIGNOFF FAIL
+92     51,553          trial: 91 with buffers    -0.617 ns    -32.3     +0.050 ns  0 (router)          not read     ``29_row_crossings.rst``
+                       beside drivers; stopped   (global
+                       in detailed routing       routing)
+93     51,553          CI at 6c22c4a, all steps  not read     not read  not read   not read            not read     none
+                       passed in 10 min 22 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

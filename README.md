@@ -36,14 +36,35 @@ Each RTL fault has a testbench case that fails on the RTL of c69f509 and passes 
 pass, and so do mutants and coverage on a clean clone of 80695be. The record latency is still 15
 cycles and the loop latency 10.
 
-**The mended RTL is not signed off.** Its layout run, `make signoff` at 08e4da3 (run 81), routed
-without a violation at -1.847 ns of setup, but the ECO stage lost ground in its first round (-3.502
-ns, on long wires of the capture read-back select) and its second round crashed in the global router
-(`GRT-0183`). The sign-off of the GDS of round 1's database ended in SIGNOFF FAIL. `make signoff` at
-the current commit therefore builds a block that is not yet closed, and the committed views,
-`runs/signoff.csv`, the pin tables and the figures below are still those of release 1.0, whose RTL
-has the five faults. Signed off: release 1.0's block, with the faults. Open: the layout and sign-off
-of the mended RTL.
+**The mended RTL is not signed off.** Its first layout run, `make signoff` at 08e4da3 (run 81),
+routed without a violation at -1.847 ns of setup, but the ECO stage lost ground in its first round
+(-3.502 ns, on long wires of the capture read-back select) and its second round crashed in the global
+router (`GRT-0183`); the sign-off of round 1's GDS ended in SIGNOFF FAIL. The read-back select's
+`sg13g2_a22oi_1` gates, which have no stronger size, stand at the mouths of the SRAM row gaps and
+drove their nets through the gaps to the read-back register (`runs/28_rtl_mends.rst`).
+
+The flow now mends that cause (`runs/29_row_crossings.rst`). At placement, every logic gate of
+strength 1 or 2 whose net crosses an SRAM row gets a `sg13g2_buf_4`, in the row gap where the driver
+stands near one and beside the driver elsewhere (`flow/row_buffers.tcl`, commits 552fd38 and
+72ad18d). Those buffers tipped the south channel over its horizontal routing capacity (runs 85 and
+89), so Metal5 keeps no global-routing reserve outside the SRAMs any more (`flow/fastroute.tcl`,
+6c22c4a). `make signoff FLOW_THREADS=7` at 6c22c4a (run 91) routed globally in 14 min with no
+overflow (run 81: 36 min) and in detail with no violation, and stood at -0.302 ns of setup at the
+ECO's extraction (run 81: -1.847 ns) and -0.021 ns of hold, the read-back register at +1.776 ns.
+Its first ECO round reached -0.095 ns before its reroute, but the reroute left three spacing
+violations on one net against a TopMetal1 strap, and the stage keeps the routed database in that case,
+so the GDS is of the routed block. Its sign-off ended in SIGNOFF FAIL: setup -0.302 ns (23 endpoints
+in `u_interp/u_scheduler`), hold -0.021 ns, three load misses, 549 ps of clock slew on one
+`u_config` leaf whose buffer stands a row away from its sinks, and one net with partial parasitics
+(`u_error/net27161`, as in run 81).
+
+`runs/route_layout_91.png` is run 91's final layout; its row buffers are the two clusters in the
+gap between the two macro columns.
+
+`make signoff` at the current commit therefore builds a block that is not yet signed off, and the
+committed views, `runs/signoff.csv`, the pin tables and the figures below are still those of release
+1.0, whose RTL has the five faults. Signed off: release 1.0's block, with the faults. Open: the layout
+and sign-off of the mended RTL.
 
 ## Release 1.0
 
@@ -85,7 +106,7 @@ handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
 ## Status of release 1.0
 
 The figures in this section and its table are of release 1.0's RTL (before the mends of
-08e4da3), except the rows that name run 81 or commit 80695be.
+08e4da3), except the rows that name runs 81 and 91 or commit 80695be.
 
 `make signoff FLOW_THREADS=8` in a clean clone of commit 19ca0fc (run 77, 3 h 22 min) ends in
 **SIGNOFF PASS**: all 31 sign-off checks pass, the locked limits, the rebuilt views (8 of 8 equal to
@@ -153,6 +174,10 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | Testbench runs, mended RTL | all pass | 12 of 12 runs, 16 of 16 items; mutants and coverage pass | clean clone | 80695be |
 | Record and loop latency, mended RTL | at most 18 and 11 | 15 and 10 | clean clone | 80695be |
 | `make signoff` of the mended RTL | SIGNOFF PASS | SIGNOFF FAIL: setup -3.502 ns, hold -0.174 ns, clock slew 644 ps after ECO round 1; round 2 crashed (`GRT-0183`); open | run 81 | 08e4da3 |
+| Global routing of the mended RTL | no overflow | none, 14 min 25 s (run 81: 35 min 36 s); failed with the row buffers while Metal5 kept its reserve (runs 85, 89) | run 91 | 6c22c4a |
+| Detailed routing of the mended RTL | no violation | none, 55 min 11 s on seven threads | run 91 | 6c22c4a |
+| `make signoff` of the mended RTL with the row buffers | SIGNOFF PASS | SIGNOFF FAIL on the routed block: 25 checks pass (bench, mutants, coverage, gatesim, drc, lvs, antenna among them); parasitics, slack, clocks, electrical, rebuilt and record fail; open | run 91 | 6c22c4a |
+| Setup and hold of the mended RTL, routed, ECO's extraction | no negative slack | -0.302 ns slow (run 81: -1.847 ns), -0.021 ns fast; ECO round 1 reached -0.095 ns before its reroute, which left three spacing violations, so the round was dropped; SIGNOFF FAIL on the routed block | run 91 | 6c22c4a |
 | Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 73 | 144bfce |
 | Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 73 | 144bfce |
 | Loop latency (`bench_loop_latency_cycles`) | at most 11 | 10 | run 73 | 144bfce |
@@ -320,14 +345,18 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 
 ### Open
 
-- The layout of the mended RTL (run 81). Routed clean at -1.847 ns of setup, the block lost ground in
-  the ECO's first round (-3.502 ns on `u_capture/u_readback_data`, whose read-back select has
-  `sg13g2_a22oi_1` gates beside the north banks driving up to 0.664 pF across the SRAM rows; hold
+- The layout and sign-off of the mended RTL. Run 81 routed clean at -1.847 ns of setup and lost
+  ground in the ECO's first round (-3.502 ns on `u_capture/u_readback_data`, whose read-back select has
+  `sg13g2_a22oi_1` gates at the row gaps' mouths driving up to 0.664 pF across the SRAM rows; hold
   -0.174 ns; clock pin slew 644 ps on `u_packer` leaves that lost their trunk rule in the reroute; one
-  net left open), and its second round crashed in the global router (`GRT-0183`). The views,
-  `runs/signoff.csv` and the integration figures are still release 1.0's. A trial that buffered every
-  net over 300 um at placement (run 84, `runs/28_max_wire_length.patch`, not in the flow) halved the
-  read-back nets at no setup cost but congested global routing, which had not finished after 50 min.
+  net left open), and its second round crashed in the global router (`GRT-0183`). A trial that
+  buffered every net over 300 um at placement (run 84, `runs/28_max_wire_length.patch`, not in the
+  flow) congested global routing. The flow now buffers only the weak gates whose nets cross an SRAM
+  row and gives global routing all of Metal5 outside the SRAMs (runs 85 to 92,
+  `runs/29_row_crossings.rst`); run 91 routed clean at -0.302 ns, but its first ECO round was dropped for three spacing violations
+  that its reroute left, and the sign-off of the routed block failed on setup, hold, three loads, the
+  clock slew of one leaf and one net with partial parasitics. The next steps are in that record. The views,
+  `runs/signoff.csv` and the integration figures are still release 1.0's.
 - A mutant draw on the mended RTL left a lost reset of `u_error.e7_integral_round`, which E7 loads
   before any loop update reads it, so no port can see it. The `bist_close` gate in `start_now` can't be
   reached from the ports with today's timing (the bench showed it with the close moved earlier in a
@@ -391,12 +420,13 @@ It checks the model, regenerates the vectors and compares them, runs
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
 the placed database and `scripts/check_floorplan.py`. A clean clone of commit f37879f with an empty
 `HOME` passed it in 8 min 56 s on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a
-flow run (run 62). With the mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83).
+flow run (run 62). With the mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83), and one of 6c22c4a,
+with the row buffers at placement, in 10 min 22 s (run 93).
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole build from a clean start through routing, three ECO rounds and the GDS in `build/flow`, then `make signoff-checks`: the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when an ECO round fails, the GDS is streamed from the database before it and the target fails at the end; about 3 hours on 15 cores with ten threads (run 45: placement and tree 7 min, global routing 14, detailed routing 27, ECO rounds 82, GDS and checks 29), outside CI |
+| `make signoff` | the whole build from a clean start through routing, four ECO rounds and the GDS in `build/flow`, then `make signoff-checks`: the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when an ECO round fails, the GDS is streamed from the database before it and the target fails at the end; about 3 hours on 15 cores with ten threads (run 45: placement and tree 7 min, global routing 14, detailed routing 27, ECO rounds 82, GDS and checks 29), outside CI |
 | `make signoff-checks` | the checks of `make signoff` on the database already in `build/flow` |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the flow a stage at a time; the last five start from the database already in `build/flow` |
@@ -447,6 +477,6 @@ Tools the project needs, none of them in this repository:
 The patches under `runs/` are trial changes of earlier runs that the build and CI do not use.
 `runs/25_trunk_layers.patch` and `runs/27_eco_lag.patch` apply to the flow at c69f509 and at the
 current commit alike; `runs/22_e7_product_first.patch` changes the error unit and applies at c69f509
-only. `runs/28_max_wire_length.patch` applies at the current commit.
+only. `runs/28_max_wire_length.patch` applies at the current commit too.
 
-The figures in this file come from run 81 where they name it (the mended RTL, `runs/28_rtl_mends.rst`), otherwise from run 71 (RTL of commit bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read its results, as the table says, and from older runs where the text names them. `runs/signoff.csv` holds run 73's main figures, written by `signoff run signoff/tsa.toml --record` on run 71's final database with the content of commit 144bfce; the sign-off's record check compares later runs with it.
+The figures in this file come from runs 81 and 91 where they name them (the mended RTL, `runs/28_rtl_mends.rst` and `runs/29_row_crossings.rst`), otherwise from run 71 (RTL of commit bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read its results, as the table says, and from older runs where the text names them. `runs/signoff.csv` holds run 73's main figures, written by `signoff run signoff/tsa.toml --record` on run 71's final database with the content of commit 144bfce; the sign-off's record check compares later runs with it.
