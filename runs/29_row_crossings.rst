@@ -118,8 +118,15 @@ electrical, rebuilt and record fail. bench, gatesim, coverage and mutants pass w
 the mended RTL (run 81's clone still held the old ones). rebuilt fails because ``make handoff``
 stopped on the failed parasitics and wrote no Liberty view (and the committed views are release
 1.0's); record fails on setup slack and on the excepted endpoints (12,630 against the recorded
-12,612). The sign-off counted 51,542 cells at synthesis. The project's own checks were still running on the layout
-when this record was written, and are not reported here.
+12,612). The sign-off counted 51,542 cells at synthesis. ``make signoff`` took 2 h 46 min in all.
+
+Of the project's own checks on the same layout, the scan flush (8 chains, 6,168 flops), the reset
+simulation (7 control outputs known), current density and the outline (3.809 mm2, aspect 1.789,
+53.84%) pass. check_clock fails: at the slow corner insertion is 2.720 ns and skew 0.793 ns (limit
+0.6), up to ``u_config/u_argument/value[65]``, a register of the same gated clock as the slow leaf
+above; the ECO's clock window, which round 1 applied before its reroute, was lost with the round.
+check_trunk fails as on release 1.0, with less wire off the layers: 62 trunk nets run 2,462 um off
+Metal4 and Metal5 (run 71: 63 nets, 3,563 um), the longest piece 144.0 um on Metal3.
 
 Next steps
 ----------

@@ -299,7 +299,7 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        buffers beside drivers;
                        stopped in global
                        routing
-91     51,553          make signoff at 6c22c4a:  -0.302 ns    -1.87     -0.021 ns  0 (router)          not read     ``29_row_crossings.rst``
+91     51,553          make signoff at 6c22c4a:  -0.302 ns    -1.87     -0.021 ns  0 (router)          53.84%       ``29_row_crossings.rst``
                        routed clean; ECO round   (sign-off)             (fast)
                        1 dropped for three
                        spacing violations;

@@ -56,7 +56,9 @@ violations on one net against a TopMetal1 strap, and the stage keeps the routed 
 so the GDS is of the routed block. Its sign-off ended in SIGNOFF FAIL: setup -0.302 ns (23 endpoints
 in `u_interp/u_scheduler`), hold -0.021 ns, three load misses, 549 ps of clock slew on one
 `u_config` leaf whose buffer stands a row away from its sinks, and one net with partial parasitics
-(`u_error/net27161`, as in run 81).
+(`u_error/net27161`, as in run 81). Of the project's own checks, scan, reset, current density and
+outline pass; the clock check fails on skew (0.793 ns, into the same `u_config` clock) and the trunk
+check as on release 1.0 (62 nets, 2,462 um off Metal4 and Metal5). The run took 2 h 46 min.
 
 `runs/route_layout_91.png` is run 91's final layout; its row buffers are the two clusters in the
 gap between the two macro columns.
