@@ -1,4 +1,4 @@
-Runs 85 to 93: buffers for the nets that cross an SRAM row, and the channels' routing capacity
+Runs 85 to 94: buffers for the nets that cross an SRAM row, and the channels' routing capacity
 ==============================================================================================
 
 Run 81 (``28_rtl_mends.rst``) routed the mended RTL without a violation at -1.847 ns of setup, on the
@@ -61,7 +61,8 @@ What the runs show:
 
 Run 93 is CI (``.ci/run``, which runs ``make ci``) on a clean clone of 6c22c4a with an empty
 ``HOME``: it passed in 10 min 22 s, with the row buffers in the placed database that its flow checks
-and early sign-off read.
+and early sign-off read. Run 94 is the same at df66c90, which adds only this record, the run index,
+the README and a picture: it passed in 10 min 39 s.
 
 Run 91
 ------

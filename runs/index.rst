@@ -309,6 +309,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        in detailed routing       routing)
 93     51,553          CI at 6c22c4a, all steps  not read     not read  not read   not read            not read     none
                        passed in 10 min 22 s
+94     51,553          CI at df66c90, all steps  not read     not read  not read   not read            not read     none
+                       passed in 10 min 39 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

@@ -423,7 +423,7 @@ beside the flow from a clean start through placement with its checks, then `sign
 the placed database and `scripts/check_floorplan.py`. A clean clone of commit f37879f with an empty
 `HOME` passed it in 8 min 56 s on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a
 flow run (run 62). With the mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83), and one of 6c22c4a,
-with the row buffers at placement, in 10 min 22 s (run 93).
+with the row buffers at placement, in 10 min 22 s (run 93), and one of df66c90 in 10 min 39 s (run 94).
 Other targets:
 
 | Target | What it does |
