@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tsa.toml
 JOBS ?= 8
 
-.PHONY: all ci ci-bench ci-flow model-test cases cases-check bench mutants coverage early check-floorplan signoff signoff-checks clean \
+.PHONY: all ci ci-bench ci-flow model-test cases cases-check spef-split-selftest bench mutants coverage early check-floorplan signoff signoff-checks clean \
 	equiv-scheduler equiv-scheduler-selftest
 
 all: place
@@ -21,7 +21,21 @@ cases:
 cases-check:
 	rm -rf build/cases-check && mkdir -p build/cases-check
 	$(PYTHON) tests/gen_cases.py --out build/cases-check
-	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' -x 'handoff_*' -x 'sdf_*' build/cases-check tests/cases
+	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' -x 'handoff_*' -x 'sdf_*' -x 'spef_*' build/cases-check tests/cases
+
+# The ECO's split-net reading (flow/spef_split.py) on its bad case: it must name the split net alone,
+# and fail on the same file cut short
+spef-split-selftest:
+	@mkdir -p build
+	@out=$$($(PYTHON) flow/spef_split.py tests/cases/spef_split_bad/case.spef | sed 's/ in .*//'); \
+	if [ "$$out" != "$$(cat tests/cases/spef_split_bad/expect)" ]; then \
+		echo "spef-split-selftest: spef_split.py read the bad case as:"; echo "$$out"; exit 1; \
+	fi; \
+	head -40 tests/cases/spef_split_bad/case.spef > build/spef_split_cut.spef; \
+	if $(PYTHON) flow/spef_split.py build/spef_split_cut.spef; then \
+		echo "spef-split-selftest: spef_split.py passed a file cut short inside a net"; exit 1; \
+	fi; \
+	echo "spef-split-selftest: the split net was named, and the file cut short failed"
 
 # Scheduler equivalence with the RTL before commit 6198936, and its bad case, which the proof must fail on
 EQUIV_WORK ?= $(CURDIR)/build
@@ -62,7 +76,7 @@ early: place
 
 # Continuous integration
 # The mutants (4 jobs) and the flow (8 threads) run side by side to keep CI near 20 minutes.
-ci: model-test cases-check
+ci: model-test cases-check spef-split-selftest
 	$(MAKE) --no-print-directory -j 2 ci-bench ci-flow
 
 ci-bench:

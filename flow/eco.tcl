@@ -128,6 +128,65 @@ tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
 eco_read 5_eco_before
 eco_report "before"
 
+# Nets that the extraction leaves in pieces (flow/spef_split.py)
+# OpenRCX orders each net's wires from its driver, and on a few routes it loses a load's pin: in runs
+# 81 and 91 the path from u_error/_16596_'s pin A ended on the driver's tree at the pin of
+# u_error/_16648_ without a junction, so u_error/net27161 had partial parasitics at sign-off. The
+# layout is connected (the sign-off's LVS passed), and the full reroute of run 81's first round drew
+# the same route again. Each cell whose pin lies apart is mirrored in its site, so that its pins
+# and the route to them move; it stays locked through the legalizer below, which would otherwise
+# set it back to its row's orientation.
+set ::eco_script_dir [file dirname [info script]]
+proc eco_split_nets {name} {
+    set spef $::env(RESULTS_DIR)/${name}_slow.spef
+    if {[catch {exec python3 [file join $::eco_script_dir spef_split.py] $spef} text]} {
+        error "eco: flow/spef_split.py could not read $spef: $text"
+    }
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^spef_split.py: split (\S+) driver (\S+), apart (.+)$} $line - net driver pins]} {
+            lappend nets [list $net $pins]
+        } elseif {![regexp {^spef_split.py: \d+ of \d+ nets split} $line]} {
+            error "eco: unread line from flow/spef_split.py: $line"
+        }
+    }
+    return $nets
+}
+set split_nets [eco_split_nets 5_eco_before]
+set mirrored {}
+set mirror {R0 MY MY R0 MX R180 R180 MX}
+foreach item $split_nets {
+    lassign $item net_name pins
+    puts "eco: before, $net_name has its pins $pins apart from its driver in the extraction"
+    foreach pin $pins {
+        set inst_name [string range $pin 0 [expr {[string last : $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name, whose pin the extraction leaves apart"
+        }
+        if {[[$inst getMaster] isBlock] || [lsearch -exact $mirrored [$inst getName]] >= 0} {
+            continue
+        }
+        set orient [$inst getOrient]
+        if {![dict exists $mirror $orient]} {
+            error "eco: [$inst getName] stands in orientation $orient, which has no mirror in its row"
+        }
+        $inst setOrient [dict get $mirror $orient]
+        lappend mirrored [$inst getName]
+        # The repairs leave it as it is, since a new size would free it for the legalizer
+        set cell [get_cells [$inst getName]]
+        if {[llength $cell] != 1} {
+            error "eco: the timer finds no cell [$inst getName]"
+        }
+        set_dont_touch $cell
+        puts "eco: [$inst getName] mirrored from $orient to [dict get $mirror $orient]"
+    }
+}
+puts "eco: before, [llength $split_nets] nets split in the extraction, [llength $mirrored] cells mirrored"
+
 set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $corner max}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $corner min}]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
@@ -151,8 +210,8 @@ puts [format "eco: before, clock arrivals spread over %.3f ns (window %.3f ns)" 
 set window_cell sg13g2_buf_4
 incr far_buffers [tsa_window_size_buffers $window_cell]
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers == 0 &&
-        $clock_spread <= $clock_window + 0.02} {
-    puts "eco: no setup, hold, slew, capacitance, fanout or clock window miss, the routed database stands as it is"
+        $clock_spread <= $clock_window + 0.02 && [llength $split_nets] == 0} {
+    puts "eco: no setup, hold, slew, capacitance, fanout, clock window or extraction miss, the routed database stands as it is"
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
     exit
 }
@@ -238,13 +297,17 @@ if {$worst_hold < $hold_margin} {
 # Free the resized cells, so that the legalizer can move them off their neighbours
 foreach name $locked {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0] &&
+            [lsearch -exact $mirrored $name] < 0} {
         $inst setPlacementStatus PLACED
     }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach name $mirrored {
+    unset_dont_touch [get_cells $name]
+}
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
@@ -414,6 +477,131 @@ if {$::env(TSA_ECO_REROUTE) eq "all"} {
         }
     }
 }
+# Violations that the last detailed route left: their count, the signal nets that they name, and
+# their boxes in database units
+proc eco_route_violations {} {
+    set block [ord::get_db_block]
+    set file $::env(REPORTS_DIR)/5_eco_drc.rpt
+    if {![file exists $file]} {
+        return [list 0 {} {}]
+    }
+    set report [open $file]
+    set text [read $report]
+    close $report
+    set count [regexp -all -line {^violation type:} $text]
+    set nets [dict create]
+    set boxes {}
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source [split [string trim $sources]] {
+            if {![regexp {^net:(.+)$} $source - name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco: the routing report names a net $name that the database does not hold"
+            }
+            if {![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    set number {(-?[0-9.]+)}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline -line \
+            "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+    }
+    if {[llength $boxes] != $count} {
+        error "eco: [llength $boxes] boxes for $count violations in $file"
+    }
+    return [list $count [lsort [dict keys $nets]] $boxes]
+}
+
+# The nets named, and those with a global-route guide within radius um of a box
+proc eco_nets_near {names boxes radius} {
+    set near [dict create]
+    foreach name $names {
+        dict set near $name 1
+    }
+    if {$radius > 0} {
+        set margin [ord::microns_to_dbu $radius]
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                foreach violation $boxes {
+                    lassign $violation x1 y1 x2 y2
+                    if {[$box xMax] >= $x1 - $margin && [$box xMin] <= $x2 + $margin &&
+                            [$box yMax] >= $y1 - $margin && [$box yMin] <= $y2 + $margin} {
+                        dict set near [$net getName] 1
+                        break
+                    }
+                }
+                if {[dict exists $near [$net getName]]} {
+                    break
+                }
+            }
+        }
+    }
+    return [lsort [dict keys $near]]
+}
+
+# Take the wires off the nets in cut and route them again, until a route changes no wire it kept
+# The router's repair passes also cut into wires that it read back (run 59), so a net whose kept wire
+# changed loses it and is routed again.
+proc eco_reroute {cut route_args label} {
+    set block [ord::get_db_block]
+    for {set pass 1} {1} {incr pass} {
+        foreach name $cut {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        set kept [eco_wire_signatures]
+        eco_route $route_args
+        set cut {}
+        dict for {name signature} $kept {
+            set wire [[$block findNet $name] getWire]
+            if {$wire eq "NULL" || "[$wire length] [$wire count]" ne $signature} {
+                lappend cut $name
+            }
+        }
+        puts "eco: $label, pass $pass changed the wires of [llength $cut] of [dict size $kept] nets that kept them"
+        if {[llength $cut] == 0} {
+            return
+        }
+        if {$pass >= 8} {
+            error "eco: $label still changes kept wires after $pass passes"
+        }
+    }
+}
+
+# Route again where the reroute left violations
+# Run 91's first round ended with three Metal Spacing violations between capture_bank7/net27446 and a
+# TopMetal1 VDD strap, which 20 iterations of the router did not mend, and the round was dropped with
+# its setup at -0.095 ns against -0.302 ns before it. Here the named nets lose their wires and are
+# routed again; if violations remain, so are the nets with a guide within 2 um of one, then 10 um.
+set radii {0 2 10}
+for {set attempt 0} {1} {incr attempt} {
+    lassign [eco_route_violations] violations names boxes
+    if {$violations == 0 || $attempt >= [llength $radii]} {
+        break
+    }
+    set radius [lindex $radii $attempt]
+    set cut [eco_nets_near $names $boxes $radius]
+    puts "eco: $violations routing violations on [llength $names] signal nets; [llength $cut] nets routed again (guides within $radius um)"
+    foreach name [lrange $cut 0 19] {
+        puts "eco: routed again: $name"
+    }
+    eco_reroute $cut $route_args "retry [expr {$attempt + 1}]"
+}
+puts "eco: $violations routing violations after $attempt routes again"
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed -verbose]} {
     # Keep the rerouted block for a look, beside the routed database that stays as it was
@@ -421,13 +609,7 @@ if {![design_is_routed -verbose]} {
     error "eco: the design has unrouted nets after the ECO"
 }
 
-# Stop on any violation the reroute left, and keep the routed database as it was
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
-    set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $report]]
-    close $report
-}
+# Stop on any violation that the routes again left, and keep the routed database as it was
 if {$violations > 0} {
     error "eco: $violations routing violations after the reroute; 5_route.odb is kept as it was"
 }
@@ -447,3 +629,9 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract 5_eco_after
 eco_report "after"
 puts "eco: after, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations, [eco_fanout_violations] fanout violations"
+# The next round mirrors the cells of any net that this extraction leaves in pieces
+set split_after [eco_split_nets 5_eco_after]
+foreach item $split_after {
+    puts "eco: after, [lindex $item 0] has its pins [lindex $item 1] apart from its driver in the extraction"
+}
+puts "eco: after, [llength $split_after] nets split in the extraction"
