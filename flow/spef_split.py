@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Nets whose extracted RC network does not join all of their pins.
-
-The sign-off's parasitics check fails a net with no or partial parasitics. OpenRCX orders each
-net's wires from its driver before it extracts them, and in runs 81 and 91 that ordering left one
-routed net, u_error/net27161, in two pieces: the path from one load's pin ended on a point of the
-driver's tree without a junction, so the SPEF's *RES section never joins that pin to the driver.
-This script reads a SPEF and lists every net whose *CONN pins are not all joined by its *RES
-resistors, or joined only through a pin node. It prints one line a split net:
-
-    spef_split.py: split NET driver DRIVER, apart PIN PIN ...
-
-where the pins after "apart" are those outside the driver's piece, then a summary line. It exits
-with 0 when it has read the whole file, split nets or not, and with 2 on a file that it cannot
-read or parse, which is never taken as a pass.
-"""
+"""Split nets in a SPEF"""
 
 import argparse
 import sys
@@ -46,10 +32,7 @@ class Pieces:
 
 
 def read_spef(path, names):
-    """Yield (net name, [(pin, direction, is port)], [(node, node)]) for each *D_NET
-
-    names, the name map, fills as the file is read; the map comes ahead of every net.
-    """
+    """Yield each net's name, pins (name, direction, port) and resistors, filling names"""
     try:
         handle = open(path)
     except OSError as error:
@@ -114,6 +97,7 @@ def main():
     nets = 0
     split = []
     names = {}
+    # Join each net's nodes by its resistors
     for name, pins, resistors in read_spef(args.spef, names):
         nets += 1
         if len(pins) < 2:
@@ -121,7 +105,7 @@ def main():
         pieces = Pieces()
         for a, b in resistors:
             pieces.join(a, b)
-        # The driver: a cell's output pin, or an input port of the block
+        # Find the pins outside the driver's piece
         drivers = [pin for pin, direction, port in pins if (direction == "O") != port]
         root = pieces.find(drivers[0] if drivers else pins[0][0])
         apart = [pin for pin, _, _ in pins if pieces.find(pin) != root]
