@@ -174,7 +174,15 @@ foreach item $split_nets {
         if {![dict exists $mirror $orient]} {
             error "eco: [$inst getName] stands in orientation $orient, which has no mirror in its row"
         }
+        # Keep the cell's box, which setOrient moves by the cell's width or height
+        set box [$inst getBBox]
+        set place [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         $inst setOrient [dict get $mirror $orient]
+        $inst setLocation [lindex $place 0] [lindex $place 1]
+        set box [$inst getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $place} {
+            error "eco: [$inst getName] left its box when mirrored"
+        }
         lappend mirrored [$inst getName]
         # The repairs leave it as it is, since a new size would free it for the legalizer
         set cell [get_cells [$inst getName]]
