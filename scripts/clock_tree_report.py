@@ -3,7 +3,8 @@
 
 Walks each clock from its port through buffers, inverters and clock gates (the cells that
 scripts/check_trunk.py counts as the tree) and stops at every other load, which is a sink: a register
-or SRAM clock pin. The tree builder's dummy loads (clkload cells) are counted apart. A sink's level is the number of tree cells between it and the port. The script
+or SRAM clock pin. The tree builder's dummy loads (clkload cells) are counted apart, and antenna
+diodes are left out. A sink's level is the number of tree cells between it and the port. The script
 fails on a missing database or port, on a clock without a sink, and on a tree cell whose output
 reaches itself.
 
@@ -41,6 +42,9 @@ def walk(block, port):
                 continue
             inst = iterm.getInst()
             master = inst.getMaster().getName()
+            if inst.getMaster().getType() == "CORE_ANTENNACELL":
+                # An antenna diode on a tree net is a load but no sink
+                continue
             if inst.getName().startswith("clkload"):
                 # The tree builder's dummy loads balance a branch and drive nothing
                 loads[master] += 1

@@ -18,9 +18,9 @@ POWER_FACTOR = 1.25
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 NEIGHBOURS = {"west": "the digitizer receive logic", "east": "the result DMA"}
-# The IR solver puts each source node at the centre of the tap's pin box, and the current file
-# gives its coordinates to 0.01 um or better.
+# The current file gives node coordinates to 0.01 um or better.
 NODE_MATCH = 0.011
+SOURCE_BOX = re.compile(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]')
 
 
 def say(message):
@@ -180,17 +180,34 @@ def check_tap_pins(block, taps):
         stop(f"the supply pins and the {TAP_LAYER} tap ends differ: {sorted(pins ^ ends)[:4]}")
 
 
-def pin_centre_y(block, tap):
-    """The source node's y: the centre of the tap's pin box on its edge."""
-    for bterm in block.findNet(tap["net"]).getBTerms():
-        for pin in bterm.getBPins():
-            for box in pin.getBoxes():
-                if abs(microns(block, box.xMin()) - tap["x0"]) > 1e-3:
-                    continue
-                y = microns(block, (box.yMin() + box.yMax()) / 2)
-                if (tap["edge"] == "north") == (y > microns(block, block.getDieArea().yMax()) / 2):
-                    return y
-    stop(f"{tap['net']} tap at x {tap['x0']:.3f} on the {tap['edge']} edge has no pin box")
+def source_boxes(block, signoff, name):
+    """The boxes that the sign-off's IR script feeds as the net's sources, in um."""
+    script = signoff / "ir" / f"{name}.tcl"
+    if not script.exists():
+        stop(f"no {script}")
+    line = next((line for line in script.read_text().splitlines() if line.startswith("set ::so::sources ")), None)
+    if line is None:
+        stop(f"{script} lists no sources")
+    boxes = [(layer, *(microns(block, int(value)) for value in corners))
+             for layer, *corners in SOURCE_BOX.findall(line)]
+    if not boxes:
+        stop(f"{script}: unparsed source list")
+    return boxes
+
+
+def tap_source(tap, boxes, die_height):
+    """The source box of a tap: its strap's x span, at its own edge."""
+    for layer, x0, y0, x1, y1 in boxes:
+        if layer != TAP_LAYER or abs(x0 - tap["x0"]) > 1e-3 or abs(x1 - tap["x1"]) > 1e-3:
+            continue
+        if (tap["edge"] == "north") == (y0 + y1 > die_height):
+            return (x0, y0, x1, y1)
+    stop(f"{tap['net']} tap at x {tap['x0']:.3f} on the {tap['edge']} edge has no source box in the IR script")
+
+
+def inside(box, x, y):
+    x0, y0, x1, y1 = box
+    return x0 - NODE_MATCH <= x <= x1 + NODE_MATCH and y0 - NODE_MATCH <= y <= y1 + NODE_MATCH
 
 
 def tap_currents(block, taps, signoff):
@@ -211,35 +228,41 @@ def tap_currents(block, taps, signoff):
     volts = float(match.group(1))
     expected_ma = power_mw / volts
 
+    # Sum the resistors that leave each tap's source box
+    # The sign-off's source box can reach beyond the tap's pin into the strap, and then no node lies at
+    # the pin's centre. So a tap's current is what the resistors with one end inside its box carry.
+    die_height = microns(block, block.getDieArea().yMax())
     for name in SUPPLY_NETS:
         path = signoff / "ir" / f"{name}.current.csv"
-        say(f"{name}: reading {path}")
-        nodes = {}
-        for tap in (tap for tap in taps if tap["net"] == name):
-            tap["node"] = ((tap["x0"] + tap["x1"]) / 2, pin_centre_y(block, tap))
+        boxes = source_boxes(block, signoff, name)
+        say(f"{name}: {len(boxes)} source boxes in {signoff / 'ir' / (name + '.tcl')}, reading {path}")
+        rail = [tap for tap in taps if tap["net"] == name]
+        for tap in rail:
+            tap["source"] = tap_source(tap, boxes, die_height)
             tap["current_ma"] = 0.0
             tap["resistors"] = 0
-            nodes[tap["node"]] = tap
         with open(path, newline="") as handle:
             for row in csv.reader(handle):
                 if not row or row[0] == "Node0 Layer":
                     continue
                 if len(row) != 7:
                     stop(f"{path}: unexpected line {','.join(row)}")
-                for layer, x, y in ((row[0], row[1], row[2]), (row[3], row[4], row[5])):
-                    if layer != TAP_LAYER:
-                        continue
-                    for (node_x, node_y), tap in nodes.items():
-                        if abs(float(x) - node_x) < NODE_MATCH and abs(float(y) - node_y) < NODE_MATCH:
-                            tap["current_ma"] += float(row[6]) * 1e3
-                            tap["resistors"] += 1
+                if TAP_LAYER not in (row[0], row[3]):
+                    continue
+                ends = [(row[0] == TAP_LAYER, float(row[1]), float(row[2])),
+                        (row[3] == TAP_LAYER, float(row[4]), float(row[5]))]
+                for tap in rail:
+                    within = [on_layer and inside(tap["source"], x, y) for on_layer, x, y in ends]
+                    if within[0] != within[1]:
+                        tap["current_ma"] += float(row[6]) * 1e3
+                        tap["resistors"] += 1
         total = 0.0
-        for tap in nodes.values():
+        for tap in rail:
             if not tap["resistors"]:
-                stop(f"{path}: no resistor meets the source node of the {name} tap at x {tap['x0']:.3f}, "
+                stop(f"{path}: no resistor leaves the source box of the {name} tap at x {tap['x0']:.3f}, "
                      f"{tap['edge']} edge")
             total += tap["current_ma"]
-        say(f"{name}: {total:.2f} mA through {len(nodes)} taps, {expected_ma:.2f} mA from "
+        say(f"{name}: {total:.2f} mA through {len(rail)} taps, {expected_ma:.2f} mA from "
             f"{power_mw:.2f} mW at {volts:.2f} V")
         if abs(total - expected_ma) > 0.01 * expected_ma:
             stop(f"{name}: the taps carry {total:.2f} mA, not the {expected_ma:.2f} mA of the power report")

@@ -439,6 +439,8 @@ Other targets:
 | `make place-image`, `make route-image` | the layout pictures |
 | `make ir-image` | the static IR drop map of both rails from a sign-off run (`IR_SIGNOFF`, by default `build/signoff/full`), `scripts/ir_map.py` |
 | `python3 scripts/power_by_unit.py --signoff DIR --run N`, `openroad -python -exit scripts/clock_tree_report.py --db DB --run N` | the power-by-unit and clock-tree tables of `doc/integration.rst` |
+| `python3 scripts/port_slack.py --db DB --parasitics DIR --run N` | the port slack table of `doc/integration.rst`: each mode and corner timed in an OpenROAD session of its own on the final database and the sign-off's extracted SPEF (`DIR/CORNER.spef`), about 50 s a session and four sessions at a time (`--jobs`, at most 4); it fails on any loaded net without parasitics |
+| `python3 scripts/integration_figures.py --build DIR --run N` | every hand-written figure of `doc/integration.rst` from a run's build folder, with the file and field it comes from |
 | `openroad -python -exit scripts/trunk_offlayer.py --db DB [--list]` | where the trunk's off-layer wire lies: near pins or not, over an SRAM or not (an analysis) |
 | `openroad -python -exit scripts/antenna_strict.py --gds GDS --db DB --out DIR` | the kit's antenna deck read strictly, derived at run time, with each gate over 200 named (an analysis, run 79; about 16 min on four threads) |
 | `make cases` | regenerate the test vectors |
