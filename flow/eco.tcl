@@ -486,7 +486,7 @@ if {$::env(TSA_ECO_REROUTE) eq "all"} {
     }
 }
 # Violations that the last detailed route left: their count, the signal nets that they name, and
-# their boxes in database units
+# their layers and boxes in database units
 proc eco_route_violations {} {
     set block [ord::get_db_block]
     set file $::env(REPORTS_DIR)/5_eco_drc.rpt
@@ -517,9 +517,9 @@ proc eco_route_violations {} {
         }
     }
     set number {(-?[0-9.]+)}
-    foreach {- x1 y1 x2 y2} [regexp -all -inline -line \
-            "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+    foreach {- x1 y1 x2 y2 layer} [regexp -all -inline -line \
+            "bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $text] {
+        lappend boxes [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]]
     }
     if {[llength $boxes] != $count} {
         error "eco: [llength $boxes] boxes for $count violations in $file"
@@ -542,7 +542,7 @@ proc eco_nets_near {names boxes radius} {
             foreach guide [$net getGuides] {
                 set box [$guide getBox]
                 foreach violation $boxes {
-                    lassign $violation x1 y1 x2 y2
+                    lassign $violation layer x1 y1 x2 y2
                     if {[$box xMax] >= $x1 - $margin && [$box xMin] <= $x2 + $margin &&
                             [$box yMax] >= $y1 - $margin && [$box yMin] <= $y2 + $margin} {
                         dict set near [$net getName] 1
@@ -558,43 +558,17 @@ proc eco_nets_near {names boxes radius} {
     return [lsort [dict keys $near]]
 }
 
-# Take the wires off the nets in cut and route them again, until a route changes no wire it kept
-# The router's repair passes also cut into wires that it read back (run 59), so a net whose kept wire
-# changed loses it and is routed again.
-proc eco_reroute {cut route_args label} {
-    set block [ord::get_db_block]
-    for {set pass 1} {1} {incr pass} {
-        foreach name $cut {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        set kept [eco_wire_signatures]
-        eco_route $route_args
-        set cut {}
-        dict for {name signature} $kept {
-            set wire [[$block findNet $name] getWire]
-            if {$wire eq "NULL" || "[$wire length] [$wire count]" ne $signature} {
-                lappend cut $name
-            }
-        }
-        puts "eco: $label, pass $pass changed the wires of [llength $cut] of [dict size $kept] nets that kept them"
-        if {[llength $cut] == 0} {
-            return
-        }
-        if {$pass >= 8} {
-            error "eco: $label still changes kept wires after $pass passes"
-        }
-    }
-}
-
 # Route again where the reroute left violations
 # Run 91's first round ended with three Metal Spacing violations between capture_bank7/net27446 and a
 # TopMetal1 VDD strap, which 20 iterations of the router did not mend, and the round was dropped with
-# its setup at -0.095 ns against -0.302 ns before it. Here the named nets lose their wires and are
-# routed again; if violations remain, so are the nets with a guide within 2 um of one, then 10 um.
-set radii {0 2 10}
+# its setup at -0.095 ns against -0.302 ns before it. The wire bridged a Metal5 strap on the TopMetal1
+# track 1.39 um beside the 30 um strap, and routing the net again alone drew it there again (run 95).
+# So each violation's box is held on its layer by an obstruction while the nets that it names lose
+# their wires and are routed again, and if violations remain, so are the nets with a guide near one
+# (TSA_ECO_RETRY_RADII in um, one route each; 0 is the named nets alone). The obstructions go once
+# the route is done.
+set tech [ord::get_db_tech]
+set radii $::env(TSA_ECO_RETRY_RADII)
 for {set attempt 0} {1} {incr attempt} {
     lassign [eco_route_violations] violations names boxes
     if {$violations == 0 || $attempt >= [llength $radii]} {
@@ -606,7 +580,21 @@ for {set attempt 0} {1} {incr attempt} {
     foreach name [lrange $cut 0 19] {
         puts "eco: routed again: $name"
     }
-    eco_reroute $cut $route_args "retry [expr {$attempt + 1}]"
+    set held {}
+    foreach box [lsort -unique $boxes] {
+        lassign $box layer x1 y1 x2 y2
+        lappend held [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+    foreach name $cut {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    eco_route $route_args
+    foreach obstruction $held {
+        odb::dbObstruction_destroy $obstruction
+    }
 }
 puts "eco: $violations routing violations after $attempt routes again"
 
@@ -619,6 +607,7 @@ if {![design_is_routed -verbose]} {
 
 # Stop on any violation that the routes again left, and keep the routed database as it was
 if {$violations > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route_eco_violations.odb
     error "eco: $violations routing violations after the reroute; 5_route.odb is kept as it was"
 }
 

@@ -101,6 +101,8 @@ ECO_CORNERS = slow fast typ
 # 102 um Metal5 segment, an open (runs/23_touched_reroute.rst).
 # So all stays the flow's setting.
 ECO_REROUTE ?= all
+# Routes again after a reroute that left violations, each over the nets within this many um of one
+ECO_RETRY_RADII ?= 0 2 10
 
 eco:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }
@@ -110,7 +112,7 @@ eco:
 	@grep "^eco_extract:" $(FLOW_LOGS)/5_4_eco_extract.out
 	set -o pipefail; $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TSA_ECO_REROUTE=$(ECO_REROUTE) \
-		CORNERS="$(ECO_CORNERS)" \
+		TSA_ECO_RETRY_RADII="$(ECO_RETRY_RADII)" CORNERS="$(ECO_CORNERS)" \
 		> $(FLOW_LOGS)/5_4_eco.out 2>&1
 	@grep "^eco:" $(FLOW_LOGS)/5_4_eco.out
 
