@@ -413,6 +413,11 @@ if {$unguided > 0} {
     error "eco: $unguided routable nets have no guides after the incremental global route"
 }
 
+# Free the TopMetal1 tracks that flow/pre_grt.tcl held for global routing
+foreach obstruction $::tsa_track_holds {
+    odb::dbObstruction_destroy $obstruction
+}
+
 # Route with the flow's own arguments
 # Give up after 20 iterations. Run 28's first route was clean after eight.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \

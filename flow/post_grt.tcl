@@ -6,3 +6,10 @@
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+
+# Free the TopMetal1 tracks held beside the straps (flow/pre_grt.tcl)
+foreach obstruction $::tsa_track_holds {
+    odb::dbObstruction_destroy $obstruction
+}
+puts "post_grt: [llength $::tsa_track_holds] TopMetal1 track holds taken off"
+set ::tsa_track_holds {}
