@@ -18,13 +18,13 @@ if {$top_grid ne "NULL"} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # Hold the TopMetal1 tracks beside the straps out of global routing
-# Global routing counts a track as free unless a strap covers its wire, but the spacing rule also
-# rules out a track whose wire would stand less than 1.64 um from a strap. The 7.2 um gcells between
-# a 30 um VDD strap and the VSS strap 10 um east of it count three tracks and have one, and in runs
-# 91 and 96 three capture_bank7 nets crossed capture_bank5 there, which the ECO's reroute then left
-# with spacing violations. A thin obstruction on each such track holds it during global routing,
-# and flow/post_grt.tcl and the ECO take them off again ahead of detailed routing, which keeps the
-# rule itself.
+# Global routing counts a track as free unless a strap covers its centre line, but a wire on a track
+# whose centre is less than 2.46 um outside a strap would touch it or stand closer than the 1.64 um
+# spacing. The 7.2 um gcells between a 30 um VDD strap and the VSS strap 10 um east of it count
+# three tracks and have one, and in runs 91 and 96 three capture_bank7 nets crossed capture_bank5
+# there, which the ECO's reroute then left with spacing violations. A thin obstruction on each such
+# track holds it during global routing, and flow/post_grt.tcl and the ECO take them off again ahead
+# of detailed routing, which keeps the rule itself.
 set top_width [$top_metal getWidth]
 set top_spacing [$top_metal getSpacing]
 set track_xs [[$block findTrackGrid $top_metal] getGridX]
@@ -35,10 +35,9 @@ foreach net_name {VDD VSS} {
             if {[$box isVia] || [$box getTechLayer] ne $top_metal || [$box getDY] < [$box getDX]} {
                 continue
             }
+            set reach [expr {$top_width / 2 + $top_spacing}]
             foreach x $track_xs {
-                set west_gap [expr {[$box xMin] - ($x + $top_width / 2)}]
-                set east_gap [expr {($x - $top_width / 2) - [$box xMax]}]
-                if {($west_gap >= 0 && $west_gap < $top_spacing) || ($east_gap >= 0 && $east_gap < $top_spacing)} {
+                if {($x < [$box xMin] && $x > [$box xMin] - $reach) || ($x > [$box xMax] && $x < [$box xMax] + $reach)} {
                     dict set held "$x [$box yMin] [$box yMax]" 1
                 }
             }
