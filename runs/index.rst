@@ -311,6 +311,33 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        passed in 10 min 22 s
 94     51,553          CI at df66c90, all steps  not read     not read  not read   not read            not read     none
                        passed in 10 min 39 s
+95     51,553          ECO round 1 on run 91's   -0.095 ns    not read  -0.021 ns  n/a                 not read     ``30_eco_reroute.rst``
+                       routed database, three    (ECO                   (fast)
+                       starts (97d24c4,          estimate)
+                       28e485a, 02df2f3):
+                       legalizer stop, then
+                       violations left, round
+                       dropped
+96     51,553          make signoff at 97d24c4   -0.302 ns    not read  -0.021 ns  0 (router)          53.84%       ``30_eco_reroute.rst``
+                       (ECO at 02df2f3): run     (ECO's                 (fast)
+                       91's routed database      extraction)
+                       byte for byte; ECO round
+                       1 dropped with 13
+                       violations
+97     51,553          trial: global routing     -0.613 ns    -29.1     +0.050 ns  0 (router)          not read     ``30_eco_reroute.rst``
+                       from run 96's tree with   (global
+                       53 track holds            routing)
+                       (22c1b42); stopped in
+                       detailed routing
+98     51,553          global and detailed       -0.643 ns    -28.9     +0.050 ns  0 (router)          not read     ``30_eco_reroute.rst``
+                       routing from run 96's     (global
+                       tree with 77 track holds  routing)
+                       (a8b9def): routed clean;
+                       ECO round 1 stopped in
+                       global routing
+                       (GRT-0183)
+99     51,553          CI at be93be7, all steps  not read     not read  not read   not read            not read     none
+                       passed in 8 min 39 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

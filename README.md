@@ -63,10 +63,37 @@ check as on release 1.0 (62 nets, 2,462 um off Metal4 and Metal5). The run took 
 `runs/route_layout_91.png` is run 91's final layout; its row buffers are the two clusters in the
 gap between the two macro columns.
 
-`make signoff` at the current commit therefore builds a block that is not yet signed off, and the
-committed views, `runs/signoff.csv`, the pin tables and the figures below are still those of release
-1.0, whose RTL has the five faults. Signed off: release 1.0's block, with the faults. Open: the layout
-and sign-off of the mended RTL.
+Runs 95 to 98 took up the ECO round (`runs/30_eco_reroute.rst`). `make signoff FLOW_THREADS=7` at
+97d24c4 (run 96) rebuilt run 91's routed database byte for byte, and its first ECO round, with the
+stage's new retries (02df2f3), again ended with violations in the same place, so its final database
+is run 91's. The cause is global routing's count of TopMetal1 tracks beside the straps. It takes a
+track as free unless a strap covers its centre line, so the 7.2 um gcell column between a VDD and a
+VSS strap over `capture_bank5` counted three tracks where the spacing rule leaves one, and it got the
+three nets from `capture_bank7`'s input buffers. The ECO's reroute keeps each net within its guide
+and could not place them, however many of their neighbours it routed again. `flow/pre_grt.tcl` now
+holds those tracks out of global routing with thin obstructions, which come off before detailed
+routing (a8b9def). On run 96's clock tree, the gcells beside the straps with more TopMetal1 nets
+than legal tracks went from 263 to 2 (`scripts/top_metal_demand.py`), and setup after global
+routing's repair from -0.588 to -0.643 ns (run 98). Detailed routing then ended with no violation
+in 42 min, antenna rounds included, at -0.212 ns of setup and -0.272 ns of hold at the ECO's
+extraction. Its first ECO round took setup to -0.052 ns before the reroute, but the incremental
+global route of the changed nets stopped with `GRT-0183` on a clock net, as run 81's second round
+had, so whether the holds let the reroute finish is not yet known.
+
+The ECO also mirrors, within its site, each cell whose pin OpenRCX leaves apart from its driver
+(`flow/spef_split.py`, 97d24c4). On run 91 that is `u_error/_16596_` on `u_error/net27161`, the net
+with partial parasitics, and the extraction of run 96's rerouted block had no split net.
+
+`make signoff` at the current commit therefore builds a block that is not yet signed off, and it has
+not yet been run with the track holds from synthesis on. The committed views, `runs/signoff.csv`, the
+pin tables and the figures below are still those of release 1.0, whose RTL has the five faults.
+Signed off: release 1.0's block, with the faults. Open: the layout and sign-off of the mended RTL.
+
+The scripts that write the integration notes' tables changed after run 71's tables were written
+(01875f5): tap currents are now summed over the IR analysis's source boxes, antenna diodes no longer
+count as clock sinks, and `scripts/port_slack.py` writes the port slack table from the project's own
+timing sessions. `doc/integration_pins.rst` and the clock tree and power tables are as the scripts
+before that commit wrote them from run 71.
 
 ## Release 1.0
 
@@ -179,6 +206,10 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | Global routing of the mended RTL | no overflow | none, 14 min 25 s (run 81: 35 min 36 s); failed with the row buffers while Metal5 kept its reserve (runs 85, 89) | run 91 | 6c22c4a |
 | Detailed routing of the mended RTL | no violation | none, 55 min 11 s on seven threads | run 91 | 6c22c4a |
 | `make signoff` of the mended RTL with the row buffers | SIGNOFF PASS | SIGNOFF FAIL on the routed block: 25 checks pass (bench, mutants, coverage, gatesim, drc, lvs, antenna among them); parasitics, slack, clocks, electrical, rebuilt and record fail; open | run 91 | 6c22c4a |
+| `make signoff` of the mended RTL, ECO retries | ECO round kept | run 91's routed database byte for byte; round 1 left 13 violations after its three retries, dropped; final database run 91's | run 96 | 97d24c4, 02df2f3 |
+| TopMetal1 beside the straps, global routing | no more nets than legal tracks | 2 of 3,265 gcells over, 263 of 3,475 without the track holds (run 96); setup -0.643 ns after the stage's repair | run 98 | a8b9def |
+| Detailed routing with the track holds | no violation | none, 42 min on seven threads with its antenna rounds | run 98 | a8b9def |
+| ECO round 1 with the track holds | runs to the end | stopped in the incremental global route (`GRT-0183` on `clknet_5_12_0_clk_regs`), four minutes in; setup -0.212 ns routed, -0.052 ns after its edits; open | run 98 | a8b9def |
 | Setup and hold of the mended RTL, routed, ECO's extraction | no negative slack | -0.302 ns slow (run 81: -1.847 ns), -0.021 ns fast; ECO round 1 reached -0.095 ns before its reroute, which left three spacing violations, so the round was dropped; SIGNOFF FAIL on the routed block | run 91 | 6c22c4a |
 | Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 73 | 144bfce |
 | Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 73 | 144bfce |
@@ -357,8 +388,13 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   row and gives global routing all of Metal5 outside the SRAMs (runs 85 to 92,
   `runs/29_row_crossings.rst`); run 91 routed clean at -0.302 ns, but its first ECO round was dropped for three spacing violations
   that its reroute left, and the sign-off of the routed block failed on setup, hold, three loads, the
-  clock slew of one leaf and one net with partial parasitics. The next steps are in that record. The views,
-  `runs/signoff.csv` and the integration figures are still release 1.0's.
+  clock slew of one leaf and one net with partial parasitics. Runs 95 and 96 found why the ECO's
+  reroute fails there (global routing gave three nets a gcell column with one legal TopMetal1 track
+  between two straps), and the flow now holds such tracks out of global routing and mirrors the
+  cells of split nets (`runs/30_eco_reroute.rst`). With those changes the block routed clean at
+  -0.212 ns (run 98), and its first ECO round stopped in the incremental global route with
+  `GRT-0183` on a clock net; taking the trunk rule off such a net is the next step.
+  The views, `runs/signoff.csv` and the integration figures are still release 1.0's.
 - A mutant draw on the mended RTL left a lost reset of `u_error.e7_integral_round`, which E7 loads
   before any loop update reads it, so no port can see it. The `bist_close` gate in `start_now` can't be
   reached from the ports with today's timing (the bench showed it with the close moved earlier in a
@@ -417,13 +453,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the model, regenerates the vectors and compares them, runs
+It checks the model, regenerates the vectors and compares them, shows `flow/spef_split.py` failing on
+its bad cases, runs
 `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
 beside the flow from a clean start through placement with its checks, then `signoff run --early` on
 the placed database and `scripts/check_floorplan.py`. A clean clone of commit f37879f with an empty
 `HOME` passed it in 8 min 56 s on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a
 flow run (run 62). With the mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83), and one of 6c22c4a,
-with the row buffers at placement, in 10 min 22 s (run 93), and one of df66c90 in 10 min 39 s (run 94).
+with the row buffers at placement, in 10 min 22 s (run 93), one of df66c90 in 10 min 39 s (run 94),
+and one of be93be7 in 8 min 39 s beside a routing run (run 99).
 Other targets:
 
 | Target | What it does |
@@ -441,6 +479,8 @@ Other targets:
 | `python3 scripts/power_by_unit.py --signoff DIR --run N`, `openroad -python -exit scripts/clock_tree_report.py --db DB --run N` | the power-by-unit and clock-tree tables of `doc/integration.rst` |
 | `python3 scripts/port_slack.py --db DB --parasitics DIR --run N` | the port slack table of `doc/integration.rst`: each mode and corner timed in an OpenROAD session of its own on the final database and the sign-off's extracted SPEF (`DIR/CORNER.spef`), about 50 s a session and four sessions at a time (`--jobs`, at most 4); it fails on any loaded net without parasitics |
 | `python3 scripts/integration_figures.py --build DIR --run N` | every hand-written figure of `doc/integration.rst` from a run's build folder, with the file and field it comes from |
+| `openroad -python -exit scripts/top_metal_demand.py --db DB` | the gcells beside the TopMetal1 straps whose guides hold more nets than legal tracks (an analysis, runs 96 to 98) |
+| `make spef-split-selftest` | `flow/spef_split.py`, the ECO's reading of nets that the extraction splits, failing on its bad cases (in `make ci`) |
 | `openroad -python -exit scripts/trunk_offlayer.py --db DB [--list]` | where the trunk's off-layer wire lies: near pins or not, over an SRAM or not (an analysis) |
 | `openroad -python -exit scripts/antenna_strict.py --gds GDS --db DB --out DIR` | the kit's antenna deck read strictly, derived at run time, with each gate over 200 named (an analysis, run 79; about 16 min on four threads) |
 | `make cases` | regenerate the test vectors |
