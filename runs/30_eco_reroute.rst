@@ -1,5 +1,5 @@
-Runs 95 to 98: the ECO's reroute, a net that the extraction splits, and TopMetal1 beside the straps
-====================================================================================================
+Runs 95 to 100: the ECO's reroute, a net that the extraction splits, and TopMetal1 beside the straps
+=====================================================================================================
 
 Run 91 (``29_row_crossings.rst``) routed the mended RTL without a violation at -0.302 ns of setup.
 Its first ECO round reached -0.095 ns before the reroute, but the reroute left three Metal Spacing
@@ -112,13 +112,20 @@ after it had given up the trunk rule on two other clock nets for congestion (``G
 minutes into the round. Run 81's second round stopped the same way. The reroute itself was not
 reached, so whether the track holds let it finish is not yet known.
 
+Run 100 tried the handbook's cure for that error in a local copy of ``flow/eco.tcl``, on a copy of
+run 98's routed database with fourteen threads: the stage caught the error, took the trunk rule off
+``clknet_5_12_0_clk_regs`` and started the incremental route again. The second start forgot the nets
+that the first had still to route, and the stage stopped with 4,501 routable nets without guides. The
+change is not in the flow.
+
 What is open
 ------------
 
 - The mended RTL is not signed off. ``make signoff`` at the current commit runs the flow with the
   track holds from synthesis on, and its first ECO round stops in global routing (``GRT-0183``, run
-  98). The next step is the known cure for that error, the trunk rule taken off a clock net on which
-  the incremental route fails, and then the round again on run 98's routed database.
+  98). The next step is a cure for that error that keeps the changed nets' routing: the trunk rule
+  taken off the failing net ahead of a single incremental route (run 100's restart of the route
+  lost the changed nets), and then the round again on run 98's routed database.
 - Run 91's sign-off misses (setup, hold, three load limits, clock pin slew, the split net) are those
   that the ECO rounds are to mend. The first rounds above mended all but setup before the reroute,
   which a second round would take on, and none of them was kept.

@@ -338,6 +338,14 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        (GRT-0183)
 99     51,553          CI at be93be7, all steps  not read     not read  not read   not read            not read     none
                        passed in 8 min 39 s
+100    51,553          trial: run 98's ECO       -0.052 ns    not read  -0.219 ns  n/a                 not read     ``30_eco_reroute.rst``
+                       round 1 with GRT-0183     (ECO                   (fast)
+                       caught and the            estimate)
+                       incremental route
+                       started again (local
+                       change, 14 threads):
+                       4,501 nets left without
+                       guides
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

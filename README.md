@@ -63,7 +63,7 @@ check as on release 1.0 (62 nets, 2,462 um off Metal4 and Metal5). The run took 
 `runs/route_layout_91.png` is run 91's final layout; its row buffers are the two clusters in the
 gap between the two macro columns.
 
-Runs 95 to 98 took up the ECO round (`runs/30_eco_reroute.rst`). `make signoff FLOW_THREADS=7` at
+Runs 95 to 100 took up the ECO round (`runs/30_eco_reroute.rst`). `make signoff FLOW_THREADS=7` at
 97d24c4 (run 96) rebuilt run 91's routed database byte for byte, and its first ECO round, with the
 stage's new retries (02df2f3), again ended with violations in the same place, so its final database
 is run 91's. The cause is global routing's count of TopMetal1 tracks beside the straps. It takes a
@@ -393,7 +393,8 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   between two straps), and the flow now holds such tracks out of global routing and mirrors the
   cells of split nets (`runs/30_eco_reroute.rst`). With those changes the block routed clean at
   -0.212 ns (run 98), and its first ECO round stopped in the incremental global route with
-  `GRT-0183` on a clock net; taking the trunk rule off such a net is the next step.
+  `GRT-0183` on a clock net. Restarting the incremental route without that net's trunk rule lost
+  the changed nets' routing (run 100), so a cure that keeps them is the next step.
   The views, `runs/signoff.csv` and the integration figures are still release 1.0's.
 - A mutant draw on the mended RTL left a lost reset of `u_error.e7_integral_round`, which E7 loads
   before any loop update reads it, so no port can see it. The `bist_close` gate in `start_now` can't be
