@@ -401,7 +401,25 @@ foreach net [$block getNets] {
 puts "eco: $changed cells changed, added or removed, [dict size $touched] nets on their pins, wires taken off $destroyed nets ($::env(TSA_ECO_REROUTE))"
 
 # Route the changed nets globally; every other net keeps its guides
+# The changed nets go without the trunk rule through global routing and get it back for detailed
+# routing. In run 98's first round, as in run 81's second, the global router's 3D maze stopped with
+# GRT-0183 (heap underflow) on a trunk net that the round had changed, clknet_5_12_0_clk_regs, after
+# it had dropped the rule on two others for congestion (GRT-0273), and a global route started again
+# had forgotten the changed nets (run 100). The rule only widens the trunk's wires and their
+# spacing, which the detailed router keeps to within the guides.
+set relaxed {}
+dict for {name unused} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        lappend relaxed [list $net [$net getNonDefaultRule]]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "eco: [llength $relaxed] changed trunk nets routed globally without the trunk rule"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach item $relaxed {
+    [lindex $item 0] setNonDefaultRule [lindex $item 1]
+}
 set unguided 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
