@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tsa.toml
 JOBS ?= 8
 
-.PHONY: all ci ci-bench ci-flow model-test cases cases-check spef-split-selftest bench mutants coverage early check-floorplan signoff signoff-checks clean \
+.PHONY: all ci ci-bench ci-flow model-test cases cases-check spef-split-selftest bench mutants coverage early check-floorplan check-synth check-synth-selftest signoff signoff-checks clean \
 	equiv-scheduler equiv-scheduler-selftest
 
 all: place
@@ -74,6 +74,35 @@ include flow/handoff.mk
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j 4 --out build/signoff/early
 
+# The layout's synthesized netlist against a fresh synthesis of the current RTL
+# It stands in for the sign-off's rtl check while that check is open (signoff/pending), together with
+# the sign-off's equiv check, which proves the final netlist equal to the synthesized one.
+SYNTH_CHECK_WORK = $(CURDIR)/build/synthchk
+SYNTH_CHECK = $(FLOW_PYTHON) scripts/check_synth_current.py --layout $(FLOW_RESULTS)/1_2_yosys.v
+
+check-synth:
+	rm -rf $(SYNTH_CHECK_WORK)/flow
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(SYNTH_CHECK_WORK)/flow > $(SYNTH_CHECK_WORK).log 2>&1 || \
+		{ tail -20 $(SYNTH_CHECK_WORK).log; echo "check-synth: synthesis failed"; exit 1; }
+	$(SYNTH_CHECK) --fresh $(SYNTH_CHECK_WORK)/flow/results/ihp-sg13g2/tsa/base/1_2_yosys.v
+
+# Show the check passing on the layout's own netlist and failing on its bad case
+check-synth-selftest:
+	@mkdir -p $(SYNTH_CHECK_WORK)
+	@$(SYNTH_CHECK) --fresh $(FLOW_RESULTS)/1_2_yosys.v > $(SYNTH_CHECK_WORK)/selftest_same.log 2>&1 || \
+		{ cat $(SYNTH_CHECK_WORK)/selftest_same.log; echo "check-synth-selftest: a netlist differs from itself"; exit 1; }
+	@for case in tests/cases/synth_current_*; do \
+		name=$$(basename $$case); log=$(SYNTH_CHECK_WORK)/selftest_$$name.log; \
+		echo "check-synth-selftest: $$name"; \
+		if $(SYNTH_CHECK) --fresh $(FLOW_RESULTS)/1_2_yosys.v --case $$case > $$log 2>&1; then \
+			echo "check-synth-selftest: $$name passed, so the check missed it"; exit 1; \
+		fi; \
+		grep -q -F -f $$case/expect $$log || \
+			{ cat $$log; echo "check-synth-selftest: $$name failed without the expected message"; exit 1; }; \
+		grep ": FAIL" $$log; \
+	done; \
+	echo "check-synth-selftest: every bad case was caught"
+
 # Continuous integration
 # The mutants (4 jobs) and the flow (8 threads) run side by side to keep CI near 20 minutes.
 ci: model-test cases-check spef-split-selftest
@@ -85,7 +114,7 @@ ci-bench:
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory early check-floorplan
+	$(MAKE) --no-print-directory early check-floorplan check-synth-selftest
 
 # Whole build and sign-off from a clean start, outside CI
 # Every check runs even after a failure, and the target fails if any did.
@@ -101,7 +130,7 @@ SIGNOFF_JOBS ?= 8
 # skipped; a third round follows. Run 65's third round began and ended with two load misses, so a
 # fourth round follows, which leaves a database without a miss as it is.
 ECO_ROUNDS ?= 4
-OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline
+OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline check-synth
 
 signoff:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
