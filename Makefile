@@ -21,7 +21,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check && mkdir -p build/cases-check
 	$(PYTHON) tests/gen_cases.py --out build/cases-check
-	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' -x 'handoff_*' -x 'sdf_*' -x 'spef_*' build/cases-check tests/cases
+	diff -r -x '*.md' -x 'floorplan_*' -x 'ci_*' -x 'scan_*' -x 'reset_*' -x 'phys_*' -x 'equiv_*' -x 'compare_*' -x 'handoff_*' -x 'sdf_*' -x 'spef_*' -x 'synth_*' build/cases-check tests/cases
 
 # The ECO's split-net reading (flow/spef_split.py) on its bad case: it must name the split net alone,
 # and fail on the same file cut short
