@@ -122,14 +122,11 @@ ci-flow:
 # The hand-off views need the sign-off's extraction, so it runs once ahead of the views and again in
 # the whole run, where the rebuilt check compares them with the committed ones.
 SIGNOFF_JOBS ?= 8
-# The ECO stage runs three times, each round on the database that the one before wrote. In run 45 the slow
-# corner's setup went -0.552 ns (routed), -0.248, -0.127 and -0.194 ns: the third round mended one slew
-# or load miss and lost 0.067 ns to its reroute. Every round now repairs slew and load with 10%
-# margins (flow/eco.tcl). Run 64's two rounds, with buffers on weak drivers and at SRAM outputs, went
-# -0.434 (routed), -0.192 and -0.077 ns, the second with its load misses gone and its hold repair
-# skipped; a third round follows. Run 65's third round began and ended with two load misses, so a
-# fourth round follows, which leaves a database without a miss as it is.
-ECO_ROUNDS ?= 4
+# One ECO round. Each round routes the whole block again (about 75 minutes on seven threads), and a
+# round never leaves the database as it is while the clock spread exceeds its window (flow/eco.tcl).
+# Run 101's round met every sign-off limit of setup, hold, slew and load; the second round of run 103
+# stalled in the detailed router's repair after its antenna fixes. ECO_ROUNDS=N runs more.
+ECO_ROUNDS ?= 1
 OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline check-synth
 
 signoff:
