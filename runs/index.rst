@@ -346,6 +346,32 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        change, 14 threads):
                        4,501 nets left without
                        guides
+101    51,553          make eco at 33372db on    +0.037 ns    0         +0.005 ns  0 (router)          54.95%       ``31_eco_closure.rst``
+                       run 98's routed           (sign-off)
+                       database: the trunk
+                       rule off 2,184 changed
+                       nets for global
+                       routing; round clean;
+                       GDS and sign-off at
+                       33372db: SIGNOFF FAIL
+                       on rtl, rebuilt, record
+102    51,553          make signoff at 33372db   +0.037 ns    not read  +0.005 ns  0 (router)          54.95%       ``31_eco_closure.rst``
+                       with ECO_ROUNDS=2 from a  (ECO
+                       clean clone: round 1      extraction)
+                       and the final database
+                       run 101's byte for
+                       byte; round 2 and the
+                       sign-off stopped
+103    51,553          trial: ECO round 2 on     not read     not read  not read   n/a                 not read     ``31_eco_closure.rst``
+                       run 101's database;
+                       after the antenna
+                       repair the router
+                       stalled at 73
+                       violations; stopped
+104    51,553          signoff run --record on   +0.037 ns    0         +0.005 ns  n/a                 54.95%       ``31_eco_closure.rst``
+                       run 101's database at     (sign-off)
+                       cbeda8d with its views:
+                       SIGNOFF OPEN (rtl)
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on
