@@ -1,7 +1,7 @@
 Sunyani-TSA integration notes
 =============================
 
-``tsa`` is one flat hard block of 2,613.60 x 1,455.30 um (3.804 mm2 in run 71) in IHP SG13G2, with its
+``tsa`` is one flat hard block of 2,610.24 x 1,459.08 um (3.809 mm2 in run 101) in IHP SG13G2, with its
 signals routed on Metal2 to TopMetal1. Its west edge takes the sample stream from the digitizer receive
 logic, its east edge sends results to the result DMA, and the clock, resets, TAP and scan pins are on
 the north edge. The supply enters at five TopMetal1 taps per rail on each of the north and south edges,
@@ -10,23 +10,26 @@ and how it is built is in the plan.
 
 The hand-off views in ``views/`` (abstract LEF, Liberty views of ``func`` and ``shift`` at three
 corners, and the integration SDC) and the generated tables of pins, taps and scan chains are of run
-71. That run built the RTL of commit bc7fcaa with ``make signoff`` at commit feb129b from a clean
-clone, which ran the flow's stages, four ECO rounds (two of which changed the block), the GDS, the views
-and the sign-off. The sign-off ended in SIGNOFF FAIL on the ``rebuilt`` check alone, because the views
-committed at the time were still those of run 69. Run 71's views were then copied into ``views/``, and
-``signoff run --record`` on the same database is run 73. ``make check-model`` timed every port of the
-six Liberty views of run 71 within 20 ps of the flat block. Runs 64, 67 and 69 have the same outline,
-pins and taps as run 71. The port slacks, clock insertion delays, port register spreads, IR drops, tap
-currents and scan counts below are of run 71 as well. A few figures are still from older runs, and each
-of them names its run. Most of those are from run 45 (the RTL of commit bc7fcaa, three ECO rounds at
-fdbb912, sign-off at a7ccd18, repeated with ``--record`` as run 47).
+101, the block's final layout. Run 101 is the ECO round of ``make signoff FLOW_THREADS=7`` at commit
+33372db, which builds the mended RTL of commit 08e4da3, run on the routed database that the flow's
+earlier stages give at that commit (run 98). The round was kept, and the GDS, the views and the
+sign-off checks followed it. It changed 8,372 cells and routed the whole block again, and left
+0.037 ns of setup and 0.005 ns of hold at the sign-off. ``make signoff`` from a clean clone at the same
+commit (run 102) wrote the same final database byte for byte. Run 101's views were copied into ``views/``
+(``make handoff`` and ``make handoff-update``), and ``signoff run --record`` on the same database at
+commit cbeda8d is run 104, which rebuilt the views and found them equal to the committed ones.
+``make check-model`` timed every port of the six Liberty views of run 101 within 20 ps of the flat
+block (14.7 ps at most). Run 91 has the same outline, pins and taps as run 101. The port slacks, clock
+insertion delays, port register spreads, IR drops, tap currents and scan counts below are of run 101
+as well. A few figures are still from release 1.0 (run 71), and each of them names its run.
 
 Pin and tap positions follow from the outline, which the floorplan step derives from the synthesized
 area, and they agree with the pin orders and taps that it writes (``tsa_pins_west.csv``,
-``tsa_pins_east.csv`` and ``tsa_supply_taps.csv`` in the build's floorplan folder). Run 45's die is
-0.96 um wider than run 32's, so ``clk`` and ``rst_n`` sit 0.96 um further east and the taps 0.10 to
-0.87 um further east than in run 32. The west, east, TAP and scan pins did not move. The tables of
-pins, taps and scan chains are generated from a final database and its sign-off output::
+``tsa_pins_east.csv`` and ``tsa_supply_taps.csv`` in the build's floorplan folder). Run 101's die is
+3.36 um narrower and 3.78 um taller than that of release 1.0 (run 71), so ``clk`` and ``rst_n`` sit
+3.36 um further west and the taps 0.335 to 3.025 um further west than in run 71. The west, east, TAP
+and scan pins did not move. The tables of pins, taps and scan chains are generated from a final
+database and its sign-off output::
 
     openroad -python -exit scripts/integration_tables.py \
         --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run N \
@@ -77,7 +80,7 @@ result DMA must be able to take a beat in every cycle (interface document, secti
 North edge
 ~~~~~~~~~~
 
-``clk`` is at x = 874.56 um, above the gap between the west column and the SRAM rows, and ``rst_n`` is
+``clk`` is at x = 871.20 um, above the gap between the west column and the SRAM rows, and ``rst_n`` is
 20.16 um west of it. The TAP and scan pins stand on a 12 um pitch from x = 33.60 um to 309.60 um.
 
 .. include:: integration_pins.rst
@@ -108,36 +111,40 @@ Port budgets and slack
 Each budget is an input or output delay on ``clk`` (``tck`` for the TAP ports). The constraints count it
 from the mean clock arrival at the block's registers, not from the ``clk`` pin, so a budget is measured
 against the clock edge as it reaches the block's registers on average (see Clock insertion delay). Slack
-is that of the worst path from or to each group of ports in run 71, timed with OpenSTA in OpenROAD in
-every mode at all three corners. Each mode and corner was timed in a session of its own, which read the
-sign-off's copy of the final database, its extracted parasitics, Liberty files and mode constraints
-exactly as the sign-off's own timing script does (``build/signoff/full/timing/MODE/CORNER/sta.tcl``),
-and then reported the worst setup and hold path from or to the group's ports. The figures agree with
-the sign-off's own reports wherever those list the group's worst path (for example 0.078 ns of hold
-from ``s_axis_tdata[108]`` and 1.667 ns of setup to ``scan_out[7]``), and with the sign-off's worst
-slack at each output port.
+is that of the worst path from or to each group of ports in run 101, timed by ``scripts/port_slack.py``
+with OpenSTA in OpenROAD in every mode at all three corners. Each mode and corner is timed in a session
+of its own, which reads the corner's Liberty files as the hand-off views do (``flow/handoff.mk``), the
+final database, the sign-off's extracted parasitics of that corner and the mode's constraints with
+propagated clocks. The session stops if a loaded net lacks parasitics, and otherwise reports the worst
+setup and hold path from or to the group's ports. The figures agree with the sign-off's own reports
+wherever those list the group's worst path (for example 0.087 ns of hold from ``s_axis_tdata[125]``
+and 1.855 ns of setup to ``scan_out[3]``), and with the sign-off's worst slack at each output port.
 The worst setup is at the slow corner and the worst hold at the fast corner, and ``mbist`` gives the
 same figures as ``func``. A positive slack is margin that you may spend on your side of the port.
 
-==========================  ====  ====================  ============  ============  ============  ============
-Ports                       Dir   Budget, max / min     ``func`` and  ``func`` and  ``shift``     ``shift``
-                                  (ns)                  ``mbist``     ``mbist``     setup (ns)    hold (ns)
-                                                        setup (ns)    hold (ns)
-==========================  ====  ====================  ============  ============  ============  ============
-``s_axis_*`` inputs         in    3.4 / 0               0.399         0.078         32.881        0.078
-``s_axis_tready``           out   3.4 / 0               3.057         0.243         35.539        0.243
-``m_axis_*``                out   3.0 / 0               3.146         0.127         35.628        0.127
-``tms``, ``tdi``            in    20 / 0 on ``tck``     27.792        0.198         27.792        0.198
-``tdo``, ``tdo_en``         out   20 / 0 on ``tck``     3.879         25.273        3.879         25.273
-``scan_in``                 in    3.759 / 0, and        1.765         0.141         18.006        0.141
-                                  20 / 0 in ``shift``
-``scan_out``                out   as ``scan_in``        1.667         0.351         17.908        0.351
-``rst_n``                   in    at most 7.518         4.359         none          0.902         none
-``trst_n``                  in    at most 20            18.601        none          16.360        none
-``scan_en``                 in    20 / 0 in ``shift``,  not timed     not timed     13.657        0.255
-                                  held at 0 otherwise
-``test_mode``               in    held constant         not timed     not timed     not timed     not timed
-==========================  ====  ====================  ============  ============  ============  ============
+.. Generated by: python3 scripts/port_slack.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --parasitics build/signoff/full/parasitics --run 101
+
+.. table:: Worst slack at the ports in every mode and corner (run 101)
+
+   ===================  ===  ====================  ============  ============  ==========  =========
+   Ports                Dir  Budget, max / min     ``func`` and  ``func`` and  ``shift``   ``shift``
+                             (ns)                  ``mbist``     ``mbist``     setup (ns)  hold (ns)
+                                                   setup (ns)    hold (ns)
+   ===================  ===  ====================  ============  ============  ==========  =========
+   ``s_axis_*`` inputs  in   3.4 / 0               0.343         0.087         32.825      0.087
+   ``s_axis_tready``    out  3.4 / 0               3.096         0.222         35.578      0.222
+   ``m_axis_*``         out  3.0 / 0               3.092         0.122         35.574      0.122
+   ``tms``, ``tdi``     in   20 / 0 on ``tck``     27.996        0.137         27.996      0.137
+   ``tdo``, ``tdo_en``  out  20 / 0 on ``tck``     3.741         25.272        3.741       25.272
+   ``scan_in``          in   3.759 / 0, and        1.798         0.211         18.039      0.211
+                             20 / 0 in ``shift``
+   ``scan_out``         out  as ``scan_in``        1.855         0.339         18.096      0.339
+   ``rst_n``            in   at most 7.518         4.236         none          0.933       none
+   ``trst_n``           in   at most 20            18.306        none          16.176      none
+   ``scan_en``          in   20 / 0 in ``shift``,  not timed     not timed     13.133      0.186
+                             held at 0 otherwise
+   ``test_mode``        in   held constant         not timed     not timed     not timed   not timed
+   ===================  ===  ====================  ============  ============  ==========  =========
 
 The ``s_axis_*`` inputs are ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast`` and ``s_axis_tvalid``.
 The specification gives the stream and TAP budgets for the functional modes and the scan budgets for
@@ -160,100 +167,103 @@ of the registers on your side of the ports. For ``tck`` the same holds with its 
 =========  ===========  ================  ======================  ================
 Clock      Corner       Earliest sink     Mean, budget reference  Latest sink
 =========  ===========  ================  ======================  ================
-``clk``    slow         1.855 ns          2.029 ns                2.420 ns
-``clk``    typical      not measured      1.305 ns                not measured
-``clk``    fast         0.811 ns          0.895 ns                1.125 ns
-``tck``    slow         not measured      0.929 ns                not measured
-``tck``    typical      not measured      0.600 ns                not measured
-``tck``    fast         not measured      0.416 ns                not measured
+``clk``    slow         2.000 ns          2.421 ns                2.899 ns
+``clk``    typical      not measured      1.557 ns                not measured
+``clk``    fast         0.879 ns          1.072 ns                1.442 ns
+``tck``    slow         not measured      0.887 ns                not measured
+``tck``    typical      not measured      0.571 ns                not measured
+``tck``    fast         not measured      0.393 ns                not measured
 =========  ===========  ================  ======================  ================
 
-All figures in the table are of run 71. The mean is the sign-off's own figure, taken midway between
-the early and late arrival at every register and averaged. The constraints refer the budgets to the
-register nearest the mean at each corner, which at the slow corner is ``u_capture/bank_ren[4]`` for
-``clk`` and ``u_tap/dr_shift[19]`` for ``tck``. The earliest and latest sinks are from
-``scripts/check_clock.py`` on the final database and the sign-off's extraction without the derates,
-over 6,187 sinks. Of these, 22 are SRAM clock pins, which the clock reaches between 1.952 and 2.220 ns
-at the slow corner and between 0.866 and 1.001 ns at the fast corner. The script was run at the slow and
-fast corners only, and not for ``tck``. The specification allows at most 3.0 ns of insertion and 0.6 ns
-of skew. At the slow corner run 71 has 2.420 ns of insertion and 0.565 ns of skew, and 2.541 ns and
-0.593 ns with the late derate, so both limits are met. The 251 registers on port paths lie within
-0.164 ns of the mean at the slow corner, against the sign-off's limit of 0.5 ns, and the farthest is
-``u_error/record_square[7]``, the first flop of chain 4. In ``shift`` every scan flop counts as a port
-register, and the 6,165 of them lie within 0.391 ns of the mean against a limit of 1.2 ns. The farthest
-of them is ``u_config/u_argument/value[70]``, which is also the latest sink.
+All figures in the table are of run 101. The mean is the sign-off's own figure, taken midway between the
+early and late arrival at every register and averaged. The constraints refer the budgets to the register
+nearest the mean at each corner, which at the slow corner is ``u_config/u_status/value[55]`` for ``clk``
+and ``u_tap/dr_shift[17]`` for ``tck``. The earliest and latest sinks are from ``scripts/check_clock.py``
+on the final database and the sign-off's extraction without the derates, over 6,190 sinks. Of these, 22
+are SRAM clock pins, which the clock reaches between 2.114 and 2.627 ns at the slow corner and between
+0.939 and 1.246 ns at the fast corner. The script was run at the slow and fast corners only, and not for
+``tck``. The specification allows at most 3.0 ns of insertion and 0.6 ns of skew. At the slow corner run
+101 has 2.899 ns of insertion and 0.899 ns of skew, so insertion is within its limit and skew is not.
+With the late derate the figures are 3.044 ns and 0.944 ns, which the script reports without judging
+them. The 251 registers on port paths lie within 0.113 ns of the mean at the slow corner, against the
+sign-off's limit of 0.5 ns, and the farthest is ``u_packer/gen_entry[3].u_entry/value[55]``, the last
+flop of chain 0. In ``shift`` every scan flop counts as a port register, and the 6,168 of them lie within
+0.478 ns of the mean against a limit of 1.2 ns. The farthest of them is
+``u_config/u_argument/value[66]``, which is also the latest sink.
 
 Clock tree
 ~~~~~~~~~~
 
-``scripts/check_clock.py`` times every sink of ``clk`` on run 71's final database with the sign-off's
-extraction and no derate: insertion 2.420 ns and skew 0.565 ns at the slow corner (judged against 3.0 ns
-and 0.6 ns), and 1.125 ns and 0.314 ns at the fast corner (reported only). It was not run at the
-typical corner. The tree is buffers from the clock tree builder and the flow's later clock steps, with
-the clock gates (``sg13g2_slgcp_1``) inside it; ``scripts/clock_tree_report.py`` counts its levels
-and cells on the same database.
+``scripts/check_clock.py`` times every sink of ``clk`` on run 101's final database with the sign-off's
+extraction and no derate: insertion 2.899 ns and skew 0.899 ns at the slow corner (judged against 3.0 ns
+and 0.6 ns, so the check fails on skew), and 1.442 ns and 0.563 ns at the fast corner (reported only).
+It was not run at the typical corner. The tree is buffers from the clock tree builder, the flow's later
+clock steps and the ECO's far-sink and clock window steps, with the clock gates (``sg13g2_slgcp_1``)
+inside it; ``scripts/clock_tree_report.py`` counts its levels and cells on the same database.
 
-.. Generated by: openroad -python -exit scripts/clock_tree_report.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 71
+.. Generated by: openroad -python -exit scripts/clock_tree_report.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 101
 
-.. table:: Sinks of ``clk`` by level (run 71)
+.. table:: Sinks of ``clk`` by level (run 101)
 
    ================  =====
    Tree cells above  Sinks
    ================  =====
-   10                4
-   11                2,462
-   12                1,860
-   13                1,711
-   14                57
-   15                90
-   16                3
-   all               6,187
+   11                6
+   12                752
+   13                795
+   14                1,670
+   15                1,621
+   16                1,305
+   17                29
+   18                12
+   all               6,190
    ================  =====
 
-.. table:: Cells of the ``clk`` tree (run 71)
+.. table:: Cells of the ``clk`` tree (run 101)
 
    ==================  ===========  ===========
    Cell                In the tree  Dummy loads
    ==================  ===========  ===========
-   ``sg13g2_buf_1``    0            13
-   ``sg13g2_buf_16``   1,713        25
-   ``sg13g2_buf_2``    172          0
-   ``sg13g2_buf_4``    45           0
-   ``sg13g2_buf_8``    104          9
-   ``sg13g2_inv_1``    0            81
-   ``sg13g2_inv_2``    0            10
-   ``sg13g2_inv_4``    0            26
-   ``sg13g2_inv_8``    0            5
+   ``sg13g2_buf_1``    0            6
+   ``sg13g2_buf_16``   1,738        33
+   ``sg13g2_buf_2``    205          0
+   ``sg13g2_buf_4``    2,218        0
+   ``sg13g2_buf_8``    103          9
+   ``sg13g2_inv_1``    0            115
+   ``sg13g2_inv_16``   0            1
+   ``sg13g2_inv_2``    0            7
+   ``sg13g2_inv_4``    0            25
+   ``sg13g2_inv_8``    0            4
    ``sg13g2_slgcp_1``  73           0
-   all                 2,107        169
+   all                 4,337        200
    ==================  ===========  ===========
 
-.. table:: Sinks of ``tck`` by level (run 71)
+.. table:: Sinks of ``tck`` by level (run 101)
 
    ================  =====
    Tree cells above  Sinks
    ================  =====
-   0                 1
-   4                 26
-   5                 44
+   3                 16
+   4                 55
    all               71
    ================  =====
 
-.. table:: Cells of the ``tck`` tree (run 71)
+.. table:: Cells of the ``tck`` tree (run 101)
 
    =================  ===========  ===========
    Cell               In the tree  Dummy loads
    =================  ===========  ===========
-   ``sg13g2_buf_16``  23           0
-   ``sg13g2_buf_8``   12           0
-   ``sg13g2_inv_1``   2            11
-   all                37           11
+   ``sg13g2_buf_1``   0            2
+   ``sg13g2_buf_16``  21           0
+   ``sg13g2_buf_8``   17           0
+   ``sg13g2_inv_1``   11           9
+   all                49           11
    =================  ===========  ===========
 
-The trunk, the 772 nets of both trees whose loads are all tree cells, has 163,611 um of wire in run 71
-(``scripts/check_trunk.py``): 155,536 um (95.1%) on Metal4 and Metal5 under the rule of twice the
-minimum width and spacing, 4,512 um (2.8%) of pin access, and 3,563 um (2.2%) on other layers
-(Metal2 471 um, Metal3 2,870 um, TopMetal1 222 um) on 63 nets, which is what keeps that check open. No
+The trunk, the 2,970 nets of both trees whose loads are all tree cells, has 263,896 um of wire in run
+101 (``scripts/check_trunk.py``): 241,259 um (91.4%) on Metal4 and Metal5 under the rule of twice the
+minimum width and spacing, 16,494 um (6.3%) of pin access, and 6,143 um (2.3%) on other layers
+(Metal2 1,430 um, Metal3 4,667 um, TopMetal1 47 um) on 241 nets, which is what keeps that check open. No
 trunk segment is at the minimum width.
 
 Asynchronous inputs
@@ -296,79 +306,80 @@ grid). A tap's pin is the 30 x 1.64 um end of its strap at the die edge.
    :start-after: .. begin taps
    :end-before: .. end taps
 
-The current of each tap is taken from the sign-off's IR analysis of run 71. It loads the grid with
-every instance's power at the workload's peak, computed at the typical corner (1.20 V, 25 C) with the
-activity of the bench's sustained workload between 2,881 and 25,427 ns, and feeds each rail at its ten
-tap pins as ideal sources. A tap's current is what leaves its source node in that solution, summed over
-the resistors that meet the node, and the ten taps of a rail add up to its 73.00 mA. The solution is
-linear, so 1.25 times peak power scales every current by 1.25. The south taps of the west pair and both
-taps of the middle pair carry the most.
+The current of each tap is taken from the sign-off's IR analysis of run 101 (run 104). It loads the grid
+with every instance's power at the workload's peak, computed at the typical corner (1.20 V, 25 C) with
+the activity of the bench's sustained workload between 2,881 and 25,427 ns, and feeds each rail at its
+ten taps as ideal sources: on the south edge the 1.64 um pin, and on the north edge the last 4.08 um of
+the strap. A tap's current is what leaves its source box in that solution, summed over the resistors that
+leave the box, and the ten taps of a rail add up to its 79.64 mA within 0.01 mA. The solution is linear,
+so 1.25 times peak power scales every current by 1.25. The south taps of the west pair and both taps of
+the middle pair carry the most.
 
-Both rails carry the same 73.00 mA, which is the workload's peak power of 87.60 mW at 1.20 V (run 71,
+Both rails carry the same 79.64 mA, which is the workload's peak power of 95.57 mW at 1.20 V (run 101,
 typical corner). The sign-off's power check reports every instance's power, and this table sums it by
 unit. The clock tree, the far-sink, useful-skew and window buffers of the ECO, and the flow's repair and
 hold buffers sit at the top level of the flat netlist and are counted apart; the clock tree is the
 largest single share. The SRAM wrappers (``coef_mem``, ``capture_bank0`` to ``7``, ``chip_seq_bank0`` and ``1``)
 include their macros.
 
-.. Generated by: python3 scripts/power_by_unit.py --signoff build/signoff/record71 --run 71
+.. Generated by: python3 scripts/power_by_unit.py --signoff build/signoff/full --run 101
 
-.. table:: Power by unit at the workload's peak, typical corner (run 71)
+.. table:: Power by unit at the workload's peak, typical corner (run 101)
 
    ================================================  ==========  ======  =========
    Unit or group                                     Power (mW)  Share   Instances
    ================================================  ==========  ======  =========
-   (top level) clock tree and ECO clock buffers      28.026      32.0%   2,207
-   ``u_interp``                                      17.621      20.1%   18,844
-   ``u_error``                                       9.712       11.1%   14,363
-   ``u_corr``                                        7.617       8.7%    10,981
-   (top level) repair, hold and port buffers         4.286       4.9%    5,859
-   ``coef_mem``                                      3.641       4.2%    166
-   ``u_config``                                      2.343       2.7%    870
-   ``u_capture``                                     2.242       2.6%    1,447
-   ``u_input``                                       2.010       2.3%    143
-   ``capture_bank4``                                 1.169       1.3%    364
-   ``capture_bank7``                                 1.139       1.3%    399
-   ``u_packer``                                      1.134       1.3%    2,489
-   ``capture_bank1``                                 1.130       1.3%    408
-   ``capture_bank0``                                 1.066       1.2%    357
-   ``capture_bank6``                                 0.937       1.1%    287
-   ``capture_bank2``                                 0.934       1.1%    278
-   ``capture_bank5``                                 0.925       1.1%    267
-   ``capture_bank3``                                 0.918       1.0%    271
-   ``u_mbist``                                       0.385       0.4%    298
-   ``chip_seq_bank0``                                0.183       0.2%    289
-   ``u_tap``                                         0.102       0.1%    315
-   (top level) other cells, fill and taps            0.053       0.1%    447,235
-   ``chip_seq_bank1``                                0.015       0.0%    306
+   (top level) clock tree and ECO clock buffers      35.207      36.8%   4,478
+   ``u_interp``                                      17.675      18.5%   18,935
+   ``u_error``                                       10.694      11.2%   14,879
+   ``u_corr``                                        7.701       8.1%    11,009
+   (top level) repair, hold and port buffers         4.220       4.4%    5,943
+   ``coef_mem``                                      3.639       3.8%    176
+   ``u_capture``                                     2.245       2.3%    1,507
+   ``u_input``                                       2.079       2.2%    143
+   ``u_config``                                      2.051       2.1%    871
+   ``capture_bank4``                                 1.165       1.2%    363
+   ``u_packer``                                      1.155       1.2%    2,486
+   ``capture_bank7``                                 1.115       1.2%    389
+   ``capture_bank1``                                 1.092       1.1%    388
+   ``capture_bank0``                                 1.040       1.1%    342
+   ``capture_bank6``                                 0.956       1.0%    298
+   ``capture_bank2``                                 0.926       1.0%    270
+   ``capture_bank5``                                 0.925       1.0%    265
+   ``capture_bank3``                                 0.924       1.0%    275
+   ``u_mbist``                                       0.393       0.4%    303
+   ``chip_seq_bank0``                                0.182       0.2%    285
+   ``u_tap``                                         0.112       0.1%    329
+   (top level) other cells, fill and taps            0.047       0.0%    437,176
+   ``chip_seq_bank1``                                0.015       0.0%    309
    ``u_reset_sync``                                  0.012       0.0%    4
-   total                                             87.599      100.0%  508,447
+   total                                             95.571      100.0%  501,423
    ================================================  ==========  ======  =========
 
 .. figure:: ../runs/ir_map.png
    :width: 480
-   :alt: Static IR drop of VDD and VSS in run 71
+   :alt: Static IR drop of VDD and VSS in run 101
 
-   Static IR drop of run 71 at the workload's peak power, ``VDD`` (top) and ``VSS`` (bottom), drawn
-   by ``make ir-image`` (``scripts/ir_map.py``) from the sign-off's IR analysis of run 73. Each square
-   of 7.56 um shows the largest drop among the cells in it, on one scale from 0 (dark blue) to
-   5.05 mV (red), which the strip at the bottom shows from left to right; 1.25 times peak power scales
-   every drop by 1.25 (6.32 mV at most). Black squares hold no cell: the SRAM rows in the east and
-   ``coef_mem`` in the south-west corner. The largest ``VDD`` drop is 4.60 mV at
-   (518.4, 684.2) um, in the lanes of the west column, and the largest ``VSS`` rise 5.05 mV at
-   (8.2, 763.6) um, at the west edge; both lie midway between the north and south taps.
+   Static IR drop of run 101 at the workload's peak power, ``VDD`` (top) and ``VSS`` (bottom), drawn
+   by ``make ir-image`` (``scripts/ir_map.py``) from the sign-off's IR analysis of run 101 (run 104).
+   Each square of 7.56 um shows the largest drop among the cells in it, on one scale from 0 (dark blue)
+   to 5.23 mV (red), which the strip at the bottom shows from left to right; 1.25 times peak power
+   scales every drop by 1.25 (6.54 mV at most). Black squares hold no cell: the SRAM rows in the east
+   and ``coef_mem`` in the south-west corner. The largest ``VDD`` drop is 4.90 mV at (26.9, 729.5) um
+   and the largest ``VSS`` rise 5.23 mV at (7.9, 680.4) um, both at the west edge and about midway
+   between the north and south taps.
 
 Your TopMetal2 grid must do the following:
 
 - Feed all 20 tap ends, each with its current from the table. A tap left open moves its current onto
   the others, and the block's IR and current density results assume all ten per rail.
-- Keep its own drop within your share of the 2% limit. The drop adds to the block's, which in run 71 is
-  4.60 mV (0.38%) on ``VDD`` and 5.05 mV (0.42%) on ``VSS`` at peak, and 0.53% at 1.25 times peak
-  power. Against that figure, your grid may drop up to 1.47% (17.7 mV) to any tap at 1.25 times peak
+- Keep its own drop within your share of the 2% limit. The drop adds to the block's, which in run 101 is
+  4.90 mV (0.41%) on ``VDD`` and 5.23 mV (0.44%) on ``VSS`` at peak, and 0.55% at 1.25 times peak
+  power. Against that figure, your grid may drop up to 1.45% (17.5 mV) to any tap at 1.25 times peak
   power.
-- Carry the worst tap's 14.14 mA (the south ``VSS`` tap of the west pair in run 71, at 1.25 times peak)
-  within 60% of the DC limits of the technology LEF. That takes at least 1.48 um of TopMetal2 (9.6 mA
-  per um) and three TopVia2 cuts (6 mA a cut, reading the kit's figure per cut as
+- Carry the worst tap's 14.74 mA (the south ``VSS`` tap of the west pair in run 101, at 1.25 times peak)
+  within 60% of the DC limits of the technology LEF. That takes at least 1.54 um of TopMetal2 (9.6 mA per
+  um) and three TopVia2 cuts (6 mA a cut, reading the kit's figure per cut as
   ``scripts/check_current.py`` does).
 - Land the TopVia2 cuts on the tap strap inside the die edge. The pin is only 1.64 um deep, and a
   TopVia2 needs 1.9 um of TopMetal1 around it. The strap is one 30 um shape of the rail from edge to
@@ -379,25 +390,25 @@ Your TopMetal2 grid must do the following:
 Current density
 ~~~~~~~~~~~~~~~
 
-``scripts/check_current.py`` judges every strap, rail and via of both rails of run 71 at 1.25 times
+``scripts/check_current.py`` judges every strap, rail and via of both rails of run 101 at 1.25 times
 the workload's peak power, from the sign-off's IR analysis, against 60% of the technology LEF's DC
-limits. Every one passes. The worst of each layer, of either rail (``make check-current`` as part of
-run 71's ``make signoff``):
+limits. Every one passes. The worst of each layer, of either rail (``make check-current`` among run
+101's sign-off checks):
 
 ===========  ======  =============  ===============  =========================================
 Layer        Rail    Worst          60% of the       Ratio to that bound, and where
                                     LEF limit
 ===========  ======  =============  ===============  =========================================
-Metal1       VSS     0.335 mA/um    0.600 mA/um      0.559, 0.44 um rail at (1554.64, 370.44)
-Via1 to 3    VSS     0.034 mA/cut   0.240 mA/cut     0.140, 2 cuts at (277.68, 733.32)
-Metal4       VDD     0.188 mA/um    1.200 mA/um      0.157, 1 um strap at (1817.68, 531.04)
-Via4         VSS     0.036 mA/cut   0.240 mA/cut     0.151, 8 cuts at (277.68, 692.56)
-Metal5       VDD     0.258 mA/um    1.200 mA/um      0.215, 2 um strap at (228.875, 12.56)
-TopVia1      VSS     0.080 mA/cut   0.840 mA/cut     0.095, 2 cuts at (895.24, 1442.56)
-TopMetal1    VSS     0.471 mA/um    9.000 mA/um      0.052, 30 um tap strap at (287.505, 15)
+Metal1       VSS     0.433 mA/um    0.600 mA/um      0.722, 0.44 um rail at (1550.48, 362.88)
+Via1 to 3    VSS     0.034 mA/cut   0.240 mA/cut     0.143, 2 cuts at (277.68, 756)
+Metal4       VSS     0.203 mA/um    1.200 mA/um      0.169, 1 um strap at (1837.68, 786.24)
+Via4         VSS     0.040 mA/cut   0.240 mA/cut     0.166, 8 cuts at (1837.68, 742.56)
+Metal5       VDD     0.270 mA/um    1.200 mA/um      0.225, 2 um strap at (228.875, 12.56)
+TopVia1      VSS     0.091 mA/cut   0.840 mA/cut     0.108, 4 cuts at (2036.68, 742.56)
+TopMetal1    VSS     0.491 mA/um    9.000 mA/um      0.055, 30 um tap strap at (287.17, 15)
 ===========  ======  =============  ===============  =========================================
 
-Metal1 inside cell pins (up to 0.109 mA) and Metal4 inside SRAM pins (up to 0.824 mA) are the
+Metal1 inside cell pins (up to 0.126 mA) and Metal4 inside SRAM pins (up to 0.851 mA) are the
 cells' and macros' own and are not judged.
 
 Test
@@ -406,9 +417,9 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every ``clk`` register is a scan flop (6,165 in run 71) on one of eight chains, stitched by location
-after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 69 registers on ``tck``
-(the TAP, run 71) are not on the chains.
+Every ``clk`` register is a scan flop (6,168 in run 101) on one of eight chains, stitched by location
+after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 71 registers on ``tck``
+(the TAP, run 101) are not on the chains.
 
 .. include:: integration_pins.rst
    :start-after: .. begin chains
@@ -417,7 +428,7 @@ after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 69 
 The flow writes no scan order file. ``scripts/integration_tables.py`` writes one when you add
 ``--scan-order FILE``, with one line per flop (chain, position counted from ``scan_in``, instance),
 traced from the final database. ``scripts/scan_flush.py`` traced the same lengths from the final netlist
-of run 71 and shifted 64 bits through every chain without a mismatch or an unknown, in a simulation
+of run 101 and shifted 64 bits through every chain without a mismatch or an unknown, in a simulation
 without delays.
 
 To run scan test:
@@ -430,7 +441,7 @@ To run scan test:
    the BIST result at once, and so destroys the pattern in all eight chains.
 4. Raise ``scan_en`` at least one shift period before the first shift edge. It is the test enable of
    every clock gate, and the gate's latch takes it while ``clk`` is low.
-5. Shift on ``clk`` at 25 MHz, 771 cycles for the longest chain (run 71). ``scan_in`` and ``scan_en``
+5. Shift on ``clk`` at 25 MHz, 772 cycles for the longest chain (run 101). ``scan_in`` and ``scan_en``
    must settle within 20 ns after a rising edge of ``clk``, and ``scan_out`` is valid from 20 ns after
    a rising edge until the next one.
 6. Capture with ``scan_en`` low. The ``func`` mode times the capture paths at 133 MHz, so a capture
@@ -466,15 +477,17 @@ Step  TAP action                                   What follows
       over the stream, then ``ARM`` again          ``ARM`` is refused until both are set
 ====  ===========================================  ================================================
 
-A run takes 2,632 ``clk`` cycles from the edge that sees the synchronized request to done, of which
-2,560 are March operations (six elements over 256 addresses, read and write counted apart) and the rest
-are closing, draining and the handover. That is 19.8 us at 133 MHz. ``s_axis_tready`` is low for 2,631
-of those cycles in every BIST run of run 73's sign-off of run 71 (on the RTL bench and in gate-level
-simulation of the synthesized and the final netlist without delays), so the
-digitizer side must hold or drop its words for that long. Run 74 simulated run 71's final netlist with
-the sign-off's delays at the slow and fast corners and with zero delay, and gave the same 2,631 cycles and the expected status for every select. Done reaches the TAP two ``tck`` edges later. With a fault injection select n from 1 to
-11, macro n - 1 in the order of the fail flags fails its first read, so pass reads 0 and that macro's
-flag 1, which shows that the compare path works.
+A run takes 2,632 ``clk`` cycles from the edge that sees the synchronized request to done, of which 2,560
+are March operations (six elements over 256 addresses, read and write counted apart) and the rest are
+closing, draining and the handover. That is 19.8 us at 133 MHz. ``s_axis_tready`` is low for 2,631 of
+those cycles in every BIST run of run 104's sign-off of run 101 (on the RTL bench and in gate-level
+simulation of the synthesized and the final netlist without delays), so the digitizer side must hold or
+drop its words for that long. Run 74 simulated the final netlist of release 1.0 (run 71) with the
+sign-off's delays at the slow and fast corners and with zero delay, and gave the same 2,631 cycles and
+the expected status for every select. That simulation was not repeated on run 101. Done reaches the TAP
+two ``tck`` edges later. With a fault injection select n from 1 to 11, macro n - 1 in the order of the
+fail flags fails its first read, so pass reads 0 and that macro's flag 1, which shows that the compare
+path works.
 
 Reset sequencing
 ----------------
@@ -524,27 +537,39 @@ million transfers a second, which leaves about 8.2 million for configuration and
 Known limitations
 -----------------
 
-- Run 71's sign-off failed only its ``rebuilt`` check, which compared the views committed at the time
-  (run 69's) with the ones it had just written. It has 0.032 ns of setup slack at the slow corner,
-  inside the error unit (``u_error/normalizer_select[20]`` to ``u_error/e7_integral[0]``), while the
-  worst port path has 0.399 ns. Its worst hold is 0.078 ns at the fast corner, on the input path from
-  ``s_axis_tdata[108]`` to ``u_input/config_data[108]``. Slew, load and fanout are met in every mode
-  and corner, clock pin slew is 124.05 ps at the typical corner (limit 150), port skew is 0.391 ns,
-  and routing, antenna, DRC, LVS and IR (0.42%) pass. DRC passes the 590 rules of the sign-off's deck,
-  which leaves out the kit's extra rules and density.
-- Of the project's own checks on run 71, ``scripts/check_trunk.py`` fails, so the clock trunk is not
-  yet on Metal4 and Metal5 alone. It finds 63 trunk nets that run 3,563 um off those layers beyond
-  their pin access, and the longest piece is 615.8 um of
-  ``clknet_5_12_0_u_capture/u_din_south/register_clk`` on Metal3. The clock, current, outline, scan
-  and reset checks pass.
-- The mean clock arrival changes from run to run (2.029 ns at the slow corner in run 71, 2.072 ns in
-  run 45), so declare the mean of the run whose views you integrate.
-- The 69 TAP registers are on ``tck``, which the chains do not use, so scan test does not reach them.
+- Run 101 is not signed off. Its sign-off (run 104) ended in SIGNOFF OPEN, with 29 checks passed and
+  the ``rtl`` check open. That check pairs neither the recoded state register of ``u_capture`` nor 166
+  other registers of the RTL, and so finds 448 registers and the write enables of four capture SRAMs
+  different from the RTL. ``signoff/pending`` lists it as a fault of the tool, and ``make check-synth``,
+  which compares the layout's synthesized netlist with a fresh synthesis of the current RTL, stands in
+  for it and passes on run 101. The ``equiv`` check proves the final netlist equal to the synthesized
+  one.
+- Run 101 has 0.037 ns of setup slack at the slow corner, inside the error unit (``u_error/e7_x[5]``
+  to ``u_error/e8_x[11]``), while the worst port path has 0.343 ns. Its worst hold is 0.005 ns at the
+  fast corner, from ``u_packer/gen_entry[12].u_entry/value[60]`` to the scan input of
+  ``u_packer/gen_entry[2].u_entry/value[50]``, and the worst hold at a port is 0.087 ns, from
+  ``s_axis_tdata[125]`` to ``u_input/config_data[125]``. Slew, load and fanout are met in every mode
+  and corner (the largest load is 62.87 fF against 64 fF at ``A_DOUT[32]`` of ``capture_bank2``), clock
+  pin slew is 132.48 ps at the typical corner (limit 150), port skew is 0.478 ns in ``shift`` (limit
+  1.2), every loaded net has parasitics at every corner, and routing, antenna, DRC, LVS and IR (0.44%)
+  pass. DRC passes the 590 rules of the sign-off's deck, which leaves out the kit's extra rules and
+  density.
+- Of the project's own checks on run 101, ``scripts/check_clock.py`` fails on skew (0.899 ns at the
+  slow corner, from ``u_error/discriminator[7]`` at 2.000 ns to ``u_config/u_argument/value[66]`` at
+  2.899 ns). The two latest sinks hang behind one buffer whose input net runs 3,030 um around
+  ``capture_bank4`` and ``capture_bank6``, because the clock keeps to Metal4 and Metal5 and Metal4 is
+  blocked over the SRAMs. ``scripts/check_trunk.py`` fails too, so the clock trunk is not yet on Metal4
+  and Metal5 alone. It finds 241 trunk nets that run 6,143 um off those layers beyond their pin
+  access, and the longest piece is 286.6 um of ``clknet_5_27_0_clk_regs`` on Metal3. The current,
+  outline, scan and reset checks pass.
+- The mean clock arrival changes from run to run (2.421 ns at the slow corner in run 101, 2.029 ns in
+  release 1.0, run 71), so declare the mean of the run whose views you integrate.
+- The 71 TAP registers are on ``tck``, which the chains do not use, so scan test does not reach them.
   ``IDCODE``, ``BYPASS`` and a BIST run exercise them through the TAP instead.
 - The TAP has no boundary-scan register and no ``EXTEST`` or ``SAMPLE/PRELOAD``, because it serves only
   to start and read memory BIST (plan, section Clocking, test and resets). Link it behind your own TAP
   or give it test pins of its own.
 - The sign-off holds the block alone to the whole 2% IR drop (1.6% at peak power), so the split of the
   limit between your grid and the block is still to be agreed.
-- Peak power is the sign-off's figure at the typical corner (87.6 mW in run 71), the only corner its
+- Peak power is the sign-off's figure at the typical corner (95.6 mW in run 101), the only corner its
   power check uses. No power figure exists at the slow or fast corner.

@@ -1,8 +1,8 @@
-.. Generated from the final database of run 71 by: openroad -python -exit scripts/integration_tables.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 71 --signoff build/signoff/full --out doc/integration_pins.rst
+.. Generated from the final database of run 101 by: openroad -python -exit scripts/integration_tables.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 101 --signoff build/signoff/full --out doc/integration_pins.rst
 
 .. begin outline
 
-The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Every signal pin is a 0.20 x 0.80 um rectangle that reaches the die edge, and the coordinate given is its centre along the edge (run 71).
+The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Every signal pin is a 0.20 x 0.80 um rectangle that reaches the die edge, and the coordinate given is its centre along the edge (run 101).
 
 .. end outline
 
@@ -10,8 +10,8 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 ::
 
-      y (um)   west edge, Metal3, facing the digitizer receive logic (run 71)
-    1,455.30   die corner
+      y (um)   west edge, Metal3, facing the digitizer receive logic (run 101)
+    1,459.08   die corner
     1,398.18 - s_axis_tdata[127]
                | s_axis_tdata[127:64], 64 pins at 9.24 um
       816.06 - s_axis_tdata[64]
@@ -32,8 +32,8 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 ::
 
-      y (um)   east edge, Metal3, facing the result DMA (run 71)
-    1,455.30   die corner
+      y (um)   east edge, Metal3, facing the result DMA (run 101)
+    1,459.08   die corner
     1,066.80 - m_axis_tvalid
     1,059.66 - m_axis_tlast
     1,052.52 - m_axis_tuser[1]
@@ -47,7 +47,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 .. begin west-pins
 
-.. table:: West edge, south to north (run 71)
+.. table:: West edge, south to north (run 101)
 
    =====  =====================  ======  =========
    Order  Pin                    Layer   y (um)
@@ -194,7 +194,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 .. begin east-pins
 
-.. table:: East edge, south to north (run 71)
+.. table:: East edge, south to north (run 101)
 
    =====  ====================  ======  =========
    Order  Pin                   Layer   y (um)
@@ -273,7 +273,7 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
 
 .. begin north-pins
 
-.. table:: North edge, west to east (run 71)
+.. table:: North edge, west to east (run 101)
 
    =====  ===============  ======  =======
    Order  Pin              Layer   x (um)
@@ -302,60 +302,60 @@ The die is 2,613.60 x 1,455.30 um, with its origin at the south-west corner. Eve
    21     ``scan_out[5]``  Metal2  285.600
    22     ``scan_out[6]``  Metal2  297.600
    23     ``scan_out[7]``  Metal2  309.600
-   24     ``rst_n``        Metal2  854.400
-   25     ``clk``          Metal2  874.560
+   24     ``rst_n``        Metal2  851.040
+   25     ``clk``          Metal2  871.200
    =====  ===============  ======  =======
 
 .. end north-pins
 
 .. begin taps
 
-At the sign-off's peak power of 87.6 mW at 1.20 V, each rail carries 73.00 mA, and 91.25 mA at 1.25 times peak power (run 71).
+At the sign-off's peak power of 95.6 mW at 1.20 V, each rail carries 79.64 mA, and 99.55 mA at 1.25 times peak power (run 101).
 
-.. table:: Supply taps, west to east (run 71)
+.. table:: Supply taps, west to east (run 101)
 
    ===  =====  ===========  =========  ==========  =========  =========  ================
    Net  Edge   x from (um)  x to (um)  Width (um)  Layer      Peak (mA)  1.25 x peak (mA)
    ===  =====  ===========  =========  ==========  =========  =========  ================
-   VDD  north  232.505      262.505    30.00       TopMetal1  6.79       8.49
-   VDD  south  232.505      262.505    30.00       TopMetal1  10.92      13.65
-   VSS  north  272.505      302.505    30.00       TopMetal1  7.25       9.07
-   VSS  south  272.505      302.505    30.00       TopMetal1  11.31      14.14
-   VDD  north  752.150      782.150    30.00       TopMetal1  6.36       7.95
-   VDD  south  752.150      782.150    30.00       TopMetal1  6.85       8.56
-   VSS  north  792.150      822.150    30.00       TopMetal1  6.36       7.95
-   VSS  south  792.150      822.150    30.00       TopMetal1  6.50       8.12
-   VDD  north  1,271.800    1,301.800  30.00       TopMetal1  9.46       11.83
-   VDD  south  1,271.800    1,301.800  30.00       TopMetal1  9.54       11.92
-   VSS  north  1,311.800    1,341.800  30.00       TopMetal1  9.71       12.14
-   VSS  south  1,311.800    1,341.800  30.00       TopMetal1  9.79       12.24
-   VDD  north  1,791.450    1,821.450  30.00       TopMetal1  6.30       7.87
-   VDD  south  1,791.450    1,821.450  30.00       TopMetal1  4.62       5.77
-   VSS  north  1,831.450    1,861.450  30.00       TopMetal1  5.76       7.20
-   VSS  south  1,831.450    1,861.450  30.00       TopMetal1  5.33       6.66
-   VDD  north  2,311.095    2,341.095  30.00       TopMetal1  6.48       8.10
-   VDD  south  2,311.095    2,341.095  30.00       TopMetal1  5.69       7.11
-   VSS  north  2,351.095    2,381.095  30.00       TopMetal1  5.80       7.25
-   VSS  south  2,351.095    2,381.095  30.00       TopMetal1  5.19       6.48
+   VDD  north  232.170      262.170    30.00       TopMetal1  7.14       8.92
+   VDD  south  232.170      262.170    30.00       TopMetal1  11.38      14.22
+   VSS  north  272.170      302.170    30.00       TopMetal1  7.63       9.54
+   VSS  south  272.170      302.170    30.00       TopMetal1  11.79      14.74
+   VDD  north  751.145      781.145    30.00       TopMetal1  6.91       8.63
+   VDD  south  751.145      781.145    30.00       TopMetal1  7.36       9.20
+   VSS  north  791.145      821.145    30.00       TopMetal1  6.60       8.25
+   VSS  south  791.145      821.145    30.00       TopMetal1  6.79       8.49
+   VDD  north  1,270.120    1,300.120  30.00       TopMetal1  10.56      13.20
+   VDD  south  1,270.120    1,300.120  30.00       TopMetal1  10.54      13.18
+   VSS  north  1,310.120    1,340.120  30.00       TopMetal1  11.08      13.85
+   VSS  south  1,310.120    1,340.120  30.00       TopMetal1  11.03      13.79
+   VDD  north  1,789.095    1,819.095  30.00       TopMetal1  7.59       9.48
+   VDD  south  1,789.095    1,819.095  30.00       TopMetal1  4.64       5.80
+   VSS  north  1,829.095    1,859.095  30.00       TopMetal1  6.42       8.02
+   VSS  south  1,829.095    1,859.095  30.00       TopMetal1  6.02       7.53
+   VDD  north  2,308.070    2,338.070  30.00       TopMetal1  7.47       9.33
+   VDD  south  2,308.070    2,338.070  30.00       TopMetal1  6.07       7.59
+   VSS  north  2,348.070    2,378.070  30.00       TopMetal1  6.44       8.05
+   VSS  south  2,348.070    2,378.070  30.00       TopMetal1  5.85       7.32
    ===  =====  ===========  =========  ==========  =========  =========  ================
 
 .. end taps
 
 .. begin chains
 
-.. table:: Scan chains (run 71)
+.. table:: Scan chains (run 101)
 
-   =====  ==============  ===============  =====  ========  ========================================================  ========================================================
-   Chain  In              Out              Flops  Inverted  First flop                                                Last flop
-   =====  ==============  ===============  =====  ========  ========================================================  ========================================================
-   0      ``scan_in[0]``  ``scan_out[0]``  771    no        ``capture_bank1/dout[37]$_DFF_PN0_``                      ``u_packer/gen_entry[3].u_entry/value[46]$_DFF_PN0_``
-   1      ``scan_in[1]``  ``scan_out[1]``  771    no        ``u_packer/gen_entry[6].u_entry/value[28]$_DFF_PN0_``     ``u_packer/gen_entry[10].u_entry/value[48]$_DFF_PN0_``
-   2      ``scan_in[2]``  ``scan_out[2]``  770    no        ``u_packer/gen_entry[4].u_entry/value[47]$_DFF_PN0_``     ``u_corr/lane_energy[40]$_DFF_PN0_``
-   3      ``scan_in[3]``  ``scan_out[3]``  771    no        ``u_corr/corr_lane_energy[41]$_DFF_PN0_``                 ``u_capture/u_din_south/value[114]$_DFF_PN0_``
-   4      ``scan_in[4]``  ``scan_out[4]``  771    no        ``u_error/record_square[7]$_DFF_PN0_``                    ``u_interp/g_lane[1].acc_carry_i[11]$_DFF_PN0_``
-   5      ``scan_in[5]``  ``scan_out[5]``  770    no        ``u_interp/g_lane[1].acc_sum_i[11]$_DFF_PN0_``            ``capture_bank4/dout[48]$_DFF_PN0_``
-   6      ``scan_in[6]``  ``scan_out[6]``  771    no        ``u_interp/u_scheduler/word_count[3]$_DFF_PN0_``          ``u_config/gen_segment[3].u_segment/value[9]$_DFF_PN0_``
-   7      ``scan_in[7]``  ``scan_out[7]``  770    no        ``u_config/gen_segment[2].u_segment/value[8]$_DFF_PN0_``  ``chip_seq_bank0/dout[13]$_DFF_PN0_``
-   =====  ==============  ===============  =====  ========  ========================================================  ========================================================
+   =====  ==============  ===============  =====  ========  =====================================================  =====================================================
+   Chain  In              Out              Flops  Inverted  First flop                                             Last flop
+   =====  ==============  ===============  =====  ========  =====================================================  =====================================================
+   0      ``scan_in[0]``  ``scan_out[0]``  772    no        ``capture_bank1/dout[29]$_DFF_PN0_``                   ``u_packer/gen_entry[3].u_entry/value[55]$_DFF_PN0_``
+   1      ``scan_in[1]``  ``scan_out[1]``  771    no        ``u_packer/gen_entry[9].u_entry/value[55]$_DFF_PN0_``  ``u_packer/gen_entry[1].u_entry/value[49]$_DFF_PN0_``
+   2      ``scan_in[2]``  ``scan_out[2]``  771    no        ``u_config/u_status/value[45]$_DFF_PN0_``              ``u_error/normalizer_reach[11]$_DFFE_PN1P_``
+   3      ``scan_in[3]``  ``scan_out[3]``  771    no        ``u_error/normalizer_reciprocal[1]$_DFFE_PN0P_``       ``u_capture/u_din_south/value[101]$_DFF_PN0_``
+   4      ``scan_in[4]``  ``scan_out[4]``  771    no        ``u_error/record_square[1]$_DFF_PN0_``                 ``u_interp/history[499]$_DFF_PN0_``
+   5      ``scan_in[5]``  ``scan_out[5]``  771    no        ``u_interp/history[485]$_DFF_PN0_``                    ``u_interp/u_scheduler/front_slot[5]$_DFF_PN0_``
+   6      ``scan_in[6]``  ``scan_out[6]``  770    no        ``u_interp/u_scheduler/front_slot[7]$_DFF_PN0_``       ``u_interp/u_scheduler/read2_last[0]$_DFF_PN0_``
+   7      ``scan_in[7]``  ``scan_out[7]``  771    no        ``u_interp/u_scheduler/read1_first[4]$_DFF_PN0_``      ``chip_seq_bank0/dout[12]$_DFF_PN0_``
+   =====  ==============  ===============  =====  ========  =====================================================  =====================================================
 
 .. end chains

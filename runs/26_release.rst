@@ -179,7 +179,8 @@ in run 71, after the four attempts listed there.
 The IR drop map
 ---------------
 
-``runs/ir_map.png`` is ``make ir-image IR_SIGNOFF=build/signoff/record71`` on run 73's output: the
+``runs/ir_map.png`` at 4ed2f11 (run 101's map replaced it later) is ``make ir-image
+IR_SIGNOFF=build/signoff/record71`` on run 73's output: the
 largest drop among the cells of each 7.56 um square, ``VDD`` above and ``VSS`` below, on one scale
 from 0 to 5.05 mV. ``scripts/ir_map.py`` read 508,458 ``VDD`` and 508,447 ``VSS`` terminals; the
 largest ``VDD`` drop is 4.60 mV at (518.4, 684.2) um and the largest ``VSS`` rise 5.05 mV at

@@ -153,7 +153,9 @@ Run 104 is ``signoff run signoff/tsa.toml --record -j 8`` on run 101's database 
 ``views/`` holds run 101's views (``make handoff-update``) and ``signoff/pending`` the open items above.
 It took 15 min 22 s and ended in SIGNOFF OPEN: 29 checks pass, ``rebuilt`` (8 of 8 views equal) among
 them, ``rtl`` is open as its pending row says, and frozen, levels, faults and record have nothing to
-judge. It wrote the 19 main figures to ``runs/signoff.csv``. Its verdict lines::
+judge. It wrote the 19 main figures to ``runs/signoff.csv``. ``make check-model`` then timed every
+port through the six Liberty views within 20 ps of the flat block (worst +14.7 ps, ``trst_n`` setup in
+``shift`` at the slow corner with a 50 fF load; 104 s). The record's verdict lines::
 
     PASS  lock         2 of 2 items passed
     PASS  rebuilt      8 of 8 items passed

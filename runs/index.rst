@@ -372,6 +372,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        run 101's database at     (sign-off)
                        cbeda8d with its views:
                        SIGNOFF OPEN (rtl)
+105    51,553          CI at a3629b5, all steps  not read     not read  not read   not read            not read     none
+                       passed in 9 min 3 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

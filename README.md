@@ -7,14 +7,15 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout.png" alt="Routed layout of run 71" width="480">
+<img src="runs/route_layout_101.png" alt="Routed layout of run 101" width="480">
 
-The picture is run 71's final layout (`make route-image` on its final database): the macro rows on
-the east with their 140 um gaps, the lanes and timing loop in the west column, and the TopMetal1
-straps with their tap pairs at the north and south edges. Signals cross the SRAM rows on TopMetal1 or
-in the row gaps, since Metal4 is blocked over every SRAM. `runs/place_layout.png` and
-`runs/congestion.png` are the placement and global routing of run 67, and `make place-image` and
-`make grt-image` drew them byte for byte again from run 71.
+The picture is run 101's final layout, the mended RTL's block (`make route-image` on its final
+database): the macro rows on the east with their 140 um gaps, the lanes and timing loop in the west
+column, and the TopMetal1 straps with their tap pairs at the north and south edges. Signals cross the
+SRAM rows on TopMetal1 or in the row gaps, since Metal4 is blocked over every SRAM.
+`runs/route_layout.png` is release 1.0's (run 71), and `runs/place_layout.png` and `runs/congestion.png`
+are the placement and global routing of run 67, which `make place-image` and `make grt-image` drew
+byte for byte again from run 71.
 
 ## Mended RTL and its layout
 
@@ -36,64 +37,85 @@ Each RTL fault has a testbench case that fails on the RTL of c69f509 and passes 
 pass, and so do mutants and coverage on a clean clone of 80695be. The record latency is still 15
 cycles and the loop latency 10.
 
-**The mended RTL is not signed off.** Its first layout run, `make signoff` at 08e4da3 (run 81),
-routed without a violation at -1.847 ns of setup, but the ECO stage lost ground in its first round
-(-3.502 ns, on long wires of the capture read-back select) and its second round crashed in the global
-router (`GRT-0183`); the sign-off of round 1's GDS ended in SIGNOFF FAIL. The read-back select's
-`sg13g2_a22oi_1` gates, which have no stronger size, stand at the mouths of the SRAM row gaps and
-drove their nets through the gaps to the read-back register (`runs/28_rtl_mends.rst`).
+**Status of the mended RTL: SIGNOFF OPEN, on the sign-off's `rtl` check alone.** Its block is run
+101: run 98's routed database (`make signoff FLOW_THREADS=7` at a8b9def, through detailed routing)
+with one ECO round (`make eco` at 33372db), its GDS and the whole sign-off. `make signoff
+FLOW_THREADS=7` from a clean clone of 33372db (run 102) drew the same routed and final databases
+byte for byte, and the commits since then change no stage of the flow but the number of ECO rounds,
+which is now the one that run 101 ran. The record run (run 104, `signoff run --record` at cbeda8d,
+with run 101's views in `views/`) ended in **SIGNOFF OPEN**: 29 checks pass, the rebuilt views (8 of
+8), DRC, LVS, antennas, IR and every timing check among them, and `rtl` is open as a `tool:` row of
+`signoff/pending` (`runs/31_eco_closure.rst`). Its figures:
 
-The flow now mends that cause (`runs/29_row_crossings.rst`). At placement, every logic gate of
-strength 1 or 2 whose net crosses an SRAM row gets a `sg13g2_buf_4`, in the row gap where the driver
-stands near one and beside the driver elsewhere (`flow/row_buffers.tcl`, commits 552fd38 and
-72ad18d). Those buffers tipped the south channel over its horizontal routing capacity (runs 85 and
-89), so Metal5 keeps no global-routing reserve outside the SRAMs any more (`flow/fastroute.tcl`,
-6c22c4a). `make signoff FLOW_THREADS=7` at 6c22c4a (run 91) routed globally in 14 min with no
-overflow (run 81: 36 min) and in detail with no violation, and stood at -0.302 ns of setup at the
-ECO's extraction (run 81: -1.847 ns) and -0.021 ns of hold, the read-back register at +1.776 ns.
-Its first ECO round reached -0.095 ns before its reroute, but the reroute left three spacing
-violations on one net against a TopMetal1 strap, and the stage keeps the routed database in that case,
-so the GDS is of the routed block. Its sign-off ended in SIGNOFF FAIL: setup -0.302 ns (23 endpoints
-in `u_interp/u_scheduler`), hold -0.021 ns, three load misses, 549 ps of clock slew on one
-`u_config` leaf whose buffer stands a row away from its sinks, and one net with partial parasitics
-(`u_error/net27161`, as in run 81). Of the project's own checks, scan, reset, current density and
-outline pass; the clock check fails on skew (0.793 ns, into the same `u_config` clock) and the trunk
-check as on release 1.0 (62 nets, 2,462 um off Metal4 and Metal5). The run took 2 h 46 min.
+- Setup +0.037 ns at the slow corner (`u_error/e7_x[5]` to `u_error/e8_x[11]`), hold +0.005 ns at the
+  fast corner (`u_packer/gen_entry[12]` to the scan input of `gen_entry[2]`), in `func` and `mbist`
+  alike; clock pin slew 132.48 ps (limit 150); no slew, load or fanout miss, the worst load 62.87 fF
+  against 64.
+- Port skew 0.113 ns in `func` (limit 0.5) and 0.478 ns in `shift` (limit 1.2); 95.57 mW of workload
+  power and 0.44% of static IR drop (limit 1.6%); die 2,610.24 x 1,459.08 um (3.809 mm2), 54.95%
+  utilization.
 
-`runs/route_layout_91.png` is run 91's final layout; its row buffers are the two clusters in the
-gap between the two macro columns.
+The `rtl` check fails to pair `u_capture`'s recoded state register and 166 merged registers on run
+101's final netlist, and then finds 448 registers and four SRAM write enables different from the
+RTL. It does the same on run 98's routed netlist before the ECO, and passes at the same commit on
+run 91's final netlist, whose synthesized netlist is run 101's line for line (source attributes
+aside); the sign-off's `equiv` check proves run 101's final netlist equal to that synthesized
+netlist, and `u_capture`'s state logic is cell for cell run 91's but for one buffer's size. The
+project keeps the design as it is and lets `make check-synth` stand in: it synthesizes the current
+RTL with the flow's settings and finds the layout's synthesized netlist equal to it line by line
+(run 101: 348,950 lines). That the synthesis keeps the RTL's function rests on the `rtl` pass of run
+91, not on a proof of run 101's netlist.
 
-Runs 95 to 100 took up the ECO round (`runs/30_eco_reroute.rst`). `make signoff FLOW_THREADS=7` at
-97d24c4 (run 96) rebuilt run 91's routed database byte for byte, and its first ECO round, with the
-stage's new retries (02df2f3), again ended with violations in the same place, so its final database
-is run 91's. The cause is global routing's count of TopMetal1 tracks beside the straps. It takes a
-track as free unless a strap covers its centre line, so the 7.2 um gcell column between a VDD and a
-VSS strap over `capture_bank5` counted three tracks where the spacing rule leaves one, and it got the
-three nets from `capture_bank7`'s input buffers. The ECO's reroute keeps each net within its guide
-and could not place them, however many of their neighbours it routed again. `flow/pre_grt.tcl` now
-holds those tracks out of global routing with thin obstructions, which come off before detailed
-routing (a8b9def). On run 96's clock tree, the gcells beside the straps with more TopMetal1 nets
-than legal tracks went from 263 to 2 (`scripts/top_metal_demand.py`), and setup after global
-routing's repair from -0.588 to -0.643 ns (run 98). Detailed routing then ended with no violation
-in 42 min, antenna rounds included, at -0.212 ns of setup and -0.272 ns of hold at the ECO's
-extraction. Its first ECO round took setup to -0.052 ns before the reroute, but the incremental
-global route of the changed nets stopped with `GRT-0183` on a clock net, as run 81's second round
-had, so whether the holds let the reroute finish is not yet known.
+Of the project's own checks on run 101, the scan flush (8 chains, 6,168 flops), the reset simulation,
+current density, the outline and `check-synth` pass. Two fail and are open in `signoff/pending`:
 
-The ECO also mirrors, within its site, each cell whose pin OpenRCX leaves apart from its driver
-(`flow/spef_split.py`, 97d24c4). On run 91 that is `u_error/_16596_` on `u_error/net27161`, the net
-with partial parasitics, and the extraction of run 96's rerouted block had no split net.
+- Clock skew: 0.899 ns at the slow corner against 0.6 ns (insertion 2.899 ns, within 3.0). The two
+  latest sinks, in `u_config/u_argument`, hang behind a far-sink buffer whose input net runs 3,030 um
+  around `capture_bank4` and `capture_bank6`, since the clock keeps to Metal4 and Metal5 and Metal4 is
+  blocked over the SRAMs; the earliest, in `u_error`, launch paths with under 0.2 ns to spare, so the
+  ECO's clock window leaves them. Release 1.0 met it at 0.565 ns.
+- The trunk's layers: 241 of 2,970 trunk nets run 6,143 um off Metal4 and Metal5 (release 1.0: 63 nets,
+  3,563 um), as on release 1.0 with more trunk nets from the ECO's window buffers.
 
-`make signoff` at the current commit therefore builds a block that is not yet signed off, and it has
-not yet been run with the track holds from synthesis on. The committed views, `runs/signoff.csv`, the
-pin tables and the figures below are still those of release 1.0, whose RTL has the five faults.
-Signed off: release 1.0's block, with the faults. Open: the layout and sign-off of the mended RTL.
+The way there, in the run records: run 81 (`make signoff` at 08e4da3) routed at -1.847 ns and its
+ECO lost ground on long read-back select wires (`runs/28_rtl_mends.rst`). The flow now buffers weak
+gates whose nets cross an SRAM row and gives global routing all of Metal5 outside the SRAMs, and run 91
+routed clean at -0.302 ns (`runs/29_row_crossings.rst`). Its ECO reroute left spacing violations
+because global routing counted TopMetal1 tracks beside the straps that the spacing rule does not
+allow; the flow holds them out of global routing, and mirrors the cell of a net that the extraction
+splits (runs 95 to 100, `runs/30_eco_reroute.rst`). Run 98 then routed clean at -0.212 ns, and its ECO
+stopped in the incremental global route (`GRT-0183`) on a trunk net. The ECO now routes its changed
+trunk nets globally without the trunk rule and gives it back for detailed routing (33372db), and run
+101's round finished clean in 73 minutes. A second round (run 103) stalled in the router's repair after
+its antenna fixes, so `make signoff` runs one round.
 
-The scripts that write the integration notes' tables changed after run 71's tables were written
-(01875f5): tap currents are now summed over the IR analysis's source boxes, antenna diodes no longer
-count as clock sinks, and `scripts/port_slack.py` writes the port slack table from the project's own
-timing sessions. `doc/integration_pins.rst` and the clock tree and power tables are as the scripts
-before that commit wrote them from run 71.
+The views in `views/`, `runs/signoff.csv`, `doc/integration_pins.rst` and the integration notes'
+figures are run 101's (the notes name the run of each figure). The committed views, written by `make
+handoff` from run 101's final database and the sign-off's extraction (run 104's `rebuilt` check found
+all 8 equal to the ones rebuilt):
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| `views/tsa.lef` | 59,527 | `236554b32c16b3f3b4c9eea82ec66ac830afb92337913f47e5fe0058ad3ef8a4` |
+| `views/tsa_func_slow.lib` | 421,005 | `e7525e69351678db002c5d71e33bf16916a49f2adb8b8339f0696a561e875b2b` |
+| `views/tsa_func_typ.lib` | 421,176 | `fbf2bfea07fff284e78e888b8b7c2ed7b91651c5baa17ec01b65777aa1fa77f3` |
+| `views/tsa_func_fast.lib` | 420,458 | `88ab8cb54ec386c2a909a8860ec0c8404b82517eb340a860a10ade6164526170` |
+| `views/tsa_shift_slow.lib` | 422,922 | `524b019a831a77248f7723da802f675bee0e3e69d00cf5ffd3dfd8508bda7905` |
+| `views/tsa_shift_typ.lib` | 423,092 | `7076f01707d0208ad1fa0d07002352d219af758910dfe1fd58e20bbc6a57dd5e` |
+| `views/tsa_shift_fast.lib` | 422,366 | `da96069ac952f733373f06ad76d6dc9f78cf7136797f606890cb53b775695b9d` |
+| `views/tsa_integration.sdc` | 6,830 | `f318fae0992ca0c8374f402144f0aff8e250aaaea35a937ba2fa845f045bf9f3` |
+
+Views too large to commit, as run 101's `make handoff` wrote them into `build/handoff/` (the GDS is
+the flow's `6_final.gds`, byte for byte):
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| `tsa.gds` | 106,434,380 | `ef65932913341cad4d55ff5adb6c35e1c3426494053b42616284291a18aaa7fc` |
+| `tsa_slow.spef` | 76,597,631 | `a26f72bdc4ca8340fd9f5a684fbecf5828ec3345f889231e17f5c93b32b721c2` |
+| `tsa_typ.spef` | 76,597,628 | `4354d404221ba87660abb2058e48a4c3aeb1e16900e208410461ecc7b9337d01` |
+| `tsa_fast.spef` | 76,597,631 | `a572902ead246eae779b9df3673edf4502896ede10f6a99c538185bd7d25f7e1` |
+| `tsa.v` | 11,903,572 | `16cbd6a297c3fef118308047407527493af175b1290fb8e6957f900537b94c0b` |
+| `tsa_pg.v` | 13,832,423 | `974edaec2cc13998f46a9579a7a8732341912755d90d9b523c677c8df347fb9e` |
 
 ## Release 1.0
 
@@ -106,8 +128,8 @@ own checks (see Open below, with its four attempts). `make signoff` in a clean c
 (run 77), whose `views/` hold release 1.0's views, rebuilt the same block byte for byte and ended in
 **SIGNOFF PASS** with the same 31 checks. The figures in the Status table name their run and commit.
 
-Committed views, written by `make handoff` from run 71's final database and the sign-off's extraction
-(the `rebuilt` check compares them with the ones rebuilt):
+Release 1.0's views, written by `make handoff` from run 71's final database and the sign-off's
+extraction, as committed at `v1.0` (`views/` now holds run 101's):
 
 | View | Bytes | SHA-256 |
 |---|---|---|
@@ -120,8 +142,8 @@ Committed views, written by `make handoff` from run 71's final database and the 
 | `views/tsa_shift_fast.lib` | 422,461 | `ef22bd9ed0657efe2665fe28d71abde79562b4b1b40950902dc434e93d1667a4` |
 | `views/tsa_integration.sdc` | 6,830 | `f318fae0992ca0c8374f402144f0aff8e250aaaea35a937ba2fa845f045bf9f3` |
 
-Views too large to commit, as run 71's `make handoff` wrote them into `build/handoff/` (`make
-handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
+Release 1.0's views too large to commit, as run 71's `make handoff` wrote them into `build/handoff/`
+(the GDS is the flow's `6_final.gds`, byte for byte):
 
 | View | Bytes | SHA-256 |
 |---|---|---|
@@ -135,7 +157,7 @@ handoff` rebuilds them; the GDS is the flow's `6_final.gds`, byte for byte):
 ## Status of release 1.0
 
 The figures in this section and its table are of release 1.0's RTL (before the mends of
-08e4da3), except the rows that name runs 81 and 91 or commit 80695be.
+08e4da3), except the rows that name runs 81 to 104 or commit 80695be.
 
 `make signoff FLOW_THREADS=8` in a clean clone of commit 19ca0fc (run 77, 3 h 22 min) ends in
 **SIGNOFF PASS**: all 31 sign-off checks pass, the locked limits, the rebuilt views (8 of 8 equal to
@@ -182,7 +204,7 @@ Runs 67 and 69 changed the ECO stage (`flow/clock_window.tcl`, `flow/eco.tcl`, `
 - The antenna diodes come out before the far-sink clock buffers and before the extraction is read.
 - Buffers and inverters that the extraction shows over their load limit are sized up, since
   `repair_design` sizes by its own estimate and left run 65's two 640 fF loads.
-- `make signoff` runs four ECO rounds, and a round with nothing to do leaves the database as it is.
+- `make signoff` ran four ECO rounds (one since 0a02717), and a round with nothing to do leaves the database as it is.
   Run 71 closed in two rounds (setup -0.434 ns routed, -0.019 after round 1 and +0.032 after round 2
   at the ECO's extraction).
 - Window buffers are `sg13g2_buf_4`, and a round sizes up earlier `sg13g2_buf_2` ones (ba6b10f).
@@ -209,7 +231,18 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | `make signoff` of the mended RTL, ECO retries | ECO round kept | run 91's routed database byte for byte; round 1 left 13 violations after its three retries, dropped; final database run 91's | run 96 | 97d24c4, 02df2f3 |
 | TopMetal1 beside the straps, global routing | no more nets than legal tracks | 2 of 3,265 gcells over, 263 of 3,475 without the track holds (run 96); setup -0.643 ns after the stage's repair | run 98 | a8b9def |
 | Detailed routing with the track holds | no violation | none, 42 min on seven threads with its antenna rounds | run 98 | a8b9def |
-| ECO round 1 with the track holds | runs to the end | stopped in the incremental global route (`GRT-0183` on `clknet_5_12_0_clk_regs`), four minutes in; setup -0.212 ns routed, -0.052 ns after its edits; open | run 98 | a8b9def |
+| ECO round 1 with the track holds | runs to the end | stopped in the incremental global route (`GRT-0183` on `clknet_5_12_0_clk_regs`), four minutes in; setup -0.212 ns routed, -0.052 ns after its edits; mended in run 101 | run 98 | a8b9def |
+| ECO round 1, changed trunk nets routed globally without the trunk rule | runs to the end | clean after two antenna rounds, 73 min; 8,372 cells changed; setup +0.037 ns, hold +0.005 ns at its extraction | run 101 | 33372db |
+| `make signoff` of the mended RTL from a clean clone, one ECO round | the same block | placed, tree and routed databases run 98's, round 1 and the final database run 101's, byte for byte; the GDS differs in time stamps only | run 102 | 33372db |
+| Sign-off of the mended RTL (`signoff run --record`, run 101's views) | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, rebuilt (8 of 8) among them; `rtl` open as a tool row, `make check-synth` passes in its place | run 104 | cbeda8d |
+| Setup and hold of the mended RTL, sign-off extraction | no negative slack | +0.037 ns slow (`u_error/e7_x[5]` to `e8_x[11]`), +0.005 ns fast | run 104 | cbeda8d |
+| Slew, load, fanout, clock pin slew, port skew of the mended RTL | within limits | no pin over; worst load 62.87 fF (limit 64); clock pin slew 132.48 ps; port skew 0.113 ns (`func`), 0.478 ns (`shift`) | run 104 | cbeda8d |
+| IR drop and DRC, LVS, antennas of the mended RTL | at most 1.6%; clean | 0.44% at 95.57 mW; clean | run 104 | cbeda8d |
+| Clock insertion and skew of the mended RTL, slow corner | at most 3.0 ns and 0.6 ns | insertion 2.899 ns, skew 0.899 ns: fails, open | run 101 | 33372db |
+| Trunk on Metal4 and Metal5, mended RTL | all of it beyond pin access | 241 of 2,970 trunk nets run 6,143 um off them, open | run 101 | 33372db |
+| Scan flush, reset, current density, outline, mended RTL | pass | pass: 8 chains, 6,168 flops; 7 outputs known; within 60%; 54.95%, 1.789, 3.809 mm2 | run 101 | 33372db |
+| Layout's netlist against a synthesis of the current RTL (`make check-synth`) | equal | 348,950 lines equal, source attributes aside | run 101 | 4da95d5 |
+| Hand-off views of the mended RTL against the flat block (`make check-model`) | within 20 ps | every port of six views; worst +14.7 ps (`trst_n` setup, `shift`, slow, 50 fF load) | run 101 | a3629b5 |
 | Setup and hold of the mended RTL, routed, ECO's extraction | no negative slack | -0.302 ns slow (run 81: -1.847 ns), -0.021 ns fast; ECO round 1 reached -0.095 ns before its reroute, which left three spacing violations, so the round was dropped; SIGNOFF FAIL on the routed block | run 91 | 6c22c4a |
 | Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 73 | 144bfce |
 | Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 73 | 144bfce |
@@ -239,7 +272,7 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | Committed views against the rebuilt ones (`rebuilt`) | equal | pass, 8 of 8 (run 71's views) | run 73 | 144bfce |
 | Clock pin slew, typical corner | at most 150 ps | 124.05 ps | run 73 | 144bfce |
 | Port skew | at most 0.5 ns | 0.164 ns (`func`); 0.391 ns in `shift` (limit 1.2) | run 73 | 144bfce |
-| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.60 mW (map: `runs/ir_map.png`, `make ir-image`) | run 73 | 144bfce |
+| IR drop, workload power, taps only | at most 1.6% | 0.42% at 87.60 mW (its map: `runs/ir_map.png` at 4ed2f11, `make ir-image`) | run 73 | 144bfce |
 | Clock insertion and skew, slow corner, sign-off extraction | at most 3.0 ns and 0.6 ns | insertion 2.420 ns, skew 0.565 ns (`check_clock.py`) | runs 71 and 77 | feb129b, 19ca0fc |
 | Trunk on Metal4 and Metal5 at the double rule | all of it beyond pin access | 63 nets run 3,563 um off them, open; no narrow segment (`check_trunk.py`) | runs 71 and 77 | feb129b, 19ca0fc |
 | Current density, 1.25 times workload power | within 60% of the LEF limits | passes (`check_current.py`) | runs 71 and 77 | feb129b, 19ca0fc |
@@ -261,6 +294,16 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 - The five faults of release 1.0 (DISARM against a start mark, the loop filter's bias, the Update-DR
   and Update-IR edge, the BIST status under `rst_n`, the scan reset reason), each RTL fault with a
   bench case that fails on c69f509 and passes now (`runs/28_rtl_mends.rst`).
+- The mended RTL's layout with its timing closed: run 101, one ECO round on run 98's routed block,
+  signed off in run 104 with every check but `rtl` passing (setup +0.037 ns, hold +0.005 ns, no slew,
+  load or fanout miss, DRC, LVS, antennas and IR clean, rebuilt views equal), and `make signoff` from a
+  clean clone drawing the same databases byte for byte (run 102; `runs/31_eco_closure.rst`). Its views
+  are in `views/` and its figures in `runs/signoff.csv`.
+- The ECO's incremental global route no longer stops with `GRT-0183`: the changed trunk nets go
+  without the trunk rule through it and get the rule back for detailed routing (33372db, run 101).
+- The ECO's reroute beside the TopMetal1 straps: global routing no longer counts the tracks that the
+  spacing rule leaves empty (a8b9def), and the ECO mirrors the cell of a net that the extraction
+  splits (97d24c4), so run 101's round left no violation and no split net (`runs/30_eco_reroute.rst`).
 - The specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`)
   with the test or run that covers each finding.
 - The bit-accurate reference model (`model/tsa_model.py`) and the vectors generated from it
@@ -371,37 +414,36 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   with the sign-off's delays at the slow and fast corners (run 74, on run 71's netlist).
 - Release 1.0: `signoff run --release` from a clean clone at 366c0d3 on run 71's results, SIGNOFF PASS
   (run 75), tagged `v1.0`; the README's release section gives the views' checksums.
-- The integration notes' analyses are of run 71: port slacks per group and mode, clock insertion per
-  corner, the tree's levels and cells and the trunk's share on Metal4 and Metal5
+- The integration notes' analyses are of run 101, the mended RTL's block (run 71's for release 1.0,
+  up to 0531f85): port slacks per group and mode (`scripts/port_slack.py`, every session passing),
+  clock insertion per corner, the tree's levels and cells and the trunk's share on Metal4 and Metal5
   (`scripts/clock_tree_report.py`), power by unit (`scripts/power_by_unit.py`), tap currents, and the
-  IR drop map of both rails (`runs/ir_map.png`, `make ir-image`).
+  IR drop map of both rails (`runs/ir_map.png`, `make ir-image`). The BIST simulation with extracted
+  delays was run on release 1.0's netlist only (run 74), not on run 101's.
 
 ### Open
 
-- The layout and sign-off of the mended RTL. Run 81 routed clean at -1.847 ns of setup and lost
-  ground in the ECO's first round (-3.502 ns on `u_capture/u_readback_data`, whose read-back select has
-  `sg13g2_a22oi_1` gates at the row gaps' mouths driving up to 0.664 pF across the SRAM rows; hold
-  -0.174 ns; clock pin slew 644 ps on `u_packer` leaves that lost their trunk rule in the reroute; one
-  net left open), and its second round crashed in the global router (`GRT-0183`). A trial that
-  buffered every net over 300 um at placement (run 84, `runs/28_max_wire_length.patch`, not in the
-  flow) congested global routing. The flow now buffers only the weak gates whose nets cross an SRAM
-  row and gives global routing all of Metal5 outside the SRAMs (runs 85 to 92,
-  `runs/29_row_crossings.rst`); run 91 routed clean at -0.302 ns, but its first ECO round was dropped for three spacing violations
-  that its reroute left, and the sign-off of the routed block failed on setup, hold, three loads, the
-  clock slew of one leaf and one net with partial parasitics. Runs 95 and 96 found why the ECO's
-  reroute fails there (global routing gave three nets a gcell column with one legal TopMetal1 track
-  between two straps), and the flow now holds such tracks out of global routing and mirrors the
-  cells of split nets (`runs/30_eco_reroute.rst`). With those changes the block routed clean at
-  -0.212 ns (run 98), and its first ECO round stopped in the incremental global route with
-  `GRT-0183` on a clock net. Restarting the incremental route without that net's trunk rule lost
-  the changed nets' routing (run 100), so a cure that keeps them is the next step.
-  The views, `runs/signoff.csv` and the integration figures are still release 1.0's.
+- The sign-off of the mended RTL ends in SIGNOFF OPEN, not PASS (run 104): the `rtl` check pairs
+  neither `u_capture`'s recoded state register nor 166 merged registers of run 101's final netlist,
+  though it passes on run 91's, from the same synthesized netlist, at the same commit. It is a `tool:`
+  row of `signoff/pending`, and `make check-synth` with the sign-off's `equiv` stands in; that the
+  synthesis keeps the RTL's function rests on run 91's `rtl` pass, not on a proof of run 101.
+- Clock skew of the mended RTL (`check_clock.py`): 0.899 ns at the slow corner against 0.6 ns (run
+  101). The latest sinks hang behind a far-sink buffer whose input net detours 3,030 um around two SRAM
+  rows on Metal4 and Metal5, and the earliest launch paths that the ECO's clock window may not delay
+  (`runs/31_eco_closure.rst`). Neither a path through a row gap for such a net nor a far-sink buffer
+  placed by its driver is in the flow.
+- The mended RTL's margins are thin: +0.037 ns of setup and +0.005 ns of hold at the sign-off (run
+  104). A second ECO round (run 103) stalled in the detailed router's repair after its antenna fixes
+  and was stopped.
 - A mutant draw on the mended RTL left a lost reset of `u_error.e7_integral_round`, which E7 loads
   before any loop update reads it, so no port can see it. The `bist_close` gate in `start_now` can't be
   reached from the ports with today's timing (the bench showed it with the close moved earlier in a
   scratch copy), so a mutant there would survive too.
-- The trunk's layers (`check_trunk.py`): 63 trunk nets run 3,563 um off Metal4 and Metal5 in runs 71
-  and 77, the longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
+- The trunk's layers (`check_trunk.py`): 241 of 2,970 trunk nets run 6,143 um off Metal4 and Metal5 in
+  run 101, the longest piece 286.6 um of `clknet_5_27_0_clk_regs` on Metal3; the ECO's window buffers
+  make many more nets trunk nets. In runs 71 and 77 (release 1.0), 63 nets ran 3,563 um off them, the
+  longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
   attempts: holding every clock net to Metal4 and Metal5 (run 13) did not route, since those layers
   give no vertical track over an SRAM; the trunk rule with the layer range on the nets above the
   leaves (run 14 on) leaves about 60 nets with pieces on Metal2 and Metal3; all of Metal4 and Metal5
@@ -454,25 +496,28 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the model, regenerates the vectors and compares them, shows `flow/spef_split.py` failing on
-its bad cases, runs
-`signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then `--only lock,design,coverage`
-beside the flow from a clean start through placement with its checks, then `signoff run --early` on
-the placed database and `scripts/check_floorplan.py`. A clean clone of commit f37879f with an empty
-`HOME` passed it in 8 min 56 s on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a
-flow run (run 62). With the mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83), and one of 6c22c4a,
-with the row buffers at placement, in 10 min 22 s (run 93), one of df66c90 in 10 min 39 s (run 94),
-and one of be93be7 in 8 min 39 s beside a routing run (run 99).
+It checks the model, regenerates the vectors and compares them, shows `flow/spef_split.py` failing
+on its bad cases, runs `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then
+`--only lock,design,coverage` beside the flow from a clean start through placement with its checks,
+then `signoff run --early` on the placed database, `scripts/check_floorplan.py` and `make
+check-synth-selftest`. A clean clone of commit f37879f with an empty `HOME` passed it in 8 min 56 s
+on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a flow run (run 62). With the
+mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83), and one of 6c22c4a, with the
+row buffers at placement, in 10 min 22 s (run 93), one of df66c90 in 10 min 39 s (run 94), one of
+be93be7 in 8 min 39 s beside a routing run (run 99), and one of a3629b5, with `make
+check-synth-selftest`, in 9 min 3 s (run 105).
+
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole build from a clean start through routing, four ECO rounds and the GDS in `build/flow`, then `make signoff-checks`: the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction and currents; when an ECO round fails, the GDS is streamed from the database before it and the target fails at the end; about 3 hours on 15 cores with ten threads (run 45: placement and tree 7 min, global routing 14, detailed routing 27, ECO rounds 82, GDS and checks 29), outside CI |
+| `make signoff` | the whole build from a clean start through routing, one ECO round (`ECO_ROUNDS`) and the GDS in `build/flow`, then `make signoff-checks`: the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction, currents and synthesis; when an ECO round fails, the GDS is streamed from the database before it and the target fails at the end; about 3 h 30 min on 15 cores with seven threads beside another run (run 102: synthesis and placement 6 min, tree 4, global routing 15, detailed routing 61, ECO round 68, GDS 4; run 101's checks 43), outside CI |
 | `make signoff-checks` | the checks of `make signoff` on the database already in `build/flow` |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the flow a stage at a time; the last five start from the database already in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-scan`, `check-reset`, `check-clock`, `check-trunk`, `check-current`, `check-outline` | the project's own checks on the final netlist and database |
+| `make check-synth`, `make check-synth-selftest` | the layout's synthesized netlist against a fresh synthesis of the current RTL (about 1 min), and the comparison failing on its bad case (in `make ci`) |
 | `make check-scan-selftest` and the other `-selftest` targets | show each check failing on its bad cases |
 | `make flow-checks-selftest`, `make check-floorplan-selftest` | show each flow check failing on its bad input |
 | `make place-image`, `make route-image` | the layout pictures |
@@ -520,8 +565,16 @@ Tools the project needs, none of them in this repository:
 | `views/` | the hand-off views: abstract LEF, Liberty and integration SDC, written by `make handoff` |
 
 The patches under `runs/` are trial changes of earlier runs that the build and CI do not use.
-`runs/25_trunk_layers.patch` and `runs/27_eco_lag.patch` apply to the flow at c69f509 and at the
-current commit alike; `runs/22_e7_product_first.patch` changes the error unit and applies at c69f509
-only. `runs/28_max_wire_length.patch` applies at the current commit too.
+`runs/25_trunk_layers.patch` applies to the flow from c69f509 to 02df2f3 (`flow/post_grt.tcl`
+changed at 22c1b42), and `runs/27_eco_lag.patch` at c69f509 and at the current commit alike;
+`runs/22_e7_product_first.patch` changes the error unit and applies at c69f509 only.
+`runs/28_max_wire_length.patch` applies at the current commit too.
 
-The figures in this file come from runs 81 and 91 where they name them (the mended RTL, `runs/28_rtl_mends.rst` and `runs/29_row_crossings.rst`), otherwise from run 71 (RTL of commit bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read its results, as the table says, and from older runs where the text names them. `runs/signoff.csv` holds run 73's main figures, written by `signoff run signoff/tsa.toml --record` on run 71's final database with the content of commit 144bfce; the sign-off's record check compares later runs with it.
+The figures in this file come from runs 101 to 104 where they name them (the mended RTL's block:
+`make signoff` at a8b9def through routing, its ECO round at 33372db, the record at cbeda8d;
+`runs/31_eco_closure.rst`), from runs 81 to 100 where they name them (the mended RTL's earlier
+layouts, `runs/28_rtl_mends.rst` to `runs/30_eco_reroute.rst`), otherwise from run 71 (RTL of commit
+bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read
+its results, as the table says, and from older runs where the text names them. `runs/signoff.csv`
+holds run 104's main figures, written by `signoff run signoff/tsa.toml --record` on run 101's final
+database with the content of commit cbeda8d; the sign-off's record check compares later runs with it.
