@@ -135,7 +135,10 @@ and 0.563 ns. Both ends are outliers:
   ``u_error/e6_clk``, launch paths with 0.13 to 0.19 ns of setup to spare, so the ECO's clock window
   leaves them where they are.
 
-Moving the far buffer or giving such a net a path through a row gap is not in the flow.
+With the two latest sinks at the next one's 2.740 ns, the skew would still be 0.740 ns, so both
+ends have to move: the late ones by a shorter path for such nets, and the early ones only once the
+paths that they launch have the margin for a window buffer. Moving the far buffer or giving such a net
+a path through a row gap is not in the flow.
 ``signoff/pending`` lists the check with this cause.
 
 The trunk's layers

@@ -431,8 +431,9 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 - Clock skew of the mended RTL (`check_clock.py`): 0.899 ns at the slow corner against 0.6 ns (run
   101). The latest sinks hang behind a far-sink buffer whose input net detours 3,030 um around two SRAM
   rows on Metal4 and Metal5, and the earliest launch paths that the ECO's clock window may not delay
-  (`runs/31_eco_closure.rst`). Neither a path through a row gap for such a net nor a far-sink buffer
-  placed by its driver is in the flow.
+  (`runs/31_eco_closure.rst`). Without the two latest sinks the skew would still be 0.740 ns, so
+  both ends have to move. Neither a path through a row gap for such a net nor a far-sink buffer placed
+  by its driver is in the flow.
 - The mended RTL's margins are thin: +0.037 ns of setup and +0.005 ns of hold at the sign-off (run
   104). A second ECO round (run 103) stalled in the detailed router's repair after its antenna fixes
   and was stopped.
