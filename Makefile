@@ -114,7 +114,7 @@ ci-bench:
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory early check-floorplan check-synth-selftest
+	$(MAKE) --no-print-directory early check-floorplan check-synth-selftest check-antenna-selftest
 
 # Whole build and sign-off from a clean start, outside CI
 # Every check runs even after a failure, and the target fails if any did.
@@ -127,7 +127,8 @@ SIGNOFF_JOBS ?= 8
 # Run 101's round met every sign-off limit of setup, hold, slew and load; the second round of run 103
 # stalled in the detailed router's repair after its antenna fixes. ECO_ROUNDS=N runs more.
 ECO_ROUNDS ?= 1
-OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline check-synth
+OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline check-synth \
+	check-diodes check-antenna
 
 signoff:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \

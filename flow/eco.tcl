@@ -101,10 +101,10 @@ global_route -start_incremental
 # fanout32965, five loads and twelve diodes, which the next round's repair_design splits as if they
 # were loads. They go ahead of the far-sink buffers, which in run 65 buffered diodes on clock nets,
 # and ahead of the extraction: with the extraction read first, the timer read -22.754 ns of setup
-# after their removal until later edits updated it.
+# after their removal until later edits updated it. The SRAM diodes (flow/macro_diodes.tcl) stay.
 set diodes 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]] && ![string match macro_diode_* [$inst getName]]} {
         odb::dbInst_destroy $inst
         incr diodes
     }
@@ -302,6 +302,9 @@ set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $c
 if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
+# Give the SRAM pins and their loads that the repair changed diodes in free sites (flow/macro_diodes.tcl)
+tsa_macro_diodes 20 PLACED {sram cell} 0
+
 # Free the resized cells, so that the legalizer can move them off their neighbours
 foreach name $locked {
     set inst [$block findInst $name]

@@ -129,3 +129,19 @@ if {[info commands repair_timing_helper] ne "" && [info commands tsa_stock_repai
         tsa_stock_repair_timing_helper {*}$args
     }
 }
+
+# Place a diode at each SRAM input and at each cell input that an SRAM drives (flow/macro_diodes.tcl)
+# A database that holds them already is left as it is. The ECO sources this file too and places them
+# again after its own edits. The diodes are locked ahead of the legalizer, so that it moves the logic
+# instead of them, and the cell inputs' diodes come once the logic beside the SRAMs has moved. A last
+# pass gives a cell input that the legalizer pushed away a diode in a free site.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+if {[[ord::get_db_block] findInst macro_diode_0] eq "NULL"} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    foreach {kind push} {sram 1 cell 1 cell 0} {
+        tsa_macro_diodes 20 LOCKED $kind $push
+        detailed_placement
+    }
+    check_placement -verbose
+}

@@ -1,21 +1,21 @@
 #!/usr/bin/env python3
-"""Antenna ratios of a GDS under a stricter reading of the kit's antenna deck (an analysis, not a check).
+"""Antenna ratios of a GDS under a stricter reading of the kit's antenna deck.
 
 The kit's antenna deck exempts every gate whose net reaches a diffusion of at least 0.16 um2 through
 any layer, so a gate that reaches its driver only through a higher metal is never judged at the lower
-ones. This script derives, at run time and into the output folder, a copy of the deck from the kit
-(nothing of the deck is kept in the project) in which a diffusion protects a gate only at the layers
-at which it is already joined to it. It runs that deck with KLayout, then lists each gate whose
-cumulative ratio is over the deck's limit of 200, with its highest cumulative ratio, and, given the
-routed database, the standard cell or macro whose outline holds the gate (the gates of one instance
-are grouped).
+ones, and the flow's own antenna checker sees an SRAM only by its LEF areas. This script derives, at
+run time and into the output folder, a copy of the deck from the kit (nothing of the deck is kept in
+the project) in which a diffusion protects a gate only at the layers at which it is already joined to
+it, and runs it with KLayout on the whole GDS, the SRAMs' metal and gates included. It lists each gate
+whose cumulative ratio is over the deck's limit of 200, with its highest cumulative ratio, and, given
+the routed database, the standard cell or macro whose outline holds the gate (the gates of one
+instance are grouped). It fails when any gate is over the limit.
 
     openroad -python -exit scripts/antenna_strict.py --gds <6_final.gds> --out <folder> [--db <6_final.odb>]
         [--threads N] [--reuse]
 
-It fails on a missing kit deck, GDS or database, when the derivation finds the deck changed, when
-KLayout fails or writes no report, and on a report item that it cannot read. The sign-off's own
-antenna check is not this one and is not changed by it.
+It also fails on a missing kit deck, GDS or database, when the derivation finds the deck changed,
+when KLayout fails or writes no report, and on a report item that it cannot read.
 """
 
 import argparse
@@ -160,6 +160,10 @@ def main():
         x, y = points[0]
         print(f"  {ratio:7.1f}  {key}  {len(points)} polygons near ({x:.2f}, {y:.2f}) um  "
               f"rules {' '.join(sorted(rules))}")
+    if groups:
+        fail(f"{len(groups)} instances hold gates over the ratio of {LIMIT:.0f}, the highest at "
+             f"{max(ratio for ratio, _, _ in groups.values()):.1f}")
+    print(f"antenna_strict.py: PASS no gate over the ratio of {LIMIT:.0f}")
 
 if __name__ == "__main__":
     main()

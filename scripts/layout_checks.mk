@@ -26,12 +26,21 @@ TRUNK_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_trunk.py --db $(FINAL_ODB
 CURRENT_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_current.py --db $(FINAL_ODB) --lef $(TECH_LEF) \
 	--ir $(SIGNOFF_IR)
 OUTLINE_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_outline.py --db $(FINAL_ODB) --floorplan $(FLOW_PLAN)
+DIODE_CHECK = $(LAYOUT_RUN) $(FLOW_ROOT)/scripts/check_diodes.py --db $(FINAL_ODB)
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+# The strict antenna deck takes about half an hour on the whole GDS.
+ANTENNA_CHECK = timeout 5400 openroad -python -exit -threads 2 $(FLOW_ROOT)/scripts/antenna_strict.py \
+	--gds $(FINAL_GDS) --db $(FINAL_ODB) --out $(LAYOUT_WORK)/antenna --threads 4
+ANTENNA_CASE = $(FLOW_ROOT)/tests/cases/phys_antenna_late_diode
+ANTENNA_CASE_RUN = timeout 600 $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/antenna_strict.py --top antenna_case --threads 1
 
-.PHONY: layout-checks check-clock check-trunk check-current check-outline layout-checks-selftest \
-	check-clock-selftest check-trunk-selftest check-current-selftest check-outline-selftest
+.PHONY: layout-checks check-clock check-trunk check-current check-outline check-diodes check-antenna \
+	layout-checks-selftest check-clock-selftest check-trunk-selftest check-current-selftest \
+	check-outline-selftest check-diodes-selftest check-antenna-selftest
 
-layout-checks: check-clock check-trunk check-current check-outline
-layout-checks-selftest: check-clock-selftest check-trunk-selftest check-current-selftest check-outline-selftest
+layout-checks: check-clock check-trunk check-current check-outline check-diodes check-antenna
+layout-checks-selftest: check-clock-selftest check-trunk-selftest check-current-selftest check-outline-selftest \
+	check-diodes-selftest check-antenna-selftest
 
 # Run one check with its log in LAYOUT_WORK: name, command
 define layout_check
@@ -97,3 +106,32 @@ check-outline:
 
 check-outline-selftest:
 	$(call layout_selftest,outline,$(OUTLINE_CHECK))
+
+# Antenna diodes at the SRAM inputs and at the cell inputs that SRAMs drive (flow/macro_diodes.tcl)
+check-diodes:
+	$(call layout_check,diodes,$(DIODE_CHECK))
+
+check-diodes-selftest:
+	$(call layout_selftest,diodes,$(DIODE_CHECK))
+
+# Antenna ratios on the GDS, SRAMs included, under the strict reading of the kit's deck
+check-antenna:
+	$(call layout_check,antenna,$(ANTENNA_CHECK))
+
+# The strict reading on a small layout whose diffusion joins its gate on Metal1 (must pass) and only
+# through Metal3 (must fail, which the kit's own deck passes)
+check-antenna-selftest:
+	@mkdir -p $(LAYOUT_WORK)/selftest/antenna
+	@start=$$SECONDS; work=$(LAYOUT_WORK)/selftest/antenna; \
+	$(FLOW_PYTHON) $(ANTENNA_CASE)/layout.py $$work/joined.gds || exit 1; \
+	$(FLOW_PYTHON) $(ANTENNA_CASE)/layout.py $$work/late.gds --late || exit 1; \
+	echo "check-antenna-selftest: diffusion joined on Metal1"; \
+	$(ANTENNA_CASE_RUN) --gds $$work/joined.gds --out $$work/joined > $$work/joined.log 2>&1 || \
+		{ cat $$work/joined.log; echo "check-antenna-selftest: the good layout failed"; exit 1; }; \
+	echo "check-antenna-selftest: diffusion joined through Metal3 only"; \
+	if $(ANTENNA_CASE_RUN) --gds $$work/late.gds --out $$work/late > $$work/late.log 2>&1; then \
+		cat $$work/late.log; echo "check-antenna-selftest: the late join passed, so the check missed it"; exit 1; \
+	fi; \
+	grep -E -f $(ANTENNA_CASE)/expect $$work/late.log || \
+		{ cat $$work/late.log; echo "check-antenna-selftest: failed without the expected message"; exit 1; }; \
+	echo "check-antenna-selftest: the bad layout was caught, $$((SECONDS - start)) s"
