@@ -6,6 +6,7 @@ from dataclasses import dataclass, field
 SLOT_ENTRIES = 16384
 CAPTURE_WORDS = 1024
 ARM_TO_START = 16
+ARM_TO_PAUSE = 4
 RECORD_DELAY = 14
 LOOP_DELAY = 7
 SUMMARY_DELAY = 17
@@ -706,6 +707,8 @@ class TsaModel:
 
     def _readback_allowed(self, edge):
         if edge < self.readback["ready"]:
+            return False
+        if self.armed and edge >= self.arm_edge + ARM_TO_PAUSE:
             return False
         return self.packet is None and not self.pending_summaries and not self.summary_queue
 

@@ -79,6 +79,7 @@ module tsa_tb;
   localparam int LOOP_LIMIT = 11;
   localparam int STATUS_QUEUE = 16;
   localparam int READBACK_DRAIN = 8;
+  localparam int ARM_TO_PAUSE = 4;
   localparam int SCAN_AHEAD = 64;
 
   // Relations between a replayed packet and its reference
@@ -373,6 +374,7 @@ module tsa_tb;
   int capture_arm_refused = 0;
   int unknown_refused = 0;
   int readback_unwritten = 0;
+  int readback_held = 0;
   int packets_started = 0;
   int packets_cut_by_reset = 0;
   int packets_cut_by_bist = 0;
@@ -1056,6 +1058,7 @@ module tsa_tb;
       return;
     end
     p = open_packets.pop_front();
+    if (readback_expected.size() > 0) readback_held++;
     track_had_summary = 1'b1;
     track_summary_edge = launch;
     if (track_arm_waiting >= 0 && track_arm_waiting - launch > arm_gap_refused) arm_gap_refused = track_arm_waiting - launch;
@@ -1120,6 +1123,15 @@ module tsa_tb;
             want[63:0], want[64]));
     end
     if (last) track_readback = 1'b0;
+  endfunction
+
+  // Read-back pauses from the fourth edge after ARM until the packet's summary has left
+  function automatic void judge_readback_pause(int launch_edge);
+    if (open_packets.size() > 0)
+      fail($sformatf("read-back beat at edge %0d before the summary of packet %0d", launch_edge,
+           open_packets[0].number));
+    else if (track_armed && launch_edge >= track_arm_edge + ARM_TO_PAUSE)
+      fail($sformatf("read-back beat at edge %0d while armed by ARM at edge %0d", launch_edge, track_arm_edge));
   endfunction
 
   // Compare everything but the BIST fields, which the BIST runs judge
@@ -1270,6 +1282,7 @@ module tsa_tb;
       end
       KIND_READBACK: begin
         readback_beats_seen++;
+        judge_readback_pause(launch_edge);
         observe_readback(last, data);
       end
       KIND_STATUS: observe_status(data);
@@ -2267,6 +2280,7 @@ module tsa_tb;
              arm_refused_locked, arm_refused_invalid, arm_refused_summary, start_early, start_unarmed, start_in_packet);
     $display("refused: %0d register, %0d coefficient, %0d sequence writes while armed; %0d discarded words; %0d DISARM",
              locked_writes[1], locked_writes[2], locked_writes[3], discarded_words, disarm_refused);
+    $display("reached: %0d summaries with a read-back waiting behind them", readback_held);
     check(open_packets.size() == 0, $sformatf("%0d packets without a summary", open_packets.size()));
     check(status_expected.size() == 0, $sformatf("%0d status beats missing", status_expected.size()));
     check(readback_expected.size() == 0, $sformatf("%0d read-back beats missing", readback_expected.size()));
@@ -2296,6 +2310,7 @@ module tsa_tb;
               "config lacks a register, coefficient or sequence write while armed");
         check(disarm_refused > 0 && readback_refused > 0 && capture_arm_refused > 0 && unknown_refused > 0,
               "config lacks a refused DISARM, READBACK, CAPTURE_ARM or unknown command");
+        check(readback_held > 0, "config holds no read-back behind a packet's summary");
         check(arm_gap_refused == 0 && arm_gap_accepted == 1,
               $sformatf("ARM judged up to %0d and from %0d cycles after the summary's last beat, want 0 and 1",
               arm_gap_refused, arm_gap_accepted));

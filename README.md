@@ -314,7 +314,10 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   `sched_edges` case, played in the `catch_up` run. The `loop_gains` case, played in the `limits` run,
   saturates the normalized error upward and downward at every `KI` and `KP` and catches the mutant at
   `tsa_error.sv:702`. The `lane_weights` case, played in the `energy` run, correlates with lane weights
-  drawn over the whole signed range and catches the one at `tsa_dot.sv:91`.
+  drawn over the whole signed range and catches the one at `tsa_dot.sv:91`. The bench fails a read-back
+  beat launched from the fourth edge after `ARM` until the packet's summary has left (Sunyani-TSA
+  interface, Capture buffer), and the `config` case holds a read-back behind a summary, which catches
+  the mutant at `tsa_packer.sv:116`.
 - Constraints for the `func`, `shift` and `mbist` modes, and the flow from synthesis to GDS with its CI
   checks, each seen to fail on a bad input (`runs/07_check_selftests.rst`).
 - The project's own scripts, each with bad cases under `tests/cases` that it must fail on: the scan
