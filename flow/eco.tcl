@@ -450,12 +450,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
 proc eco_route {route_args} {
     detailed_route {*}$route_args
     set rounds 0
-    while {[set nets [check_antennas]] && $rounds < 4} {
+    while {[set nets [check_antennas -report_violating_nets]] && $rounds < 4} {
         repair_antennas
         detailed_route {*}$route_args
         incr rounds
     }
     if {$nets} {
+        # Keep the database and the report for the repair that follows by hand
+        check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_left.log
+        write_db $::env(RESULTS_DIR)/5_route_eco_antennas.odb
         error "eco: $nets nets still break an antenna rule after $rounds repairs"
     }
     puts "eco: no antenna violation after $rounds repairs"

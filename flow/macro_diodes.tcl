@@ -65,6 +65,35 @@ proc tsa_macro_diodes {radius status kinds push} {
     # Look up to twice as far for a free site
     set search [expr {2 * $reach}]
     set width [$master getWidth]
+    set targets [tsa_macro_diode_targets $block]
+
+    # Take out the diodes that an edit left without their pin, such as a hold buffer ahead of an SRAM
+    # input, so that the pin's new diode can have their site
+    set near [dict create]
+    foreach iterm $targets {
+        dict lappend near [[$iterm getNet] getName] [tsa_pin_centre $iterm]
+    }
+    set stale 0
+    foreach inst [$block getInsts] {
+        if {![string match macro_diode_* [$inst getName]]} {
+            continue
+        }
+        lassign [tsa_pin_centre [$inst findITerm A]] x y
+        set name [[[$inst findITerm A] getNet] getName]
+        set serves 0
+        if {[dict exists $near $name]} {
+            foreach point [dict get $near $name] {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+                    set serves 1
+                    break
+                }
+            }
+        }
+        if {!$serves} {
+            odb::dbInst_destroy $inst
+            incr stale
+        }
+    }
 
     # Mark the sites that hard blockages and fixed cells take
     set rows [$block getRows]
@@ -95,7 +124,7 @@ proc tsa_macro_diodes {radius status kinds push} {
 
     # Find the pins without a diode on their net within the radius
     set missing {}
-    foreach iterm [tsa_macro_diode_targets $block] {
+    foreach iterm $targets {
         lassign [tsa_pin_centre $iterm] x y
         set served 0
         foreach other [[$iterm getNet] getITerms] {
@@ -213,6 +242,6 @@ proc tsa_macro_diodes {radius status kinds push} {
         [$diode findITerm A] connect [$iterm getNet]
         incr added
     }
-    puts "macro_diodes: $added diodes placed ([join $kinds {, }] pins)"
+    puts "macro_diodes: $stale diodes without their pin taken out, $added placed ([join $kinds {, }] pins)"
     return $added
 }
