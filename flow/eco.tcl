@@ -450,7 +450,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
 proc eco_route {route_args} {
     detailed_route {*}$route_args
     set rounds 0
-    while {[set nets [check_antennas -report_violating_nets]] && $rounds < 4} {
+    while {[set nets [check_antennas]] && $rounds < 4} {
         repair_antennas
         detailed_route {*}$route_args
         incr rounds
