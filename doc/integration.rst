@@ -1,7 +1,7 @@
 Sunyani-TSA integration notes
 =============================
 
-``tsa`` is one flat hard block of 2,610.24 x 1,459.08 um (3.809 mm2 in run 101) in IHP SG13G2, with its
+``tsa`` is one flat hard block of 2,610.24 x 1,459.08 um (3.809 mm2 in runs 101 and 108) in IHP SG13G2, with its
 signals routed on Metal2 to TopMetal1. Its west edge takes the sample stream from the digitizer receive
 logic, its east edge sends results to the result DMA, and the clock, resets, TAP and scan pins are on
 the north edge. The supply enters at five TopMetal1 taps per rail on each of the north and south edges,
@@ -9,19 +9,22 @@ and TopMetal2 over the block is yours. What the block does at its ports is in th
 and how it is built is in the plan.
 
 The hand-off views in ``views/`` (abstract LEF, Liberty views of ``func`` and ``shift`` at three
-corners, and the integration SDC) and the generated tables of pins, taps and scan chains are of run
-101, the block's final layout. Run 101 is the ECO round of ``make signoff FLOW_THREADS=7`` at commit
-33372db, which builds the mended RTL of commit 08e4da3, run on the routed database that the flow's
-earlier stages give at that commit (run 98). The round was kept, and the GDS, the views and the
-sign-off checks followed it. It changed 8,372 cells and routed the whole block again, and left
-0.037 ns of setup and 0.005 ns of hold at the sign-off. ``make signoff`` from a clean clone at the same
-commit (run 102) wrote the same final database byte for byte. Run 101's views were copied into ``views/``
-(``make handoff`` and ``make handoff-update``), and ``signoff run --record`` on the same database at
-commit cbeda8d is run 104, which rebuilt the views and found them equal to the committed ones.
-``make check-model`` timed every port of the six Liberty views of run 101 within 20 ps of the flat
-block (14.7 ps at most). Run 91 has the same outline, pins and taps as run 101. The port slacks, clock
-insertion delays, port register spreads, IR drops, tap currents and scan counts below are of run 101
-as well. A few figures are still from release 1.0 (run 71), and each of them names its run.
+corners, and the integration SDC) are of run 108, the block's final layout. Run 108 is the mended RTL
+of commit 08e4da3 with an antenna diode beside every SRAM signal input and every cell input that an
+SRAM drives: the flow at commit 072894f through detailed routing and one ECO round at commit 9eb032d.
+``signoff run --record`` on it with its views at commit 0abc835 is run 111, which rebuilt the views
+and found them equal to the committed ones. ``make check-model`` timed every port of the six Liberty
+views of run 108 within 20 ps of the flat block (14.7 ps at most). Run 108 has the same outline, pins
+and taps as run 101, and its abstract LEF differs from run 101's only in the pins' antenna areas.
+
+The generated tables of pins, taps and scan chains, and the port slacks, clock insertion delays, port
+register spreads, IR drops, tap currents and scan counts below are of run 101, the block before the
+SRAM diodes. Run 101 is the ECO round of ``make signoff FLOW_THREADS=7`` at commit 33372db, run on
+the routed database that the flow's earlier stages give at that commit (run 98). It changed 8,372
+cells and routed the whole block again, and left 0.037 ns of setup and 0.005 ns of hold at its
+sign-off (run 104). ``make signoff`` from a clean clone at the same commit (run 102) wrote the same
+final database byte for byte. Run 91 has the same outline, pins and taps as run 101. A few figures
+are still from release 1.0 (run 71), and each of them names its run.
 
 Pin and tap positions follow from the outline, which the floorplan step derives from the synthesized
 area, and they agree with the pin orders and taps that it writes (``tsa_pins_west.csv``,
@@ -537,6 +540,14 @@ million transfers a second, which leaves about 8.2 million for configuration and
 Known limitations
 -----------------
 
+- Run 108, whose views are committed, is not signed off. Its sign-off (run 111) ended in SIGNOFF OPEN,
+  with 29 checks passed and one load over its limit: ``A_DOUT[4]`` of ``capture_bank2`` drives
+  64.24 fF against 64 fF at the slow corner. Its setup slack is 0.018 ns at the slow corner and its
+  hold slack 0.016 ns at the fast corner, and clock pin slew is 136.63 ps at the typical corner. Of
+  the project's own checks, clock skew (0.970 ns at the slow corner against 0.6 ns), the trunk's
+  layers, the diodes of seven SRAM-driven buffers (up to 80.6 um away) and one gate at a strict
+  antenna ratio of 200.6 (``input1596``, the input buffer of ``rst_n``) fail. Its figures below are
+  not measured; run 101's are.
 - Run 101 is not signed off. Its sign-off (run 104) ended in SIGNOFF OPEN, with 29 checks passed and
   the ``rtl`` check open. That check pairs neither the recoded state register of ``u_capture`` nor 166
   other registers of the RTL, and so finds 448 registers and the write enables of four capture SRAMs

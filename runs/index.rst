@@ -374,6 +374,44 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        SIGNOFF OPEN (rtl)
 105    51,553          CI at a3629b5, all steps  not read     not read  not read   not read            not read     none
                        passed in 9 min 3 s
+106    51,553          make place cts at         -0.285 ns    not read  -0.163 ns  0 (router)          not read     ``32_sram_diodes.rst``
+                       fb8d60d, then grt route   (ECO
+                       at 072894f with the SRAM  extraction)
+                       diodes (2,974 and 672)
+                       from a clean clone; ECO
+                       round stopped: 2 antenna
+                       violations after each of
+                       three repairs
+107    51,553          make grt route eco gds    +0.037 ns    not read  +0.005 ns  0 (router)          not read     ``32_sram_diodes.rst``
+                       at fb8d60d (run 101's     (ECO
+                       flow) on run 106's tree   extraction)
+                       database; make
+                       check-antenna: 4 SRAM
+                       gates over 200, up to
+                       227.6
+108    51,553          make eco at 9eb032d on    +0.018 ns    0         +0.016 ns  0 (router)          55.51%       ``32_sram_diodes.rst``
+                       run 106's routed          (sign-off)
+                       database: round clean
+                       after three antenna
+                       repairs; make gds and
+                       make signoff-checks:
+                       SIGNOFF FAIL on
+                       electrical, rebuilt,
+                       record
+109    51,553          signoff run --record on   +0.018 ns    0         +0.016 ns  n/a                 55.51%       ``32_sram_diodes.rst``
+                       run 108's database at     (sign-off)
+                       5659ca0 with its views:
+                       SIGNOFF FAIL on
+                       electrical (one pin,
+                       64.24 fF)
+110    51,553          trial: second ECO round   not read     not read  not read   n/a                 not read     none
+                       on run 108's database,
+                       not run to the end
+111    51,553          signoff run --record on   +0.018 ns    0         +0.016 ns  n/a                 55.51%       ``32_sram_diodes.rst``
+                       run 108's database at     (sign-off)
+                       0abc835 with the load
+                       miss pending: SIGNOFF
+                       OPEN (electrical)
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

@@ -7,15 +7,15 @@ transmitter's timing with a loop, and sends one 64-bit record per pulse and a su
 one flat block, `tsa`, in IHP SG13G2 at 133 MHz (7.518 ns at the slow corner), with 11 SRAM macros,
 a capture buffer with read-back, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/route_layout_101.png" alt="Routed layout of run 101" width="480">
+<img src="runs/route_layout_108.png" alt="Routed layout of run 108" width="480">
 
-The picture is run 101's final layout, the mended RTL's block (`make route-image` on its final
-database): the macro rows on the east with their 140 um gaps, the lanes and timing loop in the west
-column, and the TopMetal1 straps with their tap pairs at the north and south edges. Signals cross the
-SRAM rows on TopMetal1 or in the row gaps, since Metal4 is blocked over every SRAM.
-`runs/route_layout.png` is release 1.0's (run 71), and `runs/place_layout.png` and `runs/congestion.png`
-are the placement and global routing of run 67, which `make place-image` and `make grt-image` drew
-byte for byte again from run 71.
+The picture is run 108's final layout, the mended RTL's block with diodes at its SRAM pins (`make
+route-image` on its final database): the macro rows on the east with their 140 um gaps, the lanes and
+timing loop in the west column, and the TopMetal1 straps with their tap pairs at the north and south
+edges. Signals cross the SRAM rows on TopMetal1 or in the row gaps, since Metal4 is blocked over every
+SRAM. `runs/route_layout_101.png` is run 101's, `runs/route_layout.png` is release 1.0's (run 71),
+and `runs/place_layout.png` and `runs/congestion.png` are the placement and global routing of run 67,
+which `make place-image` and `make grt-image` drew byte for byte again from run 71.
 
 ## Mended RTL and its layout
 
@@ -37,45 +37,51 @@ Each RTL fault has a testbench case that fails on the RTL of c69f509 and passes 
 pass, and so do mutants and coverage on a clean clone of 80695be. The record latency is still 15
 cycles and the loop latency 10.
 
-**Status of the mended RTL: SIGNOFF OPEN, on the sign-off's `rtl` check alone.** Its block is run
-101: run 98's routed database (`make signoff FLOW_THREADS=7` at a8b9def, through detailed routing)
-with one ECO round (`make eco` at 33372db), its GDS and the whole sign-off. `make signoff
-FLOW_THREADS=7` from a clean clone of 33372db (run 102) drew the same routed and final databases
-byte for byte, and the commits since then change no stage of the flow but the number of ECO rounds,
-which is now the one that run 101 ran. The record run (run 104, `signoff run --record` at cbeda8d,
-with run 101's views in `views/`) ended in **SIGNOFF OPEN**: 29 checks pass, the rebuilt views (8 of
-8), DRC, LVS, antennas, IR and every timing check among them, and `rtl` is open as a `tool:` row of
-`signoff/pending` (`runs/31_eco_closure.rst`). Its figures:
+**Status of the mended RTL: SIGNOFF OPEN, on one pin's load.** Its block is run 108: the flow at
+072894f through detailed routing (run 106, from a clean clone; the stages up to the clock tree are
+those of fb8d60d, which the commit does not change), one ECO round at 9eb032d (`make eco`), its GDS
+and `make signoff-checks`. The commits since 9eb032d change no stage of the flow but for one flag,
+taken off the ECO's antenna loop, with which `check_antennas` printed nothing more. Every SRAM signal input and every cell input that an SRAM drives has an
+antenna diode beside it (`flow/macro_diodes.tcl`, below). The record run (run 111, `signoff run
+--record` at 0abc835, with run 108's views in `views/`) ended in **SIGNOFF OPEN**: 29 checks pass,
+`rtl`, the rebuilt views (8 of 8), DRC, LVS, antennas, IR and every timing check among them, and
+`electrical` is open on one row of `signoff/pending` (`runs/32_sram_diodes.rst`). Its figures:
 
-- Setup +0.037 ns at the slow corner (`u_error/e7_x[5]` to `u_error/e8_x[11]`), hold +0.005 ns at the
-  fast corner (`u_packer/gen_entry[12]` to the scan input of `gen_entry[2]`), in `func` and `mbist`
-  alike; clock pin slew 132.48 ps (limit 150); no slew, load or fanout miss, the worst load 62.87 fF
-  against 64.
-- Port skew 0.113 ns in `func` (limit 0.5) and 0.478 ns in `shift` (limit 1.2); 95.57 mW of workload
-  power and 0.44% of static IR drop (limit 1.6%); die 2,610.24 x 1,459.08 um (3.809 mm2), 54.95%
+- Setup +0.018 ns at the slow corner (`u_interp/u_scheduler/segment[1]` to `remaining[10]`), hold
+  +0.016 ns at the fast corner (`u_capture/u_readback_data/value[46]` to the scan input of
+  `u_packer/gen_entry[15]` value[49]), in `func` and `mbist` alike; clock pin slew 136.63 ps (limit
+  150); no slew or fanout miss.
+- One load miss: `capture_bank2/u_macro/A_DOUT[4]` at 64.24 fF against 64 fF at the slow corner in
+  every mode (58.06 fF typical). Its 218 um net to a repair buffer carries that buffer's diode
+  (1.1 fF), and the ECO buffers an SRAM output at its pin only where its extraction ahead of the
+  reroute puts the net within 15% of the limit.
+- Port skew 0.104 ns in `func` (limit 0.5) and 0.516 ns in `shift` (limit 1.2); 95.65 mW of workload
+  power and 0.43% of static IR drop (limit 1.6%); die 2,610.24 x 1,459.08 um (3.809 mm2), 55.51%
   utilization.
 
-The `rtl` check fails to pair `u_capture`'s recoded state register and 166 merged registers on run
-101's final netlist, and then finds 448 registers and four SRAM write enables different from the
-RTL. It does the same on run 98's routed netlist before the ECO, and passes at the same commit on
-run 91's final netlist, whose synthesized netlist is run 101's line for line (source attributes
-aside); the sign-off's `equiv` check proves run 101's final netlist equal to that synthesized
-netlist, and `u_capture`'s state logic is cell for cell run 91's but for one buffer's size. The
-project keeps the design as it is and lets `make check-synth` stand in: it synthesizes the current
-RTL with the flow's settings and finds the layout's synthesized netlist equal to it line by line
-(run 101: 348,950 lines). That the synthesis keeps the RTL's function rests on the `rtl` pass of run
-91, not on a proof of run 101's netlist.
+The `rtl` check pairs every register with the RTL again on run 108 (6,036 of 6,111 next states
+proved, 75 on random cycles, and all 2,974 SRAM inputs), so its two `tool:` rows of run 101 are gone.
 
-Of the project's own checks on run 101, the scan flush (8 chains, 6,168 flops), the reset simulation,
-current density, the outline and `check-synth` pass. Two fail and are open in `signoff/pending`:
+The strict antenna reading (`make check-antenna`) found four SRAM gates over the ratio of 200 on the
+layout of run 101's flow (run 107, rebuilt at fb8d60d): 227.6 in `capture_bank3`, 220.2 in
+`coef_mem`, 202.4 in `capture_bank4` and 201.4 in `capture_bank0`. On run 108
+no SRAM gate is over 200; one gate is, `input1596`, the input buffer of `rst_n` 555 um from its pin,
+at 200.6 from Metal5 up.
 
-- Clock skew: 0.899 ns at the slow corner against 0.6 ns (insertion 2.899 ns, within 3.0). The two
-  latest sinks, in `u_config/u_argument`, hang behind a far-sink buffer whose input net runs 3,030 um
-  around `capture_bank4` and `capture_bank6`, since the clock keeps to Metal4 and Metal5 and Metal4 is
-  blocked over the SRAMs; the earliest, in `u_error`, launch paths with under 0.2 ns to spare, so the
-  ECO's clock window leaves them. Release 1.0 met it at 0.565 ns.
-- The trunk's layers: 241 of 2,970 trunk nets run 6,143 um off Metal4 and Metal5 (release 1.0: 63 nets,
-  3,563 um), as on release 1.0 with more trunk nets from the ECO's window buffers.
+Of the project's own checks on run 108, the scan flush (8 chains, 6,168 flops), the reset simulation,
+current density, the outline and `check-synth` pass. Four fail and are open in `signoff/pending`:
+
+- Clock skew: 0.970 ns at the slow corner against 0.6 ns (insertion 2.947 ns, within 3.0), from
+  `u_error/discriminator[0]` at 1.977 ns to `u_interp/u_scheduler/chunk_base[52]` at 2.947 ns. In
+  run 101 the latest sinks hung behind a far-sink buffer whose input net runs around two SRAM rows,
+  and the earliest, in `u_error`, launch paths with under 0.2 ns to spare, so the ECO's clock window
+  leaves them. Release 1.0 met it at 0.565 ns.
+- The trunk's layers: 236 of 2,900 trunk nets run 6,141 um off Metal4 and Metal5 (release 1.0: 63 nets,
+  3,563 um).
+- SRAM diodes (`check-diodes`): 7 of 3,646 pins have no diode within 20 um, all inputs of the ECO's
+  buffers at SRAM outputs, the farthest at 80.6 um, since the ECO places their diodes in free sites
+  only, with every other cell locked, and found none nearer.
+- The strict antenna reading (`check-antenna`): `input1596` at 200.6, above.
 
 The way there, in the run records: run 81 (`make signoff` at 08e4da3) routed at -1.847 ns and its
 ECO lost ground on long read-back select wires (`runs/28_rtl_mends.rst`). The flow now buffers weak
@@ -83,39 +89,46 @@ gates whose nets cross an SRAM row and gives global routing all of Metal5 outsid
 routed clean at -0.302 ns (`runs/29_row_crossings.rst`). Its ECO reroute left spacing violations
 because global routing counted TopMetal1 tracks beside the straps that the spacing rule does not
 allow; the flow holds them out of global routing, and mirrors the cell of a net that the extraction
-splits (runs 95 to 100, `runs/30_eco_reroute.rst`). Run 98 then routed clean at -0.212 ns, and its ECO
-stopped in the incremental global route (`GRT-0183`) on a trunk net. The ECO now routes its changed
-trunk nets globally without the trunk rule and gives it back for detailed routing (33372db), and run
-101's round finished clean in 73 minutes. A second round (run 103) stalled in the router's repair after
-its antenna fixes, so `make signoff` runs one round.
+splits (runs 95 to 100, `runs/30_eco_reroute.rst`). The ECO routes its changed trunk nets globally
+without the trunk rule, and run 101's round finished clean (`runs/31_eco_closure.rst`). With the SRAM
+diodes, run 106 routed clean at -0.285 ns, and its ECO round found two antenna violations after each
+of three repairs. Its log does not name them. The round had placed 138 new diodes for SRAM pins
+behind its hold and output buffers while the old diodes of those pins, no longer beside any pin of
+their nets, kept the sites beside the SRAMs. The ECO now takes such diodes out first, and run 108's
+round finished clean after three antenna repairs (65, 3 and 2 nets) in 75 minutes.
 
-The views in `views/`, `runs/signoff.csv`, `doc/integration_pins.rst` and the integration notes'
-figures are run 101's (the notes name the run of each figure). The committed views, written by `make
-handoff` from run 101's final database and the sign-off's extraction (run 104's `rebuilt` check found
-all 8 equal to the ones rebuilt):
+The views in `views/` and `runs/signoff.csv` are run 108's. `doc/integration.rst`,
+`doc/integration_pins.rst` and `runs/ir_map.png` are run 101's (the notes name the run of each figure);
+run 108 has the same outline, pins and taps, and `make check-model` put every port of its six Liberty
+views within 20 ps of the flat block (14.7 ps at most). The committed views, written by `make handoff`
+from run 108's final database and the sign-off's extraction (run 111's `rebuilt` check found all 8
+equal to the ones rebuilt):
 
 | View | Bytes | SHA-256 |
 |---|---|---|
-| `views/tsa.lef` | 59,527 | `236554b32c16b3f3b4c9eea82ec66ac830afb92337913f47e5fe0058ad3ef8a4` |
-| `views/tsa_func_slow.lib` | 421,005 | `e7525e69351678db002c5d71e33bf16916a49f2adb8b8339f0696a561e875b2b` |
-| `views/tsa_func_typ.lib` | 421,176 | `fbf2bfea07fff284e78e888b8b7c2ed7b91651c5baa17ec01b65777aa1fa77f3` |
-| `views/tsa_func_fast.lib` | 420,458 | `88ab8cb54ec386c2a909a8860ec0c8404b82517eb340a860a10ade6164526170` |
-| `views/tsa_shift_slow.lib` | 422,922 | `524b019a831a77248f7723da802f675bee0e3e69d00cf5ffd3dfd8508bda7905` |
-| `views/tsa_shift_typ.lib` | 423,092 | `7076f01707d0208ad1fa0d07002352d219af758910dfe1fd58e20bbc6a57dd5e` |
-| `views/tsa_shift_fast.lib` | 422,366 | `da96069ac952f733373f06ad76d6dc9f78cf7136797f606890cb53b775695b9d` |
+| `views/tsa.lef` | 59,498 | `0c58fc92159c820688fd59a26711709f0c40893dacc5ba85d8ca64f9aa7d4cff` |
+| `views/tsa_func_slow.lib` | 420,949 | `19020438b7bcd84368efb575a10c06e00b0aecd79f9457a18ae6f7ffbd3a2d97` |
+| `views/tsa_func_typ.lib` | 420,144 | `57f058dc38eb71cea1b7616f255dbc0a07bb7c943eafb53704c30f673587087f` |
+| `views/tsa_func_fast.lib` | 421,241 | `1d90a58731db8d8d8cbda59e8251aa613a9296daa4e4e9c0776202278d4485cc` |
+| `views/tsa_shift_slow.lib` | 422,866 | `d1d2a2823fb7e2a611d3f5f7423f94dd52f42f09555ee362e4cec328ef97e433` |
+| `views/tsa_shift_typ.lib` | 422,056 | `546c3215bad48c5e27d157b52089f79a135d3a5f8197d60dbe90a9a221a38b7d` |
+| `views/tsa_shift_fast.lib` | 423,153 | `0d3009361659a463e2968ba4a35100c37fe032eb788ca20c2cc18b292cb576d2` |
 | `views/tsa_integration.sdc` | 6,830 | `f318fae0992ca0c8374f402144f0aff8e250aaaea35a937ba2fa845f045bf9f3` |
 
-Views too large to commit, as run 101's `make handoff` wrote them into `build/handoff/` (the GDS is
+Views too large to commit, as run 108's `make handoff` wrote them into `build/handoff/` (the GDS is
 the flow's `6_final.gds`, byte for byte):
 
 | View | Bytes | SHA-256 |
 |---|---|---|
-| `tsa.gds` | 106,434,380 | `ef65932913341cad4d55ff5adb6c35e1c3426494053b42616284291a18aaa7fc` |
-| `tsa_slow.spef` | 76,597,631 | `a26f72bdc4ca8340fd9f5a684fbecf5828ec3345f889231e17f5c93b32b721c2` |
-| `tsa_typ.spef` | 76,597,628 | `4354d404221ba87660abb2058e48a4c3aeb1e16900e208410461ecc7b9337d01` |
-| `tsa_fast.spef` | 76,597,631 | `a572902ead246eae779b9df3673edf4502896ede10f6a99c538185bd7d25f7e1` |
-| `tsa.v` | 11,903,572 | `16cbd6a297c3fef118308047407527493af175b1290fb8e6957f900537b94c0b` |
-| `tsa_pg.v` | 13,832,423 | `974edaec2cc13998f46a9579a7a8732341912755d90d9b523c677c8df347fb9e` |
+| `tsa.gds` | 107,609,010 | `5ca9237bbd935fcbfe5e9891e517f09c6b411b7e55319abe9d79627ad7df3e5f` |
+| `tsa_slow.spef` | 77,741,157 | `1c1098b09b40d22f1ba6d96269d484abed98aa67c29a33a2b27a85b804252ad2` |
+| `tsa_typ.spef` | 77,741,154 | `1380b86c97b93d9e16b63de35b95b059e60686e5328a5f5de91ba2c80184ca68` |
+| `tsa_fast.spef` | 77,741,157 | `4812680c0213426fe052ecf453f970f295411b3778fd7f4459fb63df0a178548` |
+| `tsa.v` | 12,109,193 | `df6dce011866997c0168f7417bd7925c2198da0de4bd34aa08251fc5e78c609e` |
+| `tsa_pg.v` | 14,153,184 | `586bff2b608a7e85c9a449b6d1fe36b46bf5e7049b5f3b5e40858af36b313d82` |
+
+Run 101, the block before the SRAM diodes, signed off open on the `rtl` check alone (run 104: setup
++0.037 ns, hold +0.005 ns, the worst load 62.87 fF); its views are in the history at cbeda8d.
 
 ## Release 1.0
 
@@ -129,7 +142,7 @@ own checks (see Open below, with its four attempts). `make signoff` in a clean c
 **SIGNOFF PASS** with the same 31 checks. The figures in the Status table name their run and commit.
 
 Release 1.0's views, written by `make handoff` from run 71's final database and the sign-off's
-extraction, as committed at `v1.0` (`views/` now holds run 101's):
+extraction, as committed at `v1.0` (`views/` now holds run 108's):
 
 | View | Bytes | SHA-256 |
 |---|---|---|
@@ -243,6 +256,17 @@ aspect 1.796, 53.88% final utilization with the tree and repair cells in run 71)
 | Scan flush, reset, current density, outline, mended RTL | pass | pass: 8 chains, 6,168 flops; 7 outputs known; within 60%; 54.95%, 1.789, 3.809 mm2 | run 101 | 33372db |
 | Layout's netlist against a synthesis of the current RTL (`make check-synth`) | equal | 348,950 lines equal, source attributes aside | run 101 | 4da95d5 |
 | Hand-off views of the mended RTL against the flat block (`make check-model`) | within 20 ps | every port of six views; worst +14.7 ps (`trst_n` setup, `shift`, slow, 50 fF load) | run 101 | a3629b5 |
+| Strict antenna reading of run 101's flow (`make check-antenna`) | no gate over 200 | four SRAM gates over: 227.6 (`capture_bank3`), 220.2 (`coef_mem`), 202.4, 201.4; fails | run 107 | fb8d60d, 072894f |
+| SRAM diodes placed ahead of global routing | a diode within 20 um of every SRAM input and SRAM-driven cell input | 2,974 and 672 diodes, 0.3 um average displacement, HPWL +0.6%; no overflow; detailed routing clean in 58 min | run 106 | 072894f |
+| ECO round with the SRAM diodes | runs to the end | stopped: the antenna repair found 2 nets after each of three reroutes; mended in 9eb032d | run 106 | 072894f |
+| ECO round, diodes without their pin taken out | runs to the end | clean after three antenna repairs (65, 3, 2 nets), 75 min; setup +0.018 ns, hold +0.016 ns at its extraction | run 108 | 9eb032d |
+| Sign-off with the SRAM diodes (`signoff run --record`, run 108's views) | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `rtl` and rebuilt (8 of 8) among them; `electrical` open on `capture_bank2` `A_DOUT[4]` at 64.24 fF (limit 64) | run 111 | 0abc835 |
+| Setup and hold with the SRAM diodes, sign-off extraction | no negative slack | +0.018 ns slow (`u_interp/u_scheduler/segment[1]` to `remaining[10]`), +0.016 ns fast | run 111 | 0abc835 |
+| Clock pin slew, port skew, IR with the SRAM diodes | within limits | 136.63 ps; 0.104 ns (`func`), 0.516 ns (`shift`); 0.43% at 95.65 mW | run 111 | 0abc835 |
+| SRAM diodes on run 108 (`make check-diodes`) | every pin within 20 um | 3,639 of 3,646; the ECO's 7 SRAM output buffers up to 80.6 um away; fails, open | run 108 | 9eb032d |
+| Strict antenna reading of run 108 (`make check-antenna`) | no gate over 200 | no SRAM gate; `input1596` at 200.6; fails, open | run 108 | 9eb032d |
+| Clock insertion and skew with the SRAM diodes, slow corner | at most 3.0 ns and 0.6 ns | insertion 2.947 ns, skew 0.970 ns: fails, open | run 108 | 9eb032d |
+| Trunk, scan flush, reset, current, outline, `check-synth`, `check-model` with the SRAM diodes | pass | trunk fails (236 nets, 6,141 um), open; the others pass (55.51%, 3.809 mm2; worst +14.7 ps) | run 108 | 9eb032d |
 | Setup and hold of the mended RTL, routed, ECO's extraction | no negative slack | -0.302 ns slow (run 81: -1.847 ns), -0.021 ns fast; ECO round 1 reached -0.095 ns before its reroute, which left three spacing violations, so the round was dropped; SIGNOFF FAIL on the routed block | run 91 | 6c22c4a |
 | Throughput (`bench_pulses_per_kcycle`) | at least 1,000 | 1,000 | run 73 | 144bfce |
 | Record latency (`bench_record_latency_cycles`) | at most 18 | 15 | run 73 | 144bfce |
@@ -294,11 +318,19 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 - The five faults of release 1.0 (DISARM against a start mark, the loop filter's bias, the Update-DR
   and Update-IR edge, the BIST status under `rst_n`, the scan reset reason), each RTL fault with a
   bench case that fails on c69f509 and passes now (`runs/28_rtl_mends.rst`).
-- The mended RTL's layout with its timing closed: run 101, one ECO round on run 98's routed block,
-  signed off in run 104 with every check but `rtl` passing (setup +0.037 ns, hold +0.005 ns, no slew,
-  load or fanout miss, DRC, LVS, antennas and IR clean, rebuilt views equal), and `make signoff` from a
-  clean clone drawing the same databases byte for byte (run 102; `runs/31_eco_closure.rst`). Its views
-  are in `views/` and its figures in `runs/signoff.csv`.
+- The mended RTL's layout with its timing closed: run 108, one ECO round on run 106's routed block,
+  signed off in run 111 with every check but `electrical` passing (setup +0.018 ns, hold +0.016 ns,
+  no slew or fanout miss, DRC, LVS, antennas, IR and `rtl` clean, rebuilt views equal), and one load
+  0.24 fF over its limit (below). Its views are in `views/` and its figures in `runs/signoff.csv`. Run
+  101 before it, without the SRAM diodes, signed off open on `rtl` alone (run 104), and `make signoff`
+  from a clean clone drew its databases byte for byte (run 102; `runs/31_eco_closure.rst`).
+- Antenna diodes beside every SRAM signal input and every cell input that an SRAM drives, placed
+  ahead of global routing and kept by the ECO (`flow/macro_diodes.tcl`, runs 106 and 108), and two
+  checks of the project: `make check-diodes` and the strict antenna reading of the GDS with the SRAMs'
+  own metal and gates, `make check-antenna`, each with bad cases (`runs/32_sram_diodes.rst`). The
+  four SRAM gates over 200 on the layout of run 101's flow (run 107) are under it on run 108.
+- The `rtl` check pairs every register with the RTL on run 108 (run 111), so the two `tool:` rows
+  of run 101 are gone.
 - The ECO's incremental global route no longer stops with `GRT-0183`: the changed trunk nets go
   without the trunk rule through it and get the rule back for detailed routing (33372db, run 101).
 - The ECO's reroute beside the TopMetal1 straps: global routing no longer counts the tracks that the
@@ -323,8 +355,9 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
 - The project's own scripts, each with bad cases under `tests/cases` that it must fail on: the scan
   flush through all eight chains and the four-state reset simulation (`scripts/scan_flush.py`,
   `scripts/reset_sim.py`), clock insertion and skew, the trunk's rule, width and layers, current
-  density from the sign-off's `ir/*.current.csv`, and utilization and outline
-  (`scripts/check_clock.py`, `check_trunk.py`, `check_current.py`, `check_outline.py`), and the
+  density from the sign-off's `ir/*.current.csv`, utilization and outline, SRAM diodes and the strict
+  antenna reading (`scripts/check_clock.py`, `check_trunk.py`, `check_current.py`, `check_outline.py`,
+  `check_diodes.py`, `antenna_strict.py`), and the
   equivalence scripts of the two timing changes (`scripts/equiv_error.sh`,
   `scripts/equiv_datapath.sh`). They compare with the RTL before those changes, and
   `scripts/equiv_error.sh`, `scripts/equiv_scheduler.sh` and `scripts/equiv_decode.sh` pass at
@@ -421,31 +454,38 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   up to 0531f85): port slacks per group and mode (`scripts/port_slack.py`, every session passing),
   clock insertion per corner, the tree's levels and cells and the trunk's share on Metal4 and Metal5
   (`scripts/clock_tree_report.py`), power by unit (`scripts/power_by_unit.py`), tap currents, and the
-  IR drop map of both rails (`runs/ir_map.png`, `make ir-image`). The BIST simulation with extracted
-  delays was run on release 1.0's netlist only (run 74), not on run 101's.
+  IR drop map of both rails (`runs/ir_map.png`, `make ir-image`). They were not run on run 108, whose
+  views are committed now. The BIST simulation with extracted delays was run on release 1.0's netlist
+  only (run 74), not on run 101's or run 108's.
 
 ### Open
 
-- The sign-off of the mended RTL ends in SIGNOFF OPEN, not PASS (run 104): the `rtl` check pairs
-  neither `u_capture`'s recoded state register nor 166 merged registers of run 101's final netlist,
-  though it passes on run 91's, from the same synthesized netlist, at the same commit. It is a `tool:`
-  row of `signoff/pending`, and `make check-synth` with the sign-off's `equiv` stands in; that the
-  synthesis keeps the RTL's function rests on run 91's `rtl` pass, not on a proof of run 101.
-- Clock skew of the mended RTL (`check_clock.py`): 0.899 ns at the slow corner against 0.6 ns (run
-  101). The latest sinks hang behind a far-sink buffer whose input net detours 3,030 um around two SRAM
-  rows on Metal4 and Metal5, and the earliest launch paths that the ECO's clock window may not delay
-  (`runs/31_eco_closure.rst`). Without the two latest sinks the skew would still be 0.740 ns, so
-  both ends have to move. Neither a path through a row gap for such a net nor a far-sink buffer placed
-  by its driver is in the flow.
-- The mended RTL's margins are thin: +0.037 ns of setup and +0.005 ns of hold at the sign-off (run
-  104). A second ECO round (run 103) stalled in the detailed router's repair after its antenna fixes
-  and was stopped.
+- The sign-off of the mended RTL ends in SIGNOFF OPEN, not PASS (run 111): `capture_bank2`'s
+  `A_DOUT[4]` drives 64.24 fF against 64 fF at the slow corner, a 218 um net to a repair buffer and
+  that buffer's SRAM diode. The ECO buffers an SRAM output at its pin only where its extraction ahead
+  of the reroute puts the net within 15% of the limit, and the net came out longer. A second ECO round
+  was not run to the end in this state of the flow.
+- Clock skew of the mended RTL (`check_clock.py`): 0.970 ns at the slow corner against 0.6 ns (run
+  108; run 101: 0.899 ns). In run 101 the latest sinks hung behind a far-sink buffer whose input net
+  detours 3,030 um around two SRAM rows on Metal4 and Metal5, and in both runs the earliest launch
+  paths that the ECO's clock window may not delay (`runs/31_eco_closure.rst`). In run 101, without the
+  two latest sinks the skew would still have been 0.740 ns, so both ends have to move. Neither a path
+  through a row gap for such a net nor a far-sink buffer placed by its driver is in the flow.
+- The mended RTL's margins are thin: +0.018 ns of setup and +0.016 ns of hold at the sign-off (run
+  111). A second ECO round on run 101 (run 103) stalled in the detailed router's repair after its
+  antenna fixes and was stopped.
+- Seven SRAM-driven pins, the inputs of the ECO's buffers at SRAM outputs, have their diodes 20.5 to
+  80.6 um away in run 108 (`check-diodes`), since the ECO places them in free sites only, with every
+  other cell locked. One gate is over the strict antenna ratio (`check-antenna`): `input1596`, the
+  input buffer of `rst_n`, at 200.6 from Metal5 up, on a net that carries no diode and that the
+  sign-off's antenna check passes.
 - A mutant draw on the mended RTL left a lost reset of `u_error.e7_integral_round`, which E7 loads
   before any loop update reads it, so no port can see it. The `bist_close` gate in `start_now` can't be
   reached from the ports with today's timing (the bench showed it with the close moved earlier in a
   scratch copy), so a mutant there would survive too.
-- The trunk's layers (`check_trunk.py`): 241 of 2,970 trunk nets run 6,143 um off Metal4 and Metal5 in
-  run 101, the longest piece 286.6 um of `clknet_5_27_0_clk_regs` on Metal3; the ECO's window buffers
+- The trunk's layers (`check_trunk.py`): 236 of 2,900 trunk nets run 6,141 um off Metal4 and Metal5 in
+  run 108 (run 101: 241 nets, 6,143 um), the longest piece 187.7 um of `clknet_5_27_0_clk_regs` on
+  Metal3; the ECO's window buffers
   make many more nets trunk nets. In runs 71 and 77 (release 1.0), 63 nets ran 3,563 um off them, the
   longest piece 615.8 um of `clknet_5_12_0_u_capture/u_din_south/register_clk` on Metal3. Four
   attempts: holding every clock net to Metal4 and Metal5 (run 13) did not route, since those layers
@@ -465,13 +505,6 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   (-2.823 ns against the worst path's -0.434 ns in round 1 of runs 71 and 78). Run 78 found the hold
   figures true at round 1's hold decision, but that is one round: the flow still reads the figure
   there without first dropping the timer's arrivals, and nothing checks it.
-- A stricter reading of the kit's antenna deck (run 79, `scripts/antenna_strict.py`, on the layout of
-  runs 71 and 77), in which a driver protects a gate only at the layers that already join them, finds
-  eight gates over the ratio of 200 on a layout that the sign-off's antenna check passes. Seven lie within
-  10% of it (215.4 at most); `place27383/A` reads 271.5, on the BIST address net `net31457` into
-  `capture_bank5`'s `A_BIST_ADDR[2]`, where OpenROAD reads 194.92 from the SRAM's LEF values. The
-  SRAM-fed nets carry no diode, since the ECO's last antenna repair runs without a ratio margin. The
-  flow is unchanged.
 - The sign-off run leaves out the kit's extra DRC rules, as a release of a block over 10,000 cells does.
 - The carry-save dot products are proved only for one-term trees. The four-term trees rest on 2 million
   random cycles per unit against the old RTL (`scripts/equiv_datapath.sh`), which is simulation, not a
@@ -480,6 +513,13 @@ coverage percentages are from run 38, since the sign-off reports them only as pa
   as an enable.
 - The model's end of the configuration lock is exact for packets whose `past_end` walk ends in time.
   The vectors keep away from the others, and the bench judges the exact edge from the summary it sees.
+- Release 1.0's layout (runs 71 and 77) has no SRAM diodes, and the strict antenna reading (run 79)
+  finds eight gates over the ratio of 200 on it, `place27383/A` at 271.5 on the BIST address net into
+  `capture_bank5`'s `A_BIST_ADDR[2]` the highest. The sign-off's antenna check passes it.
+- A one-line change at `tsa_packer.sv:118`, setting `packet_open` on `packet_active` instead of on its
+  rise, survives the bench. It is taken as equivalent at the ports by argument, not by proof: the two
+  differ only when a summary is valid while a packet is active, and `ARM` stays locked until the
+  previous summary has left, so no packet is active then.
 - Two mutants survive. `tsa_capture.sv:166` issues one capture read in the cycle in which BIST takes the
   banks from a running read-back; its data is loaded neither into a read-back beat nor into a BIST
   compare, and a side-by-side simulation of all 12 runs with it switched on gave the same port trace.
@@ -503,8 +543,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model, regenerates the vectors and compares them, shows `flow/spef_split.py` failing
 on its bad cases, runs `signoff run signoff/tsa.toml --only lock,design,bench,mutants` and then
 `--only lock,design,coverage` beside the flow from a clean start through placement with its checks,
-then `signoff run --early` on the placed database, `scripts/check_floorplan.py` and `make
-check-synth-selftest`. A clean clone of commit f37879f with an empty `HOME` passed it in 8 min 56 s
+then `signoff run --early` on the placed database, `scripts/check_floorplan.py`, `make
+check-synth-selftest` and `make check-antenna-selftest`. A clean clone of commit f37879f with an empty `HOME` passed it in 8 min 56 s
 on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a flow run (run 62). With the
 mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83), and one of 6c22c4a, with the
 row buffers at placement, in 10 min 22 s (run 93), one of df66c90 in 10 min 39 s (run 94), one of
@@ -515,12 +555,14 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole build from a clean start through routing, one ECO round (`ECO_ROUNDS`) and the GDS in `build/flow`, then `make signoff-checks`: the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction, currents and synthesis; when an ECO round fails, the GDS is streamed from the database before it and the target fails at the end; about 3 h 30 min on 15 cores with seven threads beside another run (run 102: synthesis and placement 6 min, tree 4, global routing 15, detailed routing 61, ECO round 68, GDS 4; run 101's checks 43), outside CI |
+| `make signoff` | the whole build from a clean start through routing, one ECO round (`ECO_ROUNDS`) and the GDS in `build/flow`, then `make signoff-checks`: the sign-off's extraction, the hand-off views, `signoff run` with every check (eight jobs) in `build/signoff/full` and the project's own checks on its extraction, currents, synthesis, SRAM diodes and GDS; when an ECO round fails, the GDS is streamed from the database before it and the target fails at the end; about 4 h on 15 cores with seven threads beside another run (runs 106 and 108: synthesis and placement 8 min, tree 4, global routing 19, detailed routing 58, ECO round 75, GDS 4, checks 59 beside the sign-off record), outside CI |
 | `make signoff-checks` | the checks of `make signoff` on the database already in `build/flow` |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the function checks |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the flow a stage at a time; the last five start from the database already in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-scan`, `check-reset`, `check-clock`, `check-trunk`, `check-current`, `check-outline` | the project's own checks on the final netlist and database |
+| `make check-scan`, `check-reset`, `check-clock`, `check-trunk`, `check-current`, `check-outline`, `check-diodes` | the project's own checks on the final netlist and database |
+| `make check-antenna` | the kit's antenna deck read strictly on the final GDS, SRAMs included (`scripts/antenna_strict.py`, derived from the kit's deck at run time): a driver or diode protects a gate only from the layer that joins them, and any gate over the ratio of 200 fails; each such gate is named by the instance that holds it; about half an hour on four threads |
+| `make check-antenna-selftest` | the strict reading on a small generated layout (`tests/cases/phys_antenna_late_diode`), passing where a diffusion joins the gate on Metal1 and failing where only Metal3 joins it, which the kit's own deck passes (in `make ci`) |
 | `make check-synth`, `make check-synth-selftest` | the layout's synthesized netlist against a fresh synthesis of the current RTL (about 1 min), and the comparison failing on its bad case (in `make ci`) |
 | `make check-scan-selftest` and the other `-selftest` targets | show each check failing on its bad cases |
 | `make flow-checks-selftest`, `make check-floorplan-selftest` | show each flow check failing on its bad input |
@@ -532,7 +574,6 @@ Other targets:
 | `openroad -python -exit scripts/top_metal_demand.py --db DB` | the gcells beside the TopMetal1 straps whose guides hold more nets than legal tracks (an analysis, runs 96 to 98) |
 | `make spef-split-selftest` | `flow/spef_split.py`, the ECO's reading of nets that the extraction splits, failing on its bad cases (in `make ci`) |
 | `openroad -python -exit scripts/trunk_offlayer.py --db DB [--list]` | where the trunk's off-layer wire lies: near pins or not, over an SRAM or not (an analysis) |
-| `openroad -python -exit scripts/antenna_strict.py --gds GDS --db DB --out DIR` | the kit's antenna deck read strictly, derived at run time, with each gate over 200 named (an analysis, run 79; about 16 min on four threads) |
 | `make cases` | regenerate the test vectors |
 | `make handoff`, `make handoff-update` | the hand-off views in `build/handoff` from the routed database and the sign-off's extraction, and a copy of the small ones into `views/` for a commit |
 | `make check-model`, `make check-model-selftest` | each port path timed through the Liberty views against the flat block, and the check failing on an altered arc |
@@ -548,6 +589,7 @@ Tools the project needs, none of them in this repository:
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys with `read_slang`.
 - The IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) with its SRAM macros.
 - Icarus Verilog and Verilator, which `signoff` runs for the testbench.
+- KLayout, which `make check-antenna` and its self-test run.
 - Python 3 with NumPy.
 
 `build/` holds every generated result and is not committed.
@@ -574,11 +616,12 @@ changed at 22c1b42), and `runs/27_eco_lag.patch` at c69f509 and at the current c
 `runs/22_e7_product_first.patch` changes the error unit and applies at c69f509 only.
 `runs/28_max_wire_length.patch` applies at the current commit too.
 
-The figures in this file come from runs 101 to 104 where they name them (the mended RTL's block:
-`make signoff` at a8b9def through routing, its ECO round at 33372db, the record at cbeda8d;
-`runs/31_eco_closure.rst`), from runs 81 to 100 where they name them (the mended RTL's earlier
+The figures in this file come from runs 106 to 111 where they name them (the mended RTL's block
+with the SRAM diodes: the flow at 072894f through routing, its ECO round at 9eb032d, the record at
+0abc835; `runs/32_sram_diodes.rst`), from runs 101 to 104 where they name them (the block before
+them, `runs/31_eco_closure.rst`), from runs 81 to 100 where they name them (the mended RTL's earlier
 layouts, `runs/28_rtl_mends.rst` to `runs/30_eco_reroute.rst`), otherwise from run 71 (RTL of commit
 bc7fcaa, `make signoff` at commit feb129b; `runs/26_release.rst`) and from runs 73 and 74, which read
 its results, as the table says, and from older runs where the text names them. `runs/signoff.csv`
-holds run 104's main figures, written by `signoff run signoff/tsa.toml --record` on run 101's final
-database with the content of commit cbeda8d; the sign-off's record check compares later runs with it.
+holds run 109's main figures, written by `signoff run signoff/tsa.toml --record` on run 108's final
+database with the content of commit 5659ca0 (run 111 at 0abc835 gave the same figures); the sign-off's record check compares later runs with it.
