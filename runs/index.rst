@@ -412,6 +412,8 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        0abc835 with the load
                        miss pending: SIGNOFF
                        OPEN (electrical)
+112    51,553          CI at 2d2fa23, all steps  not read     not read  not read   not read            not read     none
+                       passed in 10 min 58 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
 The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on

@@ -548,8 +548,9 @@ check-synth-selftest` and `make check-antenna-selftest`. A clean clone of commit
 on 15 cores (run 63), and one of commit 74c846b in 10 min 2 s beside a flow run (run 62). With the
 mended RTL, a clean clone of 0531f85 passed it in 11 min 3 s (run 83), and one of 6c22c4a, with the
 row buffers at placement, in 10 min 22 s (run 93), one of df66c90 in 10 min 39 s (run 94), one of
-be93be7 in 8 min 39 s beside a routing run (run 99), and one of a3629b5, with `make
-check-synth-selftest`, in 9 min 3 s (run 105).
+be93be7 in 8 min 39 s beside a routing run (run 99), one of a3629b5, with `make
+check-synth-selftest`, in 9 min 3 s (run 105), and one of 2d2fa23, with `make check-antenna-selftest`
+and the read-back pause in the bench, in 10 min 58 s (run 112).
 
 Other targets:
 
