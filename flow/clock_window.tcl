@@ -180,6 +180,222 @@ proc tsa_window_delay_early {sinks floor top delay out_margin buffer_cell} {
     return $added
 }
 
+# The tree below a clock port
+# Returns the root net's name, a dictionary from each tree net's name to its database net, the tree
+# nets that its tree cells drive and its own sink pins as {pin arrival}, and a dictionary from each
+# tree net's name to the earliest and latest arrival among all sinks below it.
+proc tsa_window_tree {port} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $port] getNet]
+    set tree [dict create]
+    set order {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set name [$net getName]
+        if {[dict exists $tree $name]} {
+            continue
+        }
+        set children {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_antenna* $master]} {
+                continue
+            }
+            if {[tsa_tree_master $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend children [[$output getNet] getName]
+                        lappend queue [$output getNet]
+                    }
+                }
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set arrival [tsa_us_pin_value $pin arrival_max_rise]
+            if {$arrival ne ""} {
+                lappend sinks [list $pin $arrival]
+            }
+        }
+        dict set tree $name [list $net $children $sinks]
+        lappend order $name
+    }
+    set ranges [dict create]
+    foreach name [lreverse $order] {
+        lassign [dict get $tree $name] net children sinks
+        set values [lmap sink $sinks {lindex $sink 1}]
+        foreach child $children {
+            if {[dict exists $ranges $child]} {
+                lassign [dict get $ranges $child] low high
+                if {$low ne ""} {
+                    lappend values $low $high
+                }
+            }
+        }
+        if {[llength $values] == 0} {
+            dict set ranges $name {{} {}}
+        } else {
+            dict set ranges $name [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+    }
+    return [list [$root getName] $tree $ranges]
+}
+
+# Output pin of a database net's driver in the timer, with its instance, or an empty list
+proc tsa_window_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            return [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $inst]
+        }
+    }
+    return {}
+}
+
+# Feed far-sink and crossing buffers from higher up their own branch where their sinks lie past top
+# A far-sink or crossing buffer (flow/clock_leaves.tcl) sits beside registers that the tree builder
+# clustered with leaves across an SRAM row, and the trunk reaches it round the row: on run 106's
+# routed tree the wire into clkfar_buf31132 took 0.681 ns, and u_config/u_argument/value[66] and
+# value[70] came 0.2 ns after every other sink. Each level of the tree that the buffer's input skips
+# takes about 0.13 ns off, so its input moves up, one tree buffer at a time, to the lowest net that
+# brings its sinks to top, as long as that net keeps under max_fanout loads, no clock gate is passed,
+# and its registers keep in_margin of setup on their inputs.
+proc tsa_window_lift_far {sinks top in_margin max_fanout} {
+    set block [ord::get_db_block]
+    set late [dict create]
+    foreach sink $sinks {
+        lassign $sink pin arrival net
+        set driver [tsa_window_driver $net]
+        if {[regexp {^clk(far|cross)_buf} $driver] && $arrival > $top} {
+            if {![dict exists $late $driver] || $arrival > [dict get $late $driver]} {
+                dict set late $driver $arrival
+            }
+        }
+    }
+    set lifted 0
+    dict for {name arrival} $late {
+        set inst [$block findInst $name]
+        set input [$inst findITerm A]
+        set start [$input getNet]
+        set input_pin [get_pins "$name/A"]
+        set here [tsa_us_pin_value $input_pin arrival_max_rise]
+        set target ""
+        set gain 0.0
+        set net $start
+        while {1} {
+            lassign [tsa_window_driver_pin $net] driver_pin driver
+            if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+                break
+            }
+            set parent [[$driver findITerm A] getNet]
+            if {$parent eq "NULL"} {
+                break
+            }
+            set loads 0
+            foreach iterm [$parent getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads >= $max_fanout} {
+                break
+            }
+            lassign [tsa_window_driver_pin $parent] parent_pin parent_driver
+            if {$parent_pin eq ""} {
+                break
+            }
+            set gain [expr {$here - [tsa_us_pin_value $parent_pin arrival_max_rise]}]
+            set target $parent
+            if {$arrival - $gain <= $top} {
+                break
+            }
+            set net $parent
+        }
+        if {$target eq ""} {
+            puts "clock_window: $name kept on [$start getName], no higher net of its branch takes another load"
+            continue
+        }
+        set fits 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set setup [tsa_window_setup $load in]
+            if {$setup ne "" && $setup - $gain < $in_margin} {
+                set fits 0
+            }
+        }
+        if {!$fits} {
+            puts [format "clock_window: %s kept, its registers need its %.3f ns" $name $gain]
+            continue
+        }
+        lassign [tsa_window_driver_pin $target] target_pin
+        disconnect_pin [get_nets -of_objects $input_pin] $input_pin
+        connect_pin [get_nets -of_objects $target_pin] $input_pin
+        incr lifted
+        puts [format "clock_window: %s fed from %s, %.3f ns earlier than from %s" $name [$target getName] \
+            $gain [$start getName]]
+    }
+    return $lifted
+}
+
+# Delay each branch of the tree whose sinks lie ahead of the window and whose latest sink leaves room
+# for a step of delay, with a buffer beside the branch's driver that takes all of its loads
+# The tree builder balances gated against free branches coarsely: on run 106's routed tree each clock
+# gate's registers lay within 0.1 ns of each other, while the gates' branches lay from 1.94 to
+# 2.56 ns. A window buffer at each early register (run 108) delayed 2,120 registers one by one, and
+# each leaf net that then fed only window buffers became a trunk net. Here the highest branch that can
+# move whole takes one buffer of its driver's size, a step of about step ns, and only branches that
+# cannot move whole leave their early registers to tsa_window_delay_early.
+proc tsa_window_shift_branches {port floor top step} {
+    lassign [tsa_window_tree $port] root tree ranges
+    set shifts {}
+    set stack [list $root]
+    while {[llength $stack] > 0} {
+        set name [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        lassign [dict get $ranges $name] low high
+        if {$low eq "" || $low >= $floor} {
+            continue
+        }
+        lassign [dict get $tree $name] net children sinks
+        if {$name ne $root && $high + $step <= $top} {
+            lassign [tsa_window_driver_pin $net] driver_pin driver
+            if {$driver ne "" && [tsa_tree_master [[$driver getMaster] getName]]} {
+                lappend shifts [list $name $net $driver_pin $driver $low $high]
+                continue
+            }
+        }
+        lappend stack {*}$children
+    }
+    set added 0
+    foreach shift $shifts {
+        lassign $shift name net driver_pin driver low high
+        set loads [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        set cell [expr {[regexp {^sg13g2_buf_(8|16)$} $master] ? $master : "sg13g2_buf_8"}]
+        set box [$driver getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -net [get_nets -of_objects $driver_pin] -load_pins $loads -buffer_cell $cell \
+            -location $location -buffer_name clkshift_buf -net_name clkshift_net
+        incr added
+        puts [format "clock_window: branch %s (%d loads, sinks %.3f to %.3f ns) behind a %s" $name \
+            [llength $loads] $low $high $cell]
+    }
+    return $added
+}
+
 # Bring every sink of the clock into a window below the tree's latest sink, pass by pass
 proc tsa_clock_window {port window in_margin out_margin delay buffer_cell passes} {
     set changed 0
@@ -191,9 +407,27 @@ proc tsa_clock_window {port window in_margin out_margin delay buffer_cell passes
         set latest [tcl::mathfunc::max {*}$arrivals]
         puts [format "clock_window: pass %d, %d sinks from %.3f to %.3f ns, tree top %.3f ns" \
             $pass [llength $sinks] $earliest $latest $top]
-        set floor [expr {$top - $window}]
-        set count [tsa_window_remove_skew $sinks $top $in_margin]
-        incr count [tsa_window_delay_early $sinks $floor $top $delay $out_margin $buffer_cell]
+        # The far-sink and crossing buffers first, against the latest sink that neither they nor a
+        # useful-skew buffer delay
+        set near_top [tsa_window_top [lmap sink $sinks {
+            if {[regexp {^clk(far|cross)_buf} [tsa_window_driver [lindex $sink 2]]]} continue
+            set sink
+        }]]
+        set count [tsa_window_lift_far $sinks $near_top $in_margin 8]
+        # Then the useful-skew buffers past the latest sink that none delays
+        if {$count == 0} {
+            set count [tsa_window_remove_skew $sinks $top $in_margin]
+        }
+        if {$count > 0} {
+            incr changed $count
+            continue
+        }
+        # The window hangs from the latest sink of all, useful skew included
+        set floor [expr {$latest - $window}]
+        set count [tsa_window_shift_branches $port $floor $latest $delay]
+        if {$count == 0} {
+            set count [tsa_window_delay_early $sinks $floor $latest $delay $out_margin $buffer_cell]
+        }
         incr changed $count
         if {$count == 0} {
             break
@@ -201,7 +435,7 @@ proc tsa_clock_window {port window in_margin out_margin delay buffer_cell passes
     }
     set sinks [tsa_window_sinks $port]
     set arrivals [lmap sink $sinks {lindex $sink 1}]
-    set ::tsa_window_top [tsa_window_top $sinks]
+    set ::tsa_window_top [tcl::mathfunc::max {*}$arrivals]
     set ::tsa_window_floor [expr {$::tsa_window_top - $window}]
     puts [format "clock_window: %d changes, sinks from %.3f to %.3f ns, window %.3f to %.3f ns" $changed \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $::tsa_window_floor \

@@ -204,11 +204,12 @@ incr far_buffers [tsa_buffer_slow_clock_pins 0.18 100]
 
 # Measure the spread of clock arrivals against its window (flow/clock_window.tcl)
 # The clock check allows 0.6 ns between the earliest and the latest sink without derates. The timer
-# here applies the constraints' 5% late derate to about 2.5 ns of insertion, so a window of 0.58 ns
-# here is about 0.55 ns at the check, and leaves room for the reroute. A round whose only miss is a
-# spread within 0.02 ns of the window leaves the database as it is.
+# here applies the constraints' 5% late derate to about 2.5 ns of insertion, so a window of 0.54 ns
+# here is about 0.51 ns at the check, and leaves room for the reroute and for the new clock nets,
+# which have no wires until then. A round whose only miss is a spread within 0.02 ns of the window
+# leaves the database as it is.
 source [file join [file dirname [info script]] clock_window.tcl]
-set clock_window 0.58
+set clock_window 0.54
 set arrivals [lmap sink [tsa_window_sinks clk] {lindex $sink 1}]
 set clock_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "eco: before, clock arrivals spread over %.3f ns (window %.3f ns)" $clock_spread $clock_window]
@@ -248,18 +249,23 @@ set before [eco_signatures]
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_use sg13g2_buf_1
-# repair_design sizes its buffering by the flow's wire estimate, so an SRAM output whose extracted wire
-# comes within 15% of the SRAM's 64 fF limit gets a buffer at its pin as well (flow/eco_buffers.tcl)
+# repair_design sizes its buffering by the flow's wire estimate, so an SRAM output whose extracted load
+# is over 60% of the SRAM's 64 fF limit gets a buffer at its pin as well (flow/eco_buffers.tcl)
+# The reroute gives every wire new neighbours: it took capture_bank2/u_macro/A_DOUT[4] from 41.1 fF to
+# 64.24 fF at the slow corner (run 108, against 64), with the same 218 um wire to the same loads.
+# That is 1.56 times the load, and 64 / 1.56 is 41 fF.
 source [file join [file dirname [info script]] eco_buffers.tcl]
-tsa_buffer_macro_outputs slow 0.064 0.85 sg13g2_buf_4
+tsa_buffer_macro_outputs slow 0.064 0.6 sg13g2_buf_4
 tsa_size_overloaded_drivers
 
-# Bring the clock arrivals into the window below the tree's latest sink
-# Useful-skew buffers whose registers have 0.1 ns of setup to spare without them go, and the earliest
-# leaf registers get a window buffer (about 0.1 ns) where their outputs keep 0.1 ns. Run 64 signed
-# off with 0.672 ns between u_config/arm (early launch) and u_interp/u_scheduler/chunk_base[10]
-# (two useful-skew buffers, 0.87 ns of setup slack going in).
-if {[tsa_clock_window clk $clock_window 0.1 0.1 0.1 $window_cell 3] > 0} {
+# Bring the clock arrivals into the window below the tree's latest sink (flow/clock_window.tcl)
+# Far-sink and crossing buffers past the latest other sink are fed from higher up their branch, and
+# useful-skew buffers whose registers have 0.1 ns of setup to spare without them go. Then each branch
+# whose sinks lie ahead of the window moves whole behind a buffer (about 0.1 ns a pass), and only the
+# registers of branches that cannot move whole get a window buffer of their own, where their outputs
+# keep 0.1 ns. Run 64 signed off with 0.672 ns between u_config/arm (early launch) and
+# u_interp/u_scheduler/chunk_base[10] (two useful-skew buffers, 0.87 ns of setup slack going in).
+if {[tsa_clock_window clk $clock_window 0.1 0.1 0.1 $window_cell 8] > 0} {
     tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
     eco_report "after the clock window"
 }
@@ -302,9 +308,6 @@ set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $c
 if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
-# Give the SRAM pins and their loads that the repair changed diodes in free sites (flow/macro_diodes.tcl)
-tsa_macro_diodes 20 PLACED {sram cell} 0
-
 # Free the resized cells, so that the legalizer can move them off their neighbours
 foreach name $locked {
     set inst [$block findInst $name]
@@ -315,6 +318,12 @@ foreach name $locked {
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+# Give the SRAM pins and their loads that the repair changed diodes in free sites (flow/macro_diodes.tcl)
+# This follows the legalization, which moves the new buffers at SRAM outputs off the pins where they
+# were inserted: in run 108 the diodes went in first, beside the pins, and the legalizer then took
+# seven such buffers (dout_buf33407 to dout_buf33419) 20.5 to 80.6 um from their diodes.
+tsa_macro_diodes 20 PLACED {sram cell} 0
 detailed_placement
 foreach name $mirrored {
     unset_dont_touch [get_cells $name]
@@ -654,6 +663,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 eco_extract 5_eco_after
 eco_report "after"
+puts "eco: after, [tsa_report_macro_outputs slow 0.064 0.9] SRAM outputs over their load limit"
 puts "eco: after, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations, [eco_fanout_violations] fanout violations"
 # The next round mirrors the cells of any net that this extraction leaves in pieces
 set split_after [eco_split_nets 5_eco_after]

@@ -158,3 +158,33 @@ proc tsa_size_overloaded_drivers {} {
     puts "eco_buffers: $sized drivers sized up for their load"
     return $sized
 }
+
+# Report each SRAM output pin whose net's capacitance at the corner is over fraction of the SRAM's
+# Liberty limit, and return how many are over the limit itself
+proc tsa_report_macro_outputs {corner limit fraction} {
+    set scene [sta::find_scene $corner]
+    set over 0
+    set near 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set sta_net [get_nets -quiet -of_objects $pin]
+            if {$sta_net eq ""} {
+                continue
+            }
+            set load [expr {1e12 * [$sta_net capacitance $scene max]}]
+            if {$load > $fraction * $limit} {
+                incr near
+                if {$load > $limit} {
+                    incr over
+                }
+                puts [format "eco_buffers: %s drives %.2f fF at %s (limit %.0f fF)" [get_full_name $pin] \
+                    [expr {1000 * $load}] $corner [expr {1000 * $limit}]]
+            }
+        }
+    }
+    puts "eco_buffers: $near SRAM outputs over [expr {round(100 * $fraction)}]% of their limit, $over over it"
+    return $over
+}
