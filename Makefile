@@ -122,11 +122,12 @@ ci-flow:
 # The hand-off views need the sign-off's extraction, so it runs once ahead of the views and again in
 # the whole run, where the rebuilt check compares them with the committed ones.
 SIGNOFF_JOBS ?= 8
-# One ECO round. Each round routes the whole block again (about 75 minutes on seven threads), and a
-# round never leaves the database as it is while the clock spread exceeds its window (flow/eco.tcl).
-# Run 101's round met every sign-off limit of setup, hold, slew and load; the second round of run 103
-# stalled in the detailed router's repair after its antenna fixes. ECO_ROUNDS=N runs more.
-ECO_ROUNDS ?= 1
+# Two ECO rounds: the first with all of its edits, each later one with its timing edits alone
+# (flow/eco.tcl), which leaves the database as it is when it finds nothing to mend. Each round that
+# edits routes the whole block again from its guides (about 45 minutes on twelve threads).
+# Run 113's first round left one setup path at -0.043 ns after its reroute, which its estimate
+# before the reroute had met. ECO_ROUNDS=N runs more.
+ECO_ROUNDS ?= 2
 OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline check-synth \
 	check-diodes check-antenna
 
@@ -139,7 +140,7 @@ signoff:
 	$(MAKE) --no-print-directory route
 	rm -f $(FLOW_WORK)/eco_failed
 	for round in $$(seq $(ECO_ROUNDS)); do \
-		$(MAKE) --no-print-directory eco || { touch $(FLOW_WORK)/eco_failed; \
+		$(MAKE) --no-print-directory eco ECO_EDITS=$$(test $$round -eq 1 && echo all || echo timing) || { touch $(FLOW_WORK)/eco_failed; \
 			echo "signoff: ECO round $$round failed, so the GDS is of the routed database before it"; break; }; \
 	done
 	$(MAKE) --no-print-directory gds

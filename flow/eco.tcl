@@ -13,6 +13,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 set block [ord::get_db_block]
+# The edits of the round: all of them, or timing, the useful skew, sizing, setup buffers and hold
+# repair alone, for a later round whose block holds its clock window and loads already
+set edits $::env(TSA_ECO_EDITS)
+if {$edits ni {all timing}} {
+    error "eco: TSA_ECO_EDITS is $edits, not all or timing"
+}
+puts "eco: edits $edits"
 set setup_margin $::env(TSA_ECO_SETUP_MARGIN)
 set hold_margin $::env(TSA_ECO_HOLD_MARGIN)
 
@@ -119,8 +126,11 @@ puts "eco: $diodes antenna diodes taken out ahead of the reroute"
 # Every instance as loaded, to find the nets that the ECO touches
 set initial [eco_signatures]
 source [file join [file dirname [info script]] clock_leaves.tcl]
-set far_buffers [tsa_buffer_far_sinks 400]
-incr far_buffers [tsa_buffer_macro_crossings 100]
+set far_buffers 0
+if {$edits eq "all"} {
+    incr far_buffers [tsa_buffer_far_sinks 400]
+    incr far_buffers [tsa_buffer_macro_crossings 100]
+}
 tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
 
 # The extraction of the routed database, from flow/eco_extract.tcl's session: an extraction here
@@ -200,7 +210,9 @@ set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {eco_slack $c
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
     [eco_fanout_violations]}]
 puts "eco: before, $electrical slew, capacitance and fanout violations"
-incr far_buffers [tsa_buffer_slow_clock_pins 0.18 100]
+if {$edits eq "all"} {
+    incr far_buffers [tsa_buffer_slow_clock_pins 0.18 100]
+}
 
 # Measure the spread of clock arrivals against its window (flow/clock_window.tcl)
 # The clock check allows 0.6 ns between the earliest and the latest sink without derates. The timer
@@ -217,7 +229,9 @@ puts [format "eco: before, clock arrivals spread over %.3f ns (window %.3f ns)" 
 # Run 67's sg13g2_buf_2 gave three of its registers up to 155.35 ps of clock slew at the typical corner
 # (limit 150), u_config/gen_lane[3] value[15] among them.
 set window_cell sg13g2_buf_4
-incr far_buffers [tsa_window_size_buffers $window_cell]
+if {$edits eq "all"} {
+    incr far_buffers [tsa_window_size_buffers $window_cell]
+}
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $far_buffers == 0 &&
         $clock_spread <= $clock_window + 0.02 && [llength $split_nets] == 0} {
     puts "eco: no setup, hold, slew, capacitance, fanout, clock window or extraction miss, the routed database stands as it is"
@@ -246,17 +260,21 @@ set before [eco_signatures]
 # put at 64.0 fF (a 157 um wire to its read register). The weakest buffer is left out here, since
 # run 32's repair chained sg13g2_buf_1 cells across the die on the reset tree and the capture
 # read-back select.
-set_dont_use sg13g2_buf_1
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-unset_dont_use sg13g2_buf_1
+if {$edits eq "all"} {
+    set_dont_use sg13g2_buf_1
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    unset_dont_use sg13g2_buf_1
+}
 # repair_design sizes its buffering by the flow's wire estimate, so an SRAM output whose extracted load
 # is over 60% of the SRAM's 64 fF limit gets a buffer at its pin as well (flow/eco_buffers.tcl)
 # The reroute gives every wire new neighbours: it took capture_bank2/u_macro/A_DOUT[4] from 41.1 fF to
 # 64.24 fF at the slow corner (run 108, against 64), with the same 218 um wire to the same loads.
 # That is 1.56 times the load, and 64 / 1.56 is 41 fF.
 source [file join [file dirname [info script]] eco_buffers.tcl]
-tsa_buffer_macro_outputs slow 0.064 0.6 sg13g2_buf_4
-tsa_size_overloaded_drivers
+if {$edits eq "all"} {
+    tsa_buffer_macro_outputs slow 0.064 0.6 sg13g2_buf_4
+    tsa_size_overloaded_drivers
+}
 
 # Bring the clock arrivals into the window below the tree's latest sink (flow/clock_window.tcl)
 # Far-sink and crossing buffers past the latest other sink are fed from higher up their branch, and
@@ -265,7 +283,12 @@ tsa_size_overloaded_drivers
 # registers of branches that cannot move whole get a window buffer of their own, where their outputs
 # keep 0.1 ns. Run 64 signed off with 0.672 ns between u_config/arm (early launch) and
 # u_interp/u_scheduler/chunk_base[10] (two useful-skew buffers, 0.87 ns of setup slack going in).
-if {[tsa_clock_window clk $clock_window 0.1 0.1 0.1 $window_cell 8] > 0} {
+# A timing round keeps the window that it finds: its top is the latest sink.
+if {$edits eq "timing"} {
+    set ::tsa_window_top [tcl::mathfunc::max {*}$arrivals]
+    set ::tsa_window_floor [expr {$::tsa_window_top - $clock_window}]
+    puts [format "eco: the clock window stays at %.3f to %.3f ns" $::tsa_window_floor $::tsa_window_top]
+} elseif {[tsa_clock_window clk $clock_window 0.1 0.1 0.1 $window_cell 8] > 0} {
     tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
     eco_report "after the clock window"
 }
@@ -273,7 +296,8 @@ if {$worst_setup < $setup_margin} {
     # Early launch first, two buffers up the tree, keeping 1 ns on the moved registers' inputs, the
     # library's fanout limit of 8 on the upper net, and the clock window 0.05 ns above its floor
     # (flow/useful_skew.tcl)
-    if {[tsa_early_launch clk 2 1.0 $hold_margin 0.13 8 [expr {$::tsa_window_floor + 0.05}]] > 0} {
+    if {$edits eq "all" &&
+            [tsa_early_launch clk 2 1.0 $hold_margin 0.13 8 [expr {$::tsa_window_floor + 0.05}]] > 0} {
         tsa_mark_clock_nets [$block findNonDefaultRule clock_trunk]
         eco_report "after early launch"
     }

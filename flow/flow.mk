@@ -104,6 +104,10 @@ ECO_REROUTE ?= all
 # Routes again after a reroute that left violations, each over the nets within this many um of one
 ECO_RETRY_RADII ?= 0 2 10
 
+# The edits of a round: all (clock window, loads, slew, timing, hold), or timing alone (useful skew,
+# sizing, setup buffers and hold) for a later round on a block that holds its window and loads
+ECO_EDITS ?= all
+
 eco:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "flow: no routed database in $(FLOW_WORK)"; exit 1; }
 	@echo "flow: ECO on the routed database"
@@ -111,7 +115,7 @@ eco:
 		CORNERS="$(ECO_CORNERS)" > $(FLOW_LOGS)/5_4_eco_extract.out 2>&1
 	@grep "^eco_extract:" $(FLOW_LOGS)/5_4_eco_extract.out
 	set -o pipefail; $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TSA_ECO_REROUTE=$(ECO_REROUTE) \
+		TSA_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TSA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TSA_ECO_REROUTE=$(ECO_REROUTE) TSA_ECO_EDITS=$(ECO_EDITS) \
 		TSA_ECO_RETRY_RADII="$(ECO_RETRY_RADII)" CORNERS="$(ECO_CORNERS)" \
 		> $(FLOW_LOGS)/5_4_eco.out 2>&1
 	@grep "^eco:" $(FLOW_LOGS)/5_4_eco.out
