@@ -125,8 +125,8 @@ SIGNOFF_JOBS ?= 8
 # Two ECO rounds: the first with all of its edits, each later one with its timing edits alone
 # (flow/eco.tcl), which leaves the database as it is when it finds nothing to mend. Each round that
 # edits routes the whole block again from its guides (about 45 minutes on twelve threads).
-# Run 113's first round left one setup path at -0.043 ns after its reroute, which its estimate
-# before the reroute had met. ECO_ROUNDS=N runs more.
+# A round's reroute can leave a path that its estimate had met (runs/33_clock_branches.rst).
+# ECO_ROUNDS=N runs more.
 ECO_ROUNDS ?= 2
 OWN_CHECKS = check-scan check-reset check-clock check-trunk check-current check-outline check-synth \
 	check-diodes check-antenna

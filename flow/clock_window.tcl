@@ -260,9 +260,8 @@ proc tsa_window_driver_pin {net} {
 
 # Feed far-sink and crossing buffers from higher up their own branch where their sinks lie past top
 # A far-sink or crossing buffer (flow/clock_leaves.tcl) sits beside registers that the tree builder
-# clustered with leaves across an SRAM row, and the trunk reaches it round the row: on run 106's
-# routed tree the wire into clkfar_buf31132 took 0.681 ns, and u_config/u_argument/value[66] and
-# value[70] came 0.2 ns after every other sink. Each level of the tree that the buffer's input skips
+# clustered with leaves across an SRAM row, and the trunk reaches it round the row, so its sinks can
+# come last of all (runs/33_clock_branches.rst). Each level of the tree that the buffer's input skips
 # takes about 0.13 ns off, so its input moves up, one tree buffer at a time, to the lowest net that
 # brings its sinks to top, as long as that net keeps under max_fanout loads, no clock gate is passed,
 # and its registers keep in_margin of setup on their inputs.
@@ -348,12 +347,12 @@ proc tsa_window_lift_far {sinks top in_margin max_fanout} {
 
 # Delay each branch of the tree whose sinks lie ahead of the window and whose latest sink leaves room
 # for a step of delay, with a buffer beside the branch's driver that takes all of its loads
-# The tree builder balances gated against free branches coarsely: on run 106's routed tree each clock
-# gate's registers lay within 0.1 ns of each other, while the gates' branches lay from 1.94 to
-# 2.56 ns. A window buffer at each early register (run 108) delayed 2,120 registers one by one, and
-# each leaf net that then fed only window buffers became a trunk net. Here the highest branch that can
-# move whole takes one buffer of its driver's size, a step of about step ns, and only branches that
-# cannot move whole leave their early registers to tsa_window_delay_early.
+# The tree builder balances gated against free branches coarsely: a clock gate's registers lie close
+# together in time while the gates' branches lie up to 0.6 ns apart (runs/33_clock_branches.rst). The
+# highest branch that can move whole takes one buffer of its driver's size, a step of about step ns,
+# so a gated branch moves with one cell and no leaf net comes to feed buffers alone, which would make
+# it a trunk net. Only branches that cannot move whole leave their early registers to
+# tsa_window_delay_early.
 proc tsa_window_shift_branches {port floor top step} {
     lassign [tsa_window_tree $port] root tree ranges
     set shifts {}

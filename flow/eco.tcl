@@ -267,9 +267,9 @@ if {$edits eq "all"} {
 }
 # repair_design sizes its buffering by the flow's wire estimate, so an SRAM output whose extracted load
 # is over 60% of the SRAM's 64 fF limit gets a buffer at its pin as well (flow/eco_buffers.tcl)
-# The reroute gives every wire new neighbours: it took capture_bank2/u_macro/A_DOUT[4] from 41.1 fF to
-# 64.24 fF at the slow corner (run 108, against 64), with the same 218 um wire to the same loads.
-# That is 1.56 times the load, and 64 / 1.56 is 41 fF.
+# The reroute gives every wire new neighbours, which can raise a load by half on the same wire and the
+# same loads (1.56 times on capture_bank2/u_macro/A_DOUT[4], runs/33_clock_branches.rst), and 64 / 1.56
+# is 41 fF.
 source [file join [file dirname [info script]] eco_buffers.tcl]
 if {$edits eq "all"} {
     tsa_buffer_macro_outputs slow 0.064 0.6 sg13g2_buf_4
@@ -345,8 +345,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 # Give the SRAM pins and their loads that the repair changed diodes in free sites (flow/macro_diodes.tcl)
 # This follows the legalization, which moves the new buffers at SRAM outputs off the pins where they
-# were inserted: in run 108 the diodes went in first, beside the pins, and the legalizer then took
-# seven such buffers (dout_buf33407 to dout_buf33419) 20.5 to 80.6 um from their diodes.
+# were inserted, so that each diode goes beside its buffer's final place.
 tsa_macro_diodes 20 PLACED {sram cell} 0
 detailed_placement
 foreach name $mirrored {

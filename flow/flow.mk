@@ -85,10 +85,8 @@ route:
 
 # Repair slew, load, setup and hold on the routed database, then route the block again from its
 # guides. The database before the ECO is kept as 5_route_pre_eco.odb.
-# A timing round repairs setup with 0.1 ns to spare, since the reroute after it moves paths by more
-# than the first round's margin: in run 114 the useful skew of a timing round took
-# u_error/discriminator[9] to e7_integral[6] from -0.043 ns to +0.041 ns ahead of the reroute, and
-# the reroute left it at -0.023 ns.
+# A timing round repairs setup with 0.1 ns to spare, since the reroute after it moves a path by more
+# than the first round's margin (runs/33_clock_branches.rst).
 ECO_SETUP_MARGIN ?= $(if $(filter timing,$(ECO_EDITS)),0.10,0.03)
 # Hold is repaired with 0.1 ns to spare, since the reroute that follows moves clock and data wires
 # alike. In run 31 one scan input went from at least +0.03 ns before the reroute to -0.07 ns after.
