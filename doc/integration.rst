@@ -1,7 +1,7 @@
 Sunyani-TSA integration notes
 =============================
 
-``tsa`` is one flat hard block of 2,610.24 x 1,459.08 um (3.809 mm2 in runs 101 and 108) in IHP SG13G2, with its
+``tsa`` is one flat hard block of 2,610.24 x 1,459.08 um (3.809 mm2 in run 115) in IHP SG13G2, with its
 signals routed on Metal2 to TopMetal1. Its west edge takes the sample stream from the digitizer receive
 logic, its east edge sends results to the result DMA, and the clock, resets, TAP and scan pins are on
 the north edge. The supply enters at five TopMetal1 taps per rail on each of the north and south edges,
@@ -9,26 +9,17 @@ and TopMetal2 over the block is yours. What the block does at its ports is in th
 and how it is built is in the plan.
 
 The hand-off views in ``views/`` (abstract LEF, Liberty views of ``func`` and ``shift`` at three
-corners, and the integration SDC) are of run 108, the block's final layout. Run 108 is the mended RTL
-of commit 08e4da3 with an antenna diode beside every SRAM signal input and every cell input that an
-SRAM drives: the flow at commit 072894f through detailed routing and one ECO round at commit 9eb032d.
-``signoff run --record`` on it with its views at commit 0abc835 is run 111, which rebuilt the views
-and found them equal to the committed ones. ``make check-model`` timed every port of the six Liberty
-views of run 108 within 20 ps of the flat block (14.7 ps at most). Run 108 has the same outline, pins
-and taps as run 101, and its abstract LEF differs from run 101's only in the pins' antenna areas.
-
-The generated tables of pins, taps and scan chains, and the port slacks, clock insertion delays, port
-register spreads, IR drops, tap currents and scan counts below are of run 101, the block before the
-SRAM diodes. Run 101 is the ECO round of ``make signoff FLOW_THREADS=7`` at commit 33372db, run on
-the routed database that the flow's earlier stages give at that commit (run 98). It changed 8,372
-cells and routed the whole block again, and left 0.037 ns of setup and 0.005 ns of hold at its
-sign-off (run 104). ``make signoff`` from a clean clone at the same commit (run 102) wrote the same
-final database byte for byte. Run 91 has the same outline, pins and taps as run 101. A few figures
-are still from release 1.0 (run 71), and each of them names its run.
+corners, and the integration SDC) are of run 115, the block's final layout, and every figure below is
+of run 115 unless it names another run. Run 115 is the mended RTL of commit 08e4da3 with an antenna
+diode beside every SRAM signal input and every cell input that an SRAM drives: the flow at commit
+072894f through detailed routing (run 106), a first ECO round at commit edfcee3 (run 113) and a
+timing round at commit d268fc5. ``signoff run --record`` on it with its views at commit b5043af is
+run 116, which rebuilt the views and found them equal to the committed ones. ``make check-model``
+timed every port of the six Liberty views within 20 ps of the flat block (14.7 ps at most).
 
 Pin and tap positions follow from the outline, which the floorplan step derives from the synthesized
 area, and they agree with the pin orders and taps that it writes (``tsa_pins_west.csv``,
-``tsa_pins_east.csv`` and ``tsa_supply_taps.csv`` in the build's floorplan folder). Run 101's die is
+``tsa_pins_east.csv`` and ``tsa_supply_taps.csv`` in the build's floorplan folder). Run 115's die is
 3.36 um narrower and 3.78 um taller than that of release 1.0 (run 71), so ``clk`` and ``rst_n`` sit
 3.36 um further west and the taps 0.335 to 3.025 um further west than in run 71. The west, east, TAP
 and scan pins did not move. The tables of pins, taps and scan chains are generated from a final
@@ -114,37 +105,37 @@ Port budgets and slack
 Each budget is an input or output delay on ``clk`` (``tck`` for the TAP ports). The constraints count it
 from the mean clock arrival at the block's registers, not from the ``clk`` pin, so a budget is measured
 against the clock edge as it reaches the block's registers on average (see Clock insertion delay). Slack
-is that of the worst path from or to each group of ports in run 101, timed by ``scripts/port_slack.py``
+is that of the worst path from or to each group of ports in run 115, timed by ``scripts/port_slack.py``
 with OpenSTA in OpenROAD in every mode at all three corners. Each mode and corner is timed in a session
 of its own, which reads the corner's Liberty files as the hand-off views do (``flow/handoff.mk``), the
 final database, the sign-off's extracted parasitics of that corner and the mode's constraints with
 propagated clocks. The session stops if a loaded net lacks parasitics, and otherwise reports the worst
 setup and hold path from or to the group's ports. The figures agree with the sign-off's own reports
-wherever those list the group's worst path (for example 0.087 ns of hold from ``s_axis_tdata[125]``
-and 1.855 ns of setup to ``scan_out[3]``), and with the sign-off's worst slack at each output port.
+wherever those list the group's worst path (for example 0.192 ns of hold to ``m_axis_tdata[53]``
+and 1.816 ns of setup to ``scan_out[6]``), and with the sign-off's worst slack at each output port.
 The worst setup is at the slow corner and the worst hold at the fast corner, and ``mbist`` gives the
 same figures as ``func``. A positive slack is margin that you may spend on your side of the port.
 
-.. Generated by: python3 scripts/port_slack.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --parasitics build/signoff/full/parasitics --run 101
+.. Generated by: python3 scripts/port_slack.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --parasitics build/signoff/full/parasitics --run 115
 
-.. table:: Worst slack at the ports in every mode and corner (run 101)
+.. table:: Worst slack at the ports in every mode and corner (run 115)
 
    ===================  ===  ====================  ============  ============  ==========  =========
    Ports                Dir  Budget, max / min     ``func`` and  ``func`` and  ``shift``   ``shift``
                              (ns)                  ``mbist``     ``mbist``     setup (ns)  hold (ns)
                                                    setup (ns)    hold (ns)
    ===================  ===  ====================  ============  ============  ==========  =========
-   ``s_axis_*`` inputs  in   3.4 / 0               0.343         0.087         32.825      0.087
-   ``s_axis_tready``    out  3.4 / 0               3.096         0.222         35.578      0.222
-   ``m_axis_*``         out  3.0 / 0               3.092         0.122         35.574      0.122
-   ``tms``, ``tdi``     in   20 / 0 on ``tck``     27.996        0.137         27.996      0.137
-   ``tdo``, ``tdo_en``  out  20 / 0 on ``tck``     3.741         25.272        3.741       25.272
-   ``scan_in``          in   3.759 / 0, and        1.798         0.211         18.039      0.211
+   ``s_axis_*`` inputs  in   3.4 / 0               0.191         0.094         32.673      0.094
+   ``s_axis_tready``    out  3.4 / 0               2.692         0.382         35.174      0.382
+   ``m_axis_*``         out  3.0 / 0               2.924         0.192         35.406      0.192
+   ``tms``, ``tdi``     in   20 / 0 on ``tck``     26.976        0.240         26.976      0.240
+   ``tdo``, ``tdo_en``  out  20 / 0 on ``tck``     3.717         25.272        3.717       25.272
+   ``scan_in``          in   3.759 / 0, and        1.783         0.137         18.024      0.137
                              20 / 0 in ``shift``
-   ``scan_out``         out  as ``scan_in``        1.855         0.339         18.096      0.339
-   ``rst_n``            in   at most 7.518         4.236         none          0.933       none
-   ``trst_n``           in   at most 20            18.306        none          16.176      none
-   ``scan_en``          in   20 / 0 in ``shift``,  not timed     not timed     13.133      0.186
+   ``scan_out``         out  as ``scan_in``        1.816         0.291         18.057      0.291
+   ``rst_n``            in   at most 7.518         4.385         none          0.960       none
+   ``trst_n``           in   at most 20            18.302        none          16.213      none
+   ``scan_en``          in   20 / 0 in ``shift``,  not timed     not timed     13.274      0.190
                              held at 0 otherwise
    ``test_mode``        in   held constant         not timed     not timed     not timed   not timed
    ===================  ===  ====================  ============  ============  ==========  =========
@@ -170,78 +161,78 @@ of the registers on your side of the ports. For ``tck`` the same holds with its 
 =========  ===========  ================  ======================  ================
 Clock      Corner       Earliest sink     Mean, budget reference  Latest sink
 =========  ===========  ================  ======================  ================
-``clk``    slow         2.000 ns          2.421 ns                2.899 ns
-``clk``    typical      not measured      1.557 ns                not measured
-``clk``    fast         0.879 ns          1.072 ns                1.442 ns
-``tck``    slow         not measured      0.887 ns                not measured
-``tck``    typical      not measured      0.571 ns                not measured
-``tck``    fast         not measured      0.393 ns                not measured
+``clk``    slow         2.133 ns          2.324 ns                2.698 ns
+``clk``    typical      not measured      1.504 ns                not measured
+``clk``    fast         0.930 ns          1.042 ns                1.231 ns
+``tck``    slow         not measured      0.889 ns                not measured
+``tck``    typical      not measured      0.573 ns                not measured
+``tck``    fast         not measured      0.396 ns                not measured
 =========  ===========  ================  ======================  ================
 
-All figures in the table are of run 101. The mean is the sign-off's own figure, taken midway between the
+All figures in the table are of run 115. The mean is the sign-off's own figure, taken midway between the
 early and late arrival at every register and averaged. The constraints refer the budgets to the register
-nearest the mean at each corner, which at the slow corner is ``u_config/u_status/value[55]`` for ``clk``
-and ``u_tap/dr_shift[17]`` for ``tck``. The earliest and latest sinks are from ``scripts/check_clock.py``
-on the final database and the sign-off's extraction without the derates, over 6,190 sinks. Of these, 22
-are SRAM clock pins, which the clock reaches between 2.114 and 2.627 ns at the slow corner and between
-0.939 and 1.246 ns at the fast corner. The script was run at the slow and fast corners only, and not for
-``tck``. The specification allows at most 3.0 ns of insertion and 0.6 ns of skew. At the slow corner run
-101 has 2.899 ns of insertion and 0.899 ns of skew, so insertion is within its limit and skew is not.
-With the late derate the figures are 3.044 ns and 0.944 ns, which the script reports without judging
-them. The 251 registers on port paths lie within 0.113 ns of the mean at the slow corner, against the
-sign-off's limit of 0.5 ns, and the farthest is ``u_packer/gen_entry[3].u_entry/value[55]``, the last
-flop of chain 0. In ``shift`` every scan flop counts as a port register, and the 6,168 of them lie within
-0.478 ns of the mean against a limit of 1.2 ns. The farthest of them is
-``u_config/u_argument/value[66]``, which is also the latest sink.
+nearest the mean at each corner, which at the slow corner is ``u_packer/gen_entry[14].u_entry/value[45]``
+for ``clk`` and ``u_tap/dr_shift[31]`` for ``tck``. The earliest and latest sinks are from
+``scripts/check_clock.py`` on the final database and the sign-off's extraction without the derates, over
+6,190 sinks. Of these, 22 are SRAM clock pins, which the clock reaches between 2.221 and 2.564 ns at the
+slow corner and between 1.015 and 1.187 ns at the fast corner. The script was run at the slow and fast
+corners only, and not for ``tck``. The specification allows at most 3.0 ns of insertion and 0.6 ns of
+skew, and run 115 has 2.698 ns of insertion and 0.565 ns of skew at the slow corner. With the late derate
+the figures are 2.832 ns and 0.593 ns, which the script reports without judging them. The 251 registers
+on port paths lie within 0.217 ns of the mean at the slow corner, against the sign-off's limit of 0.5 ns,
+and the farthest is ``capture_bank1/dout[29]``. In ``shift`` every scan flop counts as a port register,
+and the 6,168 of them lie within 0.374 ns of the mean against a limit of 1.2 ns. The farthest of them is
+``u_interp/u_scheduler/chunk_pulses[22]``, which is also the latest sink.
 
 Clock tree
 ~~~~~~~~~~
 
-``scripts/check_clock.py`` times every sink of ``clk`` on run 101's final database with the sign-off's
-extraction and no derate: insertion 2.899 ns and skew 0.899 ns at the slow corner (judged against 3.0 ns
-and 0.6 ns, so the check fails on skew), and 1.442 ns and 0.563 ns at the fast corner (reported only).
-It was not run at the typical corner. The tree is buffers from the clock tree builder, the flow's later
-clock steps and the ECO's far-sink and clock window steps, with the clock gates (``sg13g2_slgcp_1``)
+``scripts/check_clock.py`` times every sink of ``clk`` on run 115's final database with the sign-off's
+extraction and no derate: insertion 2.698 ns and skew 0.565 ns at the slow corner (judged against 3.0 ns
+and 0.6 ns, and passing), and 1.231 ns and 0.301 ns at the fast corner (reported only). It was not run
+at the typical corner. The tree is buffers from the clock tree builder, the flow's later clock steps and
+the ECO's far-sink, branch and window steps, with the clock gates (``sg13g2_slgcp_1``)
 inside it; ``scripts/clock_tree_report.py`` counts its levels and cells on the same database.
 
-.. Generated by: openroad -python -exit scripts/clock_tree_report.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 101
+.. Generated by: openroad -python -exit scripts/clock_tree_report.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 115
 
-.. table:: Sinks of ``clk`` by level (run 101)
+.. table:: Sinks of ``clk`` by level (run 115)
 
    ================  =====
    Tree cells above  Sinks
    ================  =====
-   11                6
-   12                752
-   13                795
-   14                1,670
-   15                1,621
-   16                1,305
-   17                29
-   18                12
+   11                760
+   12                586
+   13                759
+   14                1,986
+   15                1,100
+   16                556
+   17                399
+   18                43
+   19                1
    all               6,190
    ================  =====
 
-.. table:: Cells of the ``clk`` tree (run 101)
+.. table:: Cells of the ``clk`` tree (run 115)
 
    ==================  ===========  ===========
    Cell                In the tree  Dummy loads
    ==================  ===========  ===========
    ``sg13g2_buf_1``    0            6
-   ``sg13g2_buf_16``   1,738        33
-   ``sg13g2_buf_2``    205          0
-   ``sg13g2_buf_4``    2,218        0
-   ``sg13g2_buf_8``    103          9
-   ``sg13g2_inv_1``    0            115
+   ``sg13g2_buf_16``   1,793        33
+   ``sg13g2_buf_2``    255          0
+   ``sg13g2_buf_4``    9            0
+   ``sg13g2_buf_8``    111          9
+   ``sg13g2_inv_1``    0            114
    ``sg13g2_inv_16``   0            1
    ``sg13g2_inv_2``    0            7
    ``sg13g2_inv_4``    0            25
    ``sg13g2_inv_8``    0            4
    ``sg13g2_slgcp_1``  73           0
-   all                 4,337        200
+   all                 2,241        199
    ==================  ===========  ===========
 
-.. table:: Sinks of ``tck`` by level (run 101)
+.. table:: Sinks of ``tck`` by level (run 115)
 
    ================  =====
    Tree cells above  Sinks
@@ -251,7 +242,7 @@ inside it; ``scripts/clock_tree_report.py`` counts its levels and cells on the s
    all               71
    ================  =====
 
-.. table:: Cells of the ``tck`` tree (run 101)
+.. table:: Cells of the ``tck`` tree (run 115)
 
    =================  ===========  ===========
    Cell               In the tree  Dummy loads
@@ -263,11 +254,11 @@ inside it; ``scripts/clock_tree_report.py`` counts its levels and cells on the s
    all                49           11
    =================  ===========  ===========
 
-The trunk, the 2,970 nets of both trees whose loads are all tree cells, has 263,896 um of wire in run
-101 (``scripts/check_trunk.py``): 241,259 um (91.4%) on Metal4 and Metal5 under the rule of twice the
-minimum width and spacing, 16,494 um (6.3%) of pin access, and 6,143 um (2.3%) on other layers
-(Metal2 1,430 um, Metal3 4,667 um, TopMetal1 47 um) on 241 nets, which is what keeps that check open. No
-trunk segment is at the minimum width.
+The trunk, the 881 nets of both trees whose loads are all tree cells, has 176,956 um of wire in run
+115 (``scripts/check_trunk.py``): 170,333 um (96.3%) on Metal4 and Metal5 under the rule of twice the
+minimum width and spacing, 4,796 um (2.7%) of pin access, and 1,827 um (1.0%) on other layers (Metal2
+154 um, Metal3 1,631 um, TopMetal1 43 um) on 83 nets, which is what keeps that check open. No trunk
+segment is at the minimum width.
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
@@ -309,79 +300,79 @@ grid). A tap's pin is the 30 x 1.64 um end of its strap at the die edge.
    :start-after: .. begin taps
    :end-before: .. end taps
 
-The current of each tap is taken from the sign-off's IR analysis of run 101 (run 104). It loads the grid
+The current of each tap is taken from the sign-off's IR analysis of run 115. It loads the grid
 with every instance's power at the workload's peak, computed at the typical corner (1.20 V, 25 C) with
 the activity of the bench's sustained workload between 2,881 and 25,427 ns, and feeds each rail at its
 ten taps as ideal sources: on the south edge the 1.64 um pin, and on the north edge the last 4.08 um of
 the strap. A tap's current is what leaves its source box in that solution, summed over the resistors that
-leave the box, and the ten taps of a rail add up to its 79.64 mA within 0.01 mA. The solution is linear,
+leave the box, and the ten taps of a rail add up to its 75.91 mA within 0.01 mA. The solution is linear,
 so 1.25 times peak power scales every current by 1.25. The south taps of the west pair and both taps of
 the middle pair carry the most.
 
-Both rails carry the same 79.64 mA, which is the workload's peak power of 95.57 mW at 1.20 V (run 101,
+Both rails carry the same 75.91 mA, which is the workload's peak power of 91.10 mW at 1.20 V (run 115,
 typical corner). The sign-off's power check reports every instance's power, and this table sums it by
-unit. The clock tree, the far-sink, useful-skew and window buffers of the ECO, and the flow's repair and
+unit. The clock tree, the far-sink, branch, useful-skew and window buffers of the ECO, and the flow's repair and
 hold buffers sit at the top level of the flat netlist and are counted apart; the clock tree is the
 largest single share. The SRAM wrappers (``coef_mem``, ``capture_bank0`` to ``7``, ``chip_seq_bank0`` and ``1``)
 include their macros.
 
-.. Generated by: python3 scripts/power_by_unit.py --signoff build/signoff/full --run 101
+.. Generated by: python3 scripts/power_by_unit.py --signoff build/signoff/full --run 115
 
-.. table:: Power by unit at the workload's peak, typical corner (run 101)
+.. table:: Power by unit at the workload's peak, typical corner (run 115)
 
    ================================================  ==========  ======  =========
    Unit or group                                     Power (mW)  Share   Instances
    ================================================  ==========  ======  =========
-   (top level) clock tree and ECO clock buffers      35.207      36.8%   4,478
-   ``u_interp``                                      17.675      18.5%   18,935
-   ``u_error``                                       10.694      11.2%   14,879
-   ``u_corr``                                        7.701       8.1%    11,009
-   (top level) repair, hold and port buffers         4.220       4.4%    5,943
-   ``coef_mem``                                      3.639       3.8%    176
-   ``u_capture``                                     2.245       2.3%    1,507
-   ``u_input``                                       2.079       2.2%    143
-   ``u_config``                                      2.051       2.1%    871
-   ``capture_bank4``                                 1.165       1.2%    363
-   ``u_packer``                                      1.155       1.2%    2,486
-   ``capture_bank7``                                 1.115       1.2%    389
-   ``capture_bank1``                                 1.092       1.1%    388
-   ``capture_bank0``                                 1.040       1.1%    342
-   ``capture_bank6``                                 0.956       1.0%    298
-   ``capture_bank2``                                 0.926       1.0%    270
+   (top level) clock tree and ECO clock buffers      28.141      30.9%   2,319
+   ``u_interp``                                      17.764      19.5%   18,949
+   ``u_error``                                       10.719      11.8%   14,883
+   ``u_corr``                                        7.733       8.5%    11,011
+   (top level) repair, hold and port buffers         4.897       5.4%    6,831
+   ``coef_mem``                                      3.641       4.0%    175
+   ``u_capture``                                     2.258       2.5%    1,508
+   ``u_config``                                      2.107       2.3%    874
+   ``u_input``                                       2.092       2.3%    143
+   (top level) other cells, fill and taps            2.090       2.3%    441,103
+   ``u_packer``                                      1.162       1.3%    2,489
+   ``capture_bank4``                                 1.057       1.2%    307
+   ``capture_bank7``                                 1.029       1.1%    329
+   ``capture_bank1``                                 1.006       1.1%    323
+   ``capture_bank0``                                 0.969       1.1%    295
+   ``capture_bank6``                                 0.943       1.0%    278
+   ``capture_bank2``                                 0.926       1.0%    268
    ``capture_bank5``                                 0.925       1.0%    265
-   ``capture_bank3``                                 0.924       1.0%    275
-   ``u_mbist``                                       0.393       0.4%    303
-   ``chip_seq_bank0``                                0.182       0.2%    285
+   ``capture_bank3``                                 0.922       1.0%    270
+   ``u_mbist``                                       0.396       0.4%    303
+   ``chip_seq_bank0``                                0.183       0.2%    285
    ``u_tap``                                         0.112       0.1%    329
-   (top level) other cells, fill and taps            0.047       0.0%    437,176
-   ``chip_seq_bank1``                                0.015       0.0%    309
+   ``chip_seq_bank1``                                0.015       0.0%    300
    ``u_reset_sync``                                  0.012       0.0%    4
-   total                                             95.571      100.0%  501,423
+   total                                             91.098      100.0%  503,841
    ================================================  ==========  ======  =========
 
 .. figure:: ../runs/ir_map.png
    :width: 480
-   :alt: Static IR drop of VDD and VSS in run 101
+   :alt: Static IR drop of VDD and VSS in run 115
 
-   Static IR drop of run 101 at the workload's peak power, ``VDD`` (top) and ``VSS`` (bottom), drawn
-   by ``make ir-image`` (``scripts/ir_map.py``) from the sign-off's IR analysis of run 101 (run 104).
+   Static IR drop of run 115 at the workload's peak power, ``VDD`` (top) and ``VSS`` (bottom), drawn
+   by ``make ir-image`` (``scripts/ir_map.py``) from the sign-off's IR analysis of run 115.
    Each square of 7.56 um shows the largest drop among the cells in it, on one scale from 0 (dark blue)
-   to 5.23 mV (red), which the strip at the bottom shows from left to right; 1.25 times peak power
-   scales every drop by 1.25 (6.54 mV at most). Black squares hold no cell: the SRAM rows in the east
-   and ``coef_mem`` in the south-west corner. The largest ``VDD`` drop is 4.90 mV at (26.9, 729.5) um
-   and the largest ``VSS`` rise 5.23 mV at (7.9, 680.4) um, both at the west edge and about midway
+   to 5.20 mV (red), which the strip at the bottom shows from left to right; 1.25 times peak power
+   scales every drop by 1.25 (6.50 mV at most). Black squares hold no cell: the SRAM rows in the east
+   and ``coef_mem`` in the south-west corner. The largest ``VDD`` drop is 5.08 mV at (47.0, 759.8) um
+   and the largest ``VSS`` rise 5.20 mV at (12.5, 725.8) um, both at the west edge and about midway
    between the north and south taps.
 
 Your TopMetal2 grid must do the following:
 
 - Feed all 20 tap ends, each with its current from the table. A tap left open moves its current onto
   the others, and the block's IR and current density results assume all ten per rail.
-- Keep its own drop within your share of the 2% limit. The drop adds to the block's, which in run 101 is
-  4.90 mV (0.41%) on ``VDD`` and 5.23 mV (0.44%) on ``VSS`` at peak, and 0.55% at 1.25 times peak
-  power. Against that figure, your grid may drop up to 1.45% (17.5 mV) to any tap at 1.25 times peak
+- Keep its own drop within your share of the 2% limit. The drop adds to the block's, which in run 115 is
+  5.08 mV (0.42%) on ``VDD`` and 5.20 mV (0.43%) on ``VSS`` at peak, and 0.54% at 1.25 times peak
+  power. Against that figure, your grid may drop up to 1.46% (17.5 mV) to any tap at 1.25 times peak
   power.
-- Carry the worst tap's 14.74 mA (the south ``VSS`` tap of the west pair in run 101, at 1.25 times peak)
-  within 60% of the DC limits of the technology LEF. That takes at least 1.54 um of TopMetal2 (9.6 mA per
+- Carry the worst tap's 14.39 mA (the south ``VSS`` tap of the west pair in run 115, at 1.25 times peak)
+  within 60% of the DC limits of the technology LEF. That takes at least 1.50 um of TopMetal2 (9.6 mA per
   um) and three TopVia2 cuts (6 mA a cut, reading the kit's figure per cut as
   ``scripts/check_current.py`` does).
 - Land the TopVia2 cuts on the tap strap inside the die edge. The pin is only 1.64 um deep, and a
@@ -393,25 +384,25 @@ Your TopMetal2 grid must do the following:
 Current density
 ~~~~~~~~~~~~~~~
 
-``scripts/check_current.py`` judges every strap, rail and via of both rails of run 101 at 1.25 times
+``scripts/check_current.py`` judges every strap, rail and via of both rails of run 115 at 1.25 times
 the workload's peak power, from the sign-off's IR analysis, against 60% of the technology LEF's DC
 limits. Every one passes. The worst of each layer, of either rail (``make check-current`` among run
-101's sign-off checks):
+115's sign-off checks):
 
 ===========  ======  =============  ===============  =========================================
 Layer        Rail    Worst          60% of the       Ratio to that bound, and where
                                     LEF limit
 ===========  ======  =============  ===============  =========================================
-Metal1       VSS     0.433 mA/um    0.600 mA/um      0.722, 0.44 um rail at (1550.48, 362.88)
-Via1 to 3    VSS     0.034 mA/cut   0.240 mA/cut     0.143, 2 cuts at (277.68, 756)
-Metal4       VSS     0.203 mA/um    1.200 mA/um      0.169, 1 um strap at (1837.68, 786.24)
-Via4         VSS     0.040 mA/cut   0.240 mA/cut     0.166, 8 cuts at (1837.68, 742.56)
-Metal5       VDD     0.270 mA/um    1.200 mA/um      0.225, 2 um strap at (228.875, 12.56)
-TopVia1      VSS     0.091 mA/cut   0.840 mA/cut     0.108, 4 cuts at (2036.68, 742.56)
-TopMetal1    VSS     0.491 mA/um    9.000 mA/um      0.055, 30 um tap strap at (287.17, 15)
+Metal1       VDD     0.366 mA/um    0.600 mA/um      0.610, 0.44 um rail at (1589.3, 366.66)
+Via1 to 3    VSS     0.034 mA/cut   0.240 mA/cut     0.143, 2 cuts at (1837.68, 778.68)
+Metal4       VDD     0.194 mA/um    1.200 mA/um      0.161, 1 um strap at (257.68, 759.78)
+Via4         VSS     0.038 mA/cut   0.240 mA/cut     0.157, 8 cuts at (277.68, 692.56)
+Metal5       VDD     0.264 mA/um    1.200 mA/um      0.220, 2 um strap at (228.875, 12.56)
+TopVia1      VDD     0.082 mA/cut   0.840 mA/cut     0.098, 4 cuts at (2026.68, 767.56)
+TopMetal1    VSS     0.480 mA/um    9.000 mA/um      0.053, 30 um tap strap at (287.17, 15)
 ===========  ======  =============  ===============  =========================================
 
-Metal1 inside cell pins (up to 0.126 mA) and Metal4 inside SRAM pins (up to 0.851 mA) are the
+Metal1 inside cell pins (up to 0.127 mA) and Metal4 inside SRAM pins (up to 0.836 mA) are the
 cells' and macros' own and are not judged.
 
 Test
@@ -420,9 +411,9 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every ``clk`` register is a scan flop (6,168 in run 101) on one of eight chains, stitched by location
+Every ``clk`` register is a scan flop (6,168 in run 115) on one of eight chains, stitched by location
 after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 71 registers on ``tck``
-(the TAP, run 101) are not on the chains.
+(the TAP, run 115) are not on the chains.
 
 .. include:: integration_pins.rst
    :start-after: .. begin chains
@@ -431,7 +422,7 @@ after global placement (``flow/scan_stitch.tcl``). No chain is inverted. The 71 
 The flow writes no scan order file. ``scripts/integration_tables.py`` writes one when you add
 ``--scan-order FILE``, with one line per flop (chain, position counted from ``scan_in``, instance),
 traced from the final database. ``scripts/scan_flush.py`` traced the same lengths from the final netlist
-of run 101 and shifted 64 bits through every chain without a mismatch or an unknown, in a simulation
+of run 115 and shifted 64 bits through every chain without a mismatch or an unknown, in a simulation
 without delays.
 
 To run scan test:
@@ -444,7 +435,7 @@ To run scan test:
    the BIST result at once, and so destroys the pattern in all eight chains.
 4. Raise ``scan_en`` at least one shift period before the first shift edge. It is the test enable of
    every clock gate, and the gate's latch takes it while ``clk`` is low.
-5. Shift on ``clk`` at 25 MHz, 772 cycles for the longest chain (run 101). ``scan_in`` and ``scan_en``
+5. Shift on ``clk`` at 25 MHz, 772 cycles for the longest chain (run 115). ``scan_in`` and ``scan_en``
    must settle within 20 ns after a rising edge of ``clk``, and ``scan_out`` is valid from 20 ns after
    a rising edge until the next one.
 6. Capture with ``scan_en`` low. The ``func`` mode times the capture paths at 133 MHz, so a capture
@@ -483,11 +474,11 @@ Step  TAP action                                   What follows
 A run takes 2,632 ``clk`` cycles from the edge that sees the synchronized request to done, of which 2,560
 are March operations (six elements over 256 addresses, read and write counted apart) and the rest are
 closing, draining and the handover. That is 19.8 us at 133 MHz. ``s_axis_tready`` is low for 2,631 of
-those cycles in every BIST run of run 104's sign-off of run 101 (on the RTL bench and in gate-level
-simulation of the synthesized and the final netlist without delays), so the digitizer side must hold or
-drop its words for that long. Run 74 simulated the final netlist of release 1.0 (run 71) with the
-sign-off's delays at the slow and fast corners and with zero delay, and gave the same 2,631 cycles and
-the expected status for every select. That simulation was not repeated on run 101. Done reaches the TAP
+those cycles in every BIST run of run 115's sign-off (on the RTL bench and in gate-level simulation of
+the synthesized and the final netlist without delays), so the digitizer side must hold or drop its
+words for that long. ``scripts/sdf_sim.py`` simulated run 115's final netlist with zero delay and with
+the sign-off's delays at the slow and the fast corner, and gave the same 2,631 cycles and the expected
+status for every select. Done reaches the TAP
 two ``tck`` edges later. With a fault injection select n from 1 to 11, macro n - 1 in the order of the
 fail flags fails its first read, so pass reads 0 and that macro's flag 1, which shows that the compare
 path works.
@@ -540,40 +531,26 @@ million transfers a second, which leaves about 8.2 million for configuration and
 Known limitations
 -----------------
 
-- Run 108, whose views are committed, is not signed off. Its sign-off (run 111) ended in SIGNOFF OPEN,
-  with 29 checks passed and one load over its limit: ``A_DOUT[4]`` of ``capture_bank2`` drives
-  64.24 fF against 64 fF at the slow corner. Its setup slack is 0.018 ns at the slow corner and its
-  hold slack 0.016 ns at the fast corner, and clock pin slew is 136.63 ps at the typical corner. Of
-  the project's own checks, clock skew (0.970 ns at the slow corner against 0.6 ns), the trunk's
-  layers, the diodes of seven SRAM-driven buffers (up to 80.6 um away) and one gate at a strict
-  antenna ratio of 200.6 (``input1596``, the input buffer of ``rst_n``) fail. Its figures below are
-  not measured; run 101's are.
-- Run 101 is not signed off. Its sign-off (run 104) ended in SIGNOFF OPEN, with 29 checks passed and
-  the ``rtl`` check open. That check pairs neither the recoded state register of ``u_capture`` nor 166
-  other registers of the RTL, and so finds 448 registers and the write enables of four capture SRAMs
-  different from the RTL. ``signoff/pending`` lists it as a fault of the tool, and ``make check-synth``,
-  which compares the layout's synthesized netlist with a fresh synthesis of the current RTL, stands in
-  for it and passes on run 101. The ``equiv`` check proves the final netlist equal to the synthesized
-  one.
-- Run 101 has 0.037 ns of setup slack at the slow corner, inside the error unit (``u_error/e7_x[5]``
-  to ``u_error/e8_x[11]``), while the worst port path has 0.343 ns. Its worst hold is 0.005 ns at the
-  fast corner, from ``u_packer/gen_entry[12].u_entry/value[60]`` to the scan input of
-  ``u_packer/gen_entry[2].u_entry/value[50]``, and the worst hold at a port is 0.087 ns, from
-  ``s_axis_tdata[125]`` to ``u_input/config_data[125]``. Slew, load and fanout are met in every mode
-  and corner (the largest load is 62.87 fF against 64 fF at ``A_DOUT[32]`` of ``capture_bank2``), clock
-  pin slew is 132.48 ps at the typical corner (limit 150), port skew is 0.478 ns in ``shift`` (limit
-  1.2), every loaded net has parasitics at every corner, and routing, antenna, DRC, LVS and IR (0.44%)
-  pass. DRC passes the 590 rules of the sign-off's deck, which leaves out the kit's extra rules and
-  density.
-- Of the project's own checks on run 101, ``scripts/check_clock.py`` fails on skew (0.899 ns at the
-  slow corner, from ``u_error/discriminator[7]`` at 2.000 ns to ``u_config/u_argument/value[66]`` at
-  2.899 ns). The two latest sinks hang behind one buffer whose input net runs 3,030 um around
-  ``capture_bank4`` and ``capture_bank6``, because the clock keeps to Metal4 and Metal5 and Metal4 is
-  blocked over the SRAMs. ``scripts/check_trunk.py`` fails too, so the clock trunk is not yet on Metal4
-  and Metal5 alone. It finds 241 trunk nets that run 6,143 um off those layers beyond their pin
-  access, and the longest piece is 286.6 um of ``clknet_5_27_0_clk_regs`` on Metal3. The current,
-  outline, scan and reset checks pass.
-- The mean clock arrival changes from run to run (2.421 ns at the slow corner in run 101, 2.029 ns in
+- Run 115 is signed off: its sign-off with its views (run 116) ended in SIGNOFF PASS with 30 checks passed. Its setup slack is
+  0.070 ns at the slow corner, inside the error unit (``u_error/discriminator[9]`` to
+  ``u_error/e7_integral[6]``), while the worst port path has 0.191 ns (``s_axis_tdata[126]`` to
+  ``u_config/setting_target[4]``). Its worst hold is 0.087 ns at the fast corner, from
+  ``u_capture/u_din_south/value[79]`` to the scan input of ``u_interp/u_scheduler/balance[16]``, and
+  the worst hold at a port is 0.094 ns, from ``s_axis_tdata[107]`` to ``u_input/config_data[107]``.
+  Slew, load and fanout are met in every mode and corner (the largest load against its limit is 285.4
+  fF against 300 fF on ``place28643``, and no SRAM output is over 90% of its 64 fF at the slow corner),
+  clock pin slew is 110.69 ps at the typical corner (limit 150), port skew is 0.374 ns in ``shift``
+  (limit 1.2), every loaded net has parasitics at every corner, and routing, antenna, DRC, LVS and IR
+  (0.43%) pass. DRC passes the 590 rules of the sign-off's deck, which leaves out the kit's extra rules
+  and density.
+- Of the project's own checks on run 115, ``scripts/check_trunk.py`` fails, so the clock trunk is not
+  yet on Metal4 and Metal5 alone. It finds 83 trunk nets that run 1,827 um off those layers beyond their
+  pin access (release 1.0: 63 nets, 3,563 um), and the longest piece is 282.7 um of
+  ``clknet_5_3__leaf_u_capture/u_din_south/register_clk`` on Metal3. The strict antenna reading of the
+  GDS (``make check-antenna``) finds one gate over the ratio of 200: ``input1596``, the input buffer of
+  ``rst_n``, at 200.6 from Metal5 up, on a net that carries no diode and that the sign-off's antenna
+  check passes. The clock, SRAM diode, current, outline, scan and reset checks pass.
+- The mean clock arrival changes from run to run (2.324 ns at the slow corner in run 115, 2.029 ns in
   release 1.0, run 71), so declare the mean of the run whose views you integrate.
 - The 71 TAP registers are on ``tck``, which the chains do not use, so scan test does not reach them.
   ``IDCODE``, ``BYPASS`` and a BIST run exercise them through the TAP instead.
@@ -582,5 +559,5 @@ Known limitations
   or give it test pins of its own.
 - The sign-off holds the block alone to the whole 2% IR drop (1.6% at peak power), so the split of the
   limit between your grid and the block is still to be agreed.
-- Peak power is the sign-off's figure at the typical corner (95.6 mW in run 101), the only corner its
+- Peak power is the sign-off's figure at the typical corner (91.1 mW in run 115), the only corner its
   power check uses. No power figure exists at the slow or fast corner.

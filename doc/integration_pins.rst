@@ -1,8 +1,8 @@
-.. Generated from the final database of run 101 by: openroad -python -exit scripts/integration_tables.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 101 --signoff build/signoff/full --out doc/integration_pins.rst
+.. Generated from the final database of run 115 by: openroad -python -exit scripts/integration_tables.py --db build/flow/results/ihp-sg13g2/tsa/base/6_final.odb --run 115 --signoff build/signoff/full --out doc/integration_pins.rst
 
 .. begin outline
 
-The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Every signal pin is a 0.20 x 0.80 um rectangle that reaches the die edge, and the coordinate given is its centre along the edge (run 101).
+The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Every signal pin is a 0.20 x 0.80 um rectangle that reaches the die edge, and the coordinate given is its centre along the edge (run 115).
 
 .. end outline
 
@@ -10,7 +10,7 @@ The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Eve
 
 ::
 
-      y (um)   west edge, Metal3, facing the digitizer receive logic (run 101)
+      y (um)   west edge, Metal3, facing the digitizer receive logic (run 115)
     1,459.08   die corner
     1,398.18 - s_axis_tdata[127]
                | s_axis_tdata[127:64], 64 pins at 9.24 um
@@ -32,7 +32,7 @@ The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Eve
 
 ::
 
-      y (um)   east edge, Metal3, facing the result DMA (run 101)
+      y (um)   east edge, Metal3, facing the result DMA (run 115)
     1,459.08   die corner
     1,066.80 - m_axis_tvalid
     1,059.66 - m_axis_tlast
@@ -47,7 +47,7 @@ The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Eve
 
 .. begin west-pins
 
-.. table:: West edge, south to north (run 101)
+.. table:: West edge, south to north (run 115)
 
    =====  =====================  ======  =========
    Order  Pin                    Layer   y (um)
@@ -194,7 +194,7 @@ The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Eve
 
 .. begin east-pins
 
-.. table:: East edge, south to north (run 101)
+.. table:: East edge, south to north (run 115)
 
    =====  ====================  ======  =========
    Order  Pin                   Layer   y (um)
@@ -273,7 +273,7 @@ The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Eve
 
 .. begin north-pins
 
-.. table:: North edge, west to east (run 101)
+.. table:: North edge, west to east (run 115)
 
    =====  ===============  ======  =======
    Order  Pin              Layer   x (um)
@@ -310,40 +310,40 @@ The die is 2,610.24 x 1,459.08 um, with its origin at the south-west corner. Eve
 
 .. begin taps
 
-At the sign-off's peak power of 95.6 mW at 1.20 V, each rail carries 79.64 mA, and 99.55 mA at 1.25 times peak power (run 101).
+At the sign-off's peak power of 91.1 mW at 1.20 V, each rail carries 75.91 mA, and 94.89 mA at 1.25 times peak power (run 115).
 
-.. table:: Supply taps, west to east (run 101)
+.. table:: Supply taps, west to east (run 115)
 
    ===  =====  ===========  =========  ==========  =========  =========  ================
    Net  Edge   x from (um)  x to (um)  Width (um)  Layer      Peak (mA)  1.25 x peak (mA)
    ===  =====  ===========  =========  ==========  =========  =========  ================
-   VDD  north  232.170      262.170    30.00       TopMetal1  7.14       8.92
-   VDD  south  232.170      262.170    30.00       TopMetal1  11.38      14.22
-   VSS  north  272.170      302.170    30.00       TopMetal1  7.63       9.54
-   VSS  south  272.170      302.170    30.00       TopMetal1  11.79      14.74
-   VDD  north  751.145      781.145    30.00       TopMetal1  6.91       8.63
-   VDD  south  751.145      781.145    30.00       TopMetal1  7.36       9.20
-   VSS  north  791.145      821.145    30.00       TopMetal1  6.60       8.25
-   VSS  south  791.145      821.145    30.00       TopMetal1  6.79       8.49
-   VDD  north  1,270.120    1,300.120  30.00       TopMetal1  10.56      13.20
-   VDD  south  1,270.120    1,300.120  30.00       TopMetal1  10.54      13.18
-   VSS  north  1,310.120    1,340.120  30.00       TopMetal1  11.08      13.85
-   VSS  south  1,310.120    1,340.120  30.00       TopMetal1  11.03      13.79
-   VDD  north  1,789.095    1,819.095  30.00       TopMetal1  7.59       9.48
-   VDD  south  1,789.095    1,819.095  30.00       TopMetal1  4.64       5.80
-   VSS  north  1,829.095    1,859.095  30.00       TopMetal1  6.42       8.02
-   VSS  south  1,829.095    1,859.095  30.00       TopMetal1  6.02       7.53
-   VDD  north  2,308.070    2,338.070  30.00       TopMetal1  7.47       9.33
-   VDD  south  2,308.070    2,338.070  30.00       TopMetal1  6.07       7.59
-   VSS  north  2,348.070    2,378.070  30.00       TopMetal1  6.44       8.05
-   VSS  south  2,348.070    2,378.070  30.00       TopMetal1  5.85       7.32
+   VDD  north  232.170      262.170    30.00       TopMetal1  6.94       8.67
+   VDD  south  232.170      262.170    30.00       TopMetal1  11.11      13.89
+   VSS  north  272.170      302.170    30.00       TopMetal1  7.41       9.27
+   VSS  south  272.170      302.170    30.00       TopMetal1  11.51      14.39
+   VDD  north  751.145      781.145    30.00       TopMetal1  6.67       8.33
+   VDD  south  751.145      781.145    30.00       TopMetal1  7.14       8.93
+   VSS  north  791.145      821.145    30.00       TopMetal1  6.36       7.95
+   VSS  south  791.145      821.145    30.00       TopMetal1  6.57       8.21
+   VDD  north  1,270.120    1,300.120  30.00       TopMetal1  10.07      12.59
+   VDD  south  1,270.120    1,300.120  30.00       TopMetal1  10.08      12.60
+   VSS  north  1,310.120    1,340.120  30.00       TopMetal1  10.55      13.19
+   VSS  south  1,310.120    1,340.120  30.00       TopMetal1  10.56      13.20
+   VDD  north  1,789.095    1,819.095  30.00       TopMetal1  7.06       8.82
+   VDD  south  1,789.095    1,819.095  30.00       TopMetal1  4.32       5.40
+   VSS  north  1,829.095    1,859.095  30.00       TopMetal1  5.97       7.46
+   VSS  south  1,829.095    1,859.095  30.00       TopMetal1  5.58       6.98
+   VDD  north  2,308.070    2,338.070  30.00       TopMetal1  6.92       8.65
+   VDD  south  2,308.070    2,338.070  30.00       TopMetal1  5.61       7.01
+   VSS  north  2,348.070    2,378.070  30.00       TopMetal1  5.98       7.48
+   VSS  south  2,348.070    2,378.070  30.00       TopMetal1  5.42       6.78
    ===  =====  ===========  =========  ==========  =========  =========  ================
 
 .. end taps
 
 .. begin chains
 
-.. table:: Scan chains (run 101)
+.. table:: Scan chains (run 115)
 
    =====  ==============  ===============  =====  ========  =====================================================  =====================================================
    Chain  In              Out              Flops  Inverted  First flop                                             Last flop

@@ -75,8 +75,8 @@ The project's own checks on run 71, from the same ``make signoff``:
 - ``scripts/check_outline.py``: pass, 3.804 mm2, aspect 1.796, utilization 53.88%.
 
 ``make check-model`` on run 71's views (``HANDOFF_JOBS=4``) put every port of the six Liberty views
-within 20 ps of the flat block. The views, ``integration_pins.rst`` and ``route_layout.png`` in the
-repository are run 71's.
+within 20 ps of the flat block. The views, ``integration_pins.rst`` and ``route_layout.png`` that the
+repository held at v1.0 are run 71's.
 
 Run 72: the trunk with its cells held in place, without the Metal4 and Metal5 change
 ------------------------------------------------------------------------------------
@@ -197,3 +197,36 @@ power report by unit into the table in the integration notes (section Power): 87
 which the clock tree and the ECO's clock buffers take 28.0 mW, ``u_interp`` 17.6 mW, ``u_error``
 9.7 mW and ``u_corr`` 7.6 mW. The script stops with FAIL on an unparsed line and when its sum misses
 the report's total by more than 0.1%; both were tried on cut copies of the report.
+
+Release 1.0's views
+-------------------
+
+The views that ``make handoff`` wrote from run 71's final database and the sign-off's extraction, as
+committed at ``v1.0`` (366c0d3):
+
+=============================  =======  ====================================================================
+View                           Bytes    SHA-256
+=============================  =======  ====================================================================
+``views/tsa.lef``              58,988   ``5a3beb2ca36055657e3ff6dae97d1bf013476cbdecb54550282090059aaf438a``
+``views/tsa_func_slow.lib``    419,446  ``85e4c968bffaf35dea0bfa78f90a73b50e868c093f283a33e38b40164abfc24c``
+``views/tsa_func_typ.lib``     419,508  ``1e12c64419ae70cdc452436f5590e34b3d9857f38b3dd7a3f3726887495350a0``
+``views/tsa_func_fast.lib``    420,532  ``b2e5fa2d6200b48f1634bb6cd7654bcf52b9673088678393d8eb754d082bb8bb``
+``views/tsa_shift_slow.lib``   421,372  ``bdbb7529281cdb51bfb0aa4cc059ef85682b8700a54d580a5e15c1691960bf8e``
+``views/tsa_shift_typ.lib``    421,434  ``86ac2a680d0e0d5f8c5722ac452103ba56f83b04e00c09aee2224c11761bb681``
+``views/tsa_shift_fast.lib``   422,461  ``ef22bd9ed0657efe2665fe28d71abde79562b4b1b40950902dc434e93d1667a4``
+``views/tsa_integration.sdc``  6,830    ``f318fae0992ca0c8374f402144f0aff8e250aaaea35a937ba2fa845f045bf9f3``
+=============================  =======  ====================================================================
+
+The views too large to commit, as run 71's ``make handoff`` wrote them into ``build/handoff/`` (the GDS
+is the flow's ``6_final.gds``, byte for byte):
+
+=================  ===========  ====================================================================
+View               Bytes        SHA-256
+=================  ===========  ====================================================================
+``tsa.gds``        103,902,714  ``f8576bfc4e33948eae810830d7af24e51348b580165fde1c5e72c99d225a9a68``
+``tsa_slow.spef``  74,034,589   ``a45fef95d1bd280d39c498fd06cf8c447cc368b6f52c6e379daf4bd15465d5a4``
+``tsa_typ.spef``   74,034,586   ``198bd53cbf6d21e3c774ca344015b9e945ffffbab9f032d96443960bfdf9e57e``
+``tsa_fast.spef``  74,034,589   ``a27b37958a8b057bd3ca23587f846383ed2ce47b75e147585c59a8ed6d2fd70a``
+``tsa.v``          11,622,426   ``f1182df54486507a5239b3f8a22a06253e7764bfcde6d7b81f8304bfeaa12cb3``
+``tsa_pg.v``       13,459,837   ``bdb32f77ebbb3350fee00326df7c36105f1e3731a0d477e4ecf160f0b2bda740``
+=================  ===========  ====================================================================

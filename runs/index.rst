@@ -414,7 +414,41 @@ Run    Cells (synth)   Stage reached             Setup WNS    TNS       Hold WNS
                        OPEN (electrical)
 112    51,553          CI at 2d2fa23, all steps  not read     not read  not read   not read            not read     none
                        passed in 10 min 58 s
+113    51,553          ECO round at edfcee3 on   -0.043 ns    -0.043    +0.016 ns  0 (router)          54.89%       ``33_clock_branches.rst``
+                       run 106's routed          (sign-off)
+                       database, 42 min; make
+                       gds and make
+                       signoff-checks: SIGNOFF
+                       FAIL on slack (one
+                       path), electrical (a
+                       stale pending row),
+                       rebuilt, record;
+                       check-clock passes (skew
+                       0.561 ns)
+114    51,553          timing ECO round at       -0.023 ns    -0.023    +0.077 ns  0 (router)          not read     ``33_clock_branches.rst``
+                       b830061 on run 113's      (ECO's
+                       database, 50 min: one     extraction)
+                       path at -0.023 ns after
+                       the reroute; its checks
+                       were stopped
+115    51,553          timing ECO round at       +0.070 ns    0         +0.087 ns  0 (router)          54.94%       ``33_clock_branches.rst``
+                       d268fc5 with 0.1 ns       (sign-off)
+                       setup margin on run
+                       113's database, 42 min;
+                       make gds and make
+                       signoff-checks: every
+                       sign-off check passes
+                       but rebuilt, record and
+                       a stale pending row;
+                       check-trunk and
+                       check-antenna fail
+116    51,553          signoff run --record on   +0.070 ns    0         +0.087 ns  n/a                 54.94%       ``33_clock_branches.rst``
+                       run 115's database at     (sign-off)
+                       b5043af with its views:
+                       SIGNOFF PASS, 30 checks
+117    51,553          CI at b5043af, all steps  not read     not read  not read   not read            not read     none
+                       passed in 12 min 6 s
 =====  ==============  ========================  ===========  ========  =========  ==================  ===========  ==================================
 
-The picture ``route_layout.png`` is of run 71's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on
+The picture ``route_layout.png`` is of run 115's final database, and ``place_layout.png`` and ``congestion.png`` are of run 67's placed and globally routed databases (its placement picture came out byte for byte equal to run 45's, and run 71 drew both again byte for byte). The placed design checks were shown to fail on
 their bad inputs on the database of run 8 (``07_check_selftests.rst``).
