@@ -22,15 +22,15 @@ trunk's layers, and one gate under the strict antenna reading), and the layout w
 
 The final layout is run 115: the flow at 072894f through detailed routing (run 106, from a clean
 clone; its stages up to the clock tree are those of fb8d60d), the first ECO round at edfcee3 (run 113)
-and a timing round at d268fc5 (run 115), its GDS and `make signoff-checks` (the later commits give a first round the same edits as edfcee3).
-`signoff run --record` on
-it at b5043af, with its views in `views/`, is run 116, which passed all 30 checks that had something
-to judge (`runs/33_clock_branches.rst`). The commits after d268fc5 change comments, views and
-documents only. Of the stages before the ECO, only `flow/macro_diodes.tcl` has changed since 072894f:
-it now takes out a diode that serves no pin within 20 um before it places new ones, which at global
-routing can take out at most the diodes of the two cell pins that the legalizer pushed away in run
-106. So `make signoff` at the current commit runs this flow, but it was not run from a clean clone at
-it, and its routed database is not shown to be run 106's byte for byte.
+and a timing round at d268fc5 (run 115), its GDS and `make signoff-checks` (the later commits give a
+first round the same edits as edfcee3). `signoff run --record` on it at b5043af, with its views in
+`views/`, is run 116, which passed all 30 checks that had something to judge
+(`runs/33_clock_branches.rst`). The commits after d268fc5 change comments, views and documents only.
+Of the stages before the ECO, only `flow/macro_diodes.tcl` has changed since 072894f: it now takes out
+a diode that serves no pin within 20 um before it places new ones, in the diode passes ahead of
+global routing too, so their result can differ from run 106's. So `make signoff` at the current
+commit runs this flow but was not run from a clean clone at it, and its routed database is not shown
+to be run 106's.
 
 | Target | Limit | Final layout | Measured by |
 |---|---|---|---|
